@@ -1,0 +1,335 @@
+Interface of scatter_classifier
+===============================
+
+The block has two clocks, four streams of ports and one set of registers. Everything seen at the ports and in the registers is specified here, fully enough to verify from. The function behind them is in the specification (doc/specification.rst, sections Function and Segmentation).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 117.5 MHz (8.51 ns).
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 58.75 MHz. Its rising edges fall on every other rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset, asynchronous, active low. Held low for at least four ``clk`` cycles.
+   * - ``axi_rst_n``
+     - in
+     - AXI reset, asynchronous, active low. Held low for at least four ``axi_clk`` cycles.
+
+Each reset port passes through a two-flop synchronizer in its own domain, for assertion as well as release. The logic behind a reset therefore enters reset two or three edges of its clock after the port falls and leaves it two or three edges after the port rises. In ``scan_mode`` the synchronizers are bypassed.
+
+Sensor stream (west)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pix_valid``
+     - in
+     - Beat valid.
+   * - ``pix_ready``
+     - out
+     - Beat ready, from a register.
+   * - ``pix_data[97:0]``
+     - in
+     - Beat data.
+
+A beat is transferred at a rising edge of ``clk`` where ``pix_valid`` and ``pix_ready`` are both high. ``pix_valid`` may rise and fall at any edge. ``pix_ready`` does not depend on ``pix_valid``.
+
+.. list-table:: Beat format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12s+11 to 12s, for s = 0 to 7
+     - Pixel of TDI stage s, 12-bit unsigned
+   * - 96
+     - Line start
+   * - 97
+     - Frame start
+
+``pix_ready`` is low while the core is in reset and until the histogram clear that follows every core reset has ended (512 cycles). After that it is low only while the input buffer is full, which happens only while the pipeline is stopped by a line-end sweep or by the record stream.
+
+Framing
+~~~~~~~
+
+The block keeps its own column count (0 to 511) and its own line count within the frame. After a core reset the block waits for a frame start.
+
+- Beats accepted before the first frame start after a core reset are dropped and counted in ``DROPPED_BEATS``. They do not advance the column count, which stays at 0.
+- The first beat with the frame-start flag begins line 0 of a frame, whatever its line-start flag. It is column 0.
+- From then on every beat is taken at the block's own column, which counts 0 to 511 and wraps to the next line.
+- A line-start flag on a beat whose own column is not 0, or a frame-start flag on a beat whose own column is not 0, is a framing error. ``FRAMING_ERRORS`` counts one per such beat and the block goes on by its own count. A missing line-start flag on column 0 is not an error.
+- A frame start on a beat whose own column is not 0 is held, and the next beat at own column 0 begins line 0 of a new frame. Further frame starts while one is held change nothing more.
+- A frame-start flag on own column 0 begins line 0 of a new frame at that beat.
+
+Lines 0 to 6 of a frame are fill lines. Line 7 and later are image lines, numbered from 0 (image line = frame line - 7), modulo 4096 in every record field. A frame of seven lines or fewer has no image lines. A frame ends where the next frame starts, so a stream is ended by a frame start followed by seven lines (3,584 beats) of any content, which flushes every blob of the last frame.
+
+Throughput
+~~~~~~~~~~
+
+With the record stream ready, the block accepts one beat per cycle except during line-end sweeps. A line-end sweep takes at most 16 cycles, so 512 columns take at most 528 cycles between accepted line starts. The testbench reports the largest count of cycles between two accepted beats at own column 0 as ``FIGURE line_cycles N``.
+
+Record stream (east)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rec_valid``
+     - out
+     - Record valid, from a register.
+   * - ``rec_ready``
+     - in
+     - Record ready.
+   * - ``rec_data[127:0]``
+     - out
+     - Record, from a register.
+
+A record is transferred at a rising edge of ``clk`` where ``rec_valid`` and ``rec_ready`` are both high. Once ``rec_valid`` is high it stays high with ``rec_data`` unchanged until the transfer. ``rec_ready`` may change at any edge. Every record is sent exactly once, in the order in which the blobs were retired. While ``rec_ready`` is low the queue fills, the segmenter stops retiring and the pipeline and then ``pix_ready`` stop, but no data is lost.
+
+.. list-table:: Record format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 2:0
+     - ``size_class``
+     - Number of class limits that ``diameter`` reaches (0 to 7)
+   * - 14:3
+     - ``diameter``
+     - d = K (I - I0)^(1/6), 12-bit unsigned, saturated
+   * - 46:15
+     - ``intensity``
+     - Sum of the filtered values of the blob's pixels, saturated at 2^32 - 1
+   * - 62:47
+     - ``pixel_count``
+     - Pixels in the blob, saturated at 65,535
+   * - 78:63
+     - ``peak``
+     - Largest filtered value in the blob
+   * - 87:79
+     - ``column_first``
+     - Leftmost column
+   * - 96:88
+     - ``column_last``
+     - Rightmost column
+   * - 108:97
+     - ``line_first``
+     - Image line of the blob's first pixel, modulo 4096
+   * - 120:109
+     - ``line_last``
+     - Last image line that added a pixel or a merge, modulo 4096
+   * - 121
+     - ``edge_left``
+     - ``column_first`` is 0
+   * - 122
+     - ``edge_right``
+     - ``column_last`` is 511
+   * - 123
+     - ``edge_top``
+     - The blob has a pixel on image line 0 of its frame
+   * - 124
+     - ``edge_bottom``
+     - The blob has a pixel on the last image line of its frame
+   * - 125
+     - ``intensity_saturated``
+     - ``intensity`` was saturated
+   * - 126
+     - ``count_saturated``
+     - ``pixel_count`` was saturated
+   * - 127
+     - ``overflow``
+     - A run of the blob's frame had been dropped before the blob was retired
+
+AXI4-Lite registers (north)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - Write address
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - Write data
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - Write response
+   * - ``s_axi_araddr[7:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - Read address
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - Read data
+
+All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other, and a read of a register written in the same cycle returns the old value. Address bits 1:0 are ignored.
+
+- A read of an unmapped address returns SLVERR with data 0.
+- A write to an unmapped address or to a read-only register returns SLVERR and changes nothing.
+- A write of ``BLOCK_LINES`` outside 2 to 256 returns SLVERR and changes nothing.
+- Bytes whose ``s_axi_wstrb`` bit is low keep their value. The range check applies to the resulting value.
+- Bits above a field read as 0 and are ignored on writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``INFO``
+     - RO
+     - 3:0
+     - ``KERNEL_WIDTH``
+     - Kernel width of this build
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 2:0
+     - 0
+     - Bit 0: histogram clear done. Bit 1: ``FRAMING_ERRORS`` is not 0. Bit 2: ``DROPPED_RUNS`` is not 0.
+   * - 0x08
+     - ``BLOCK_LINES``
+     - RW
+     - 8:0
+     - 64
+     - Binned lines per background block, 2 to 256
+   * - 0x0C
+     - ``FILTER_SHIFT``
+     - RW
+     - 4:0
+     - 0
+     - Right shift of the filter sum
+   * - 0x10
+     - ``THRESHOLD``
+     - RW
+     - 14:0
+     - 0x7FFF
+     - Segmentation threshold, unsigned
+   * - 0x14
+     - ``SIZE_K``
+     - RW
+     - 15:0
+     - 0x0100
+     - K, unsigned with 8 fraction bits
+   * - 0x18
+     - ``SIZE_I0``
+     - RW
+     - 31:0
+     - 0
+     - I0, unsigned
+   * - 0x20 + 4(i - 1)
+     - ``CLASS_LIMIT1`` to ``CLASS_LIMIT7``
+     - RW
+     - 11:0
+     - 0
+     - Class limits, unsigned
+   * - 0x40 + 4(6r + k)
+     - ``COEF_r_k``
+     - RW
+     - 5:0
+     - 0
+     - Filter coefficient of row r (0 to 4) and column k (0 to ``KERNEL_WIDTH`` - 1), signed. Columns k at or above ``KERNEL_WIDTH`` are unmapped.
+   * - 0xC0
+     - ``FRAMING_ERRORS``
+     - RO
+     - 31:0
+     - 0
+     - Framing errors since the last core reset
+   * - 0xC4
+     - ``DROPPED_BEATS``
+     - RO
+     - 31:0
+     - 0
+     - Beats dropped before the first frame start
+   * - 0xC8
+     - ``DROPPED_RUNS``
+     - RO
+     - 31:0
+     - 0
+     - Runs dropped for want of a run name or a table entry
+   * - 0xCC
+     - ``LINES``
+     - RO
+     - 31:0
+     - 0
+     - Lines begun (beats taken at own column 0 after the first frame start)
+   * - 0xD0
+     - ``RECORDS``
+     - RO
+     - 31:0
+     - 0
+     - Records transferred on the record stream
+
+The counters wrap at 2^32. ``STATUS`` and the counters live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
+
+Settings and frames
+~~~~~~~~~~~~~~~~~~~
+
+A frame runs with the settings that stood at the ``clk`` edge that accepted its first beat: a write whose response has been received before that beat is presented applies to the frame. Settings are copied into a frame snapshot when that beat is accepted, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
+
+Scan (south)
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Also the test enable of every clock gate.
+   * - ``scan_mode``
+     - in
+     - Test mode: bypasses the reset synchronizers.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. The eight chains are stitched in the layout. In shift mode both clocks run at 25 MHz (40 ns).
+
+Resets
+------
+
+Core reset alone (``rst_n``)
+  The core returns to idle. The record queue is emptied and every blob, run and partial line is lost. ``pix_ready`` and ``rec_valid`` are low from the first edge of reset. Medians return to 0, block counting restarts, and both histogram SRAMs are cleared (512 cycles) before ``pix_ready`` rises. Beats before the next frame start are dropped and counted. The settings registers in the AXI domain keep their values. ``STATUS`` and the counters read as 0.
+
+AXI reset alone (``axi_rst_n``)
+  The settings return to their reset values and every ready and valid of the AXI ports is low during reset. A transfer in flight is lost. Frames already started keep their snapshots and working copies, and the reset values are taken at the next frame start. The core is not affected.
+
+A reset that falls in the cycle of a frame-start beat or of an AXI read gives either the old or the reset value of each register read or copied, never a mix within one register.
+
+Where requests meet
+-------------------
+
+- A write and a read of the same register in one cycle: the read returns the old value.
+- A write to a setting and the acceptance of a frame's first beat at the same ``clk`` edge: the frame takes the old value.
+- A read of a counter in the cycle it changes: the value before the change.
+- Records leave in retire order. Within one line-end sweep, blobs retire in ascending table entry order.
