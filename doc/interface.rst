@@ -71,7 +71,7 @@ The block keeps its own column count (0 to 511) and its own line count within th
 - The first beat with the frame-start flag begins line 0 of a frame, whatever its line-start flag. It is column 0.
 - From then on every beat is taken at the block's own column, which counts 0 to 511 and wraps to the next line.
 - A line-start flag on a beat whose own column is not 0, or a frame-start flag on a beat whose own column is not 0, is a framing error. ``FRAMING_ERRORS`` counts one per such beat and the block goes on by its own count. A missing line-start flag on column 0 is not an error.
-- A frame start on a beat whose own column is not 0 is held, and the next beat at own column 0 begins line 0 of a new frame. Further frame starts while one is held change nothing more.
+- A frame start on a beat whose own column is not 0 is held, and the next beat at own column 0 begins line 0 of a new frame. That beat is the frame's first beat for its settings. Further frame starts while one is held change nothing more.
 - A frame-start flag on own column 0 begins line 0 of a new frame at that beat.
 
 Lines 0 to 6 of a frame are fill lines. Line 7 and later are image lines, numbered from 0 (image line = frame line - 7), modulo 4096 in every record field. A frame of seven lines or fewer has no image lines. A frame ends where the next frame starts, so a stream is ended by a frame start followed by seven lines (3,584 beats) of any content, which flushes every blob of the last frame.
@@ -187,7 +187,7 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
 - A read of an unmapped address returns SLVERR with data 0.
 - A write to an unmapped address or to a read-only register returns SLVERR and changes nothing.
 - A write of ``BLOCK_LINES`` outside 2 to 256 returns SLVERR and changes nothing.
-- Bytes whose ``s_axi_wstrb`` bit is low keep their value. The range check applies to the resulting value.
+- Bytes whose ``s_axi_wstrb`` bit is low keep their value. Bits above the field are dropped, and the range check applies to the resulting field.
 - Bits above a field read as 0 and are ignored on writes.
 
 .. list-table:: Register map
@@ -276,7 +276,7 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
      - RO
      - 31:0
      - 0
-     - Lines begun (beats taken at own column 0 after the first frame start)
+     - Lines begun (beats taken at own column 0, from the first frame start on)
    * - 0xD0
      - ``RECORDS``
      - RO
@@ -289,7 +289,7 @@ The counters wrap at 2^32. ``STATUS`` and the counters live in the core domain a
 Settings and frames
 ~~~~~~~~~~~~~~~~~~~
 
-A frame runs with the settings that stood at the ``clk`` edge that accepted its first beat: a write whose response has been received before that beat is presented applies to the frame. Settings are copied into a frame snapshot when that beat is accepted, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
+A frame runs with the settings that stand just after the ``clk`` edge that accepts its first beat, so a write whose response has been received before that beat is presented applies to the frame. Settings are copied into a frame snapshot at the edge after that acceptance, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
 
 Scan (south)
 ------------
@@ -330,6 +330,6 @@ Where requests meet
 -------------------
 
 - A write and a read of the same register in one cycle: the read returns the old value.
-- A write to a setting and the acceptance of a frame's first beat at the same ``clk`` edge: the frame takes the old value.
+- A write that takes effect at the ``clk`` edge that accepts a frame's first beat applies to that frame. One that takes effect at a later edge does not.
 - A read of a counter in the cycle it changes: the value before the change.
 - Records leave in retire order. Within one line-end sweep, blobs retire in ascending table entry order.

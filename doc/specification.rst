@@ -73,14 +73,16 @@ Labels
 
 The segmenter handles each column c of line L as follows, in order.
 
-1. If c is not set, and a run ended at c - 1, the run ends (step 4). Nothing else happens.
+1. If c is not set, and a run ended at c - 1, the run ends (step 6). Nothing else happens.
 2. If c is set and c - 1 is not (or c = 0), a run starts. Its accumulators start empty. The labels of the previous line at c - 1, c and c + 1 are looked at, in that order. If none resolves to a blob, the run takes the lowest free run name. If no name is free, the run is dropped: ``DROPPED_RUNS`` counts it, the frame's overflow flag is set, and for the rest of the run its pixels get no label, its labels are not looked at and nothing changes.
 3. If c is set and continues a run, only the label at c + 1 is looked at.
 4. Each label looked at that resolves to a blob X is joined. If the run has no blob yet, X becomes its blob. If the run's blob B is not X, the two merge: the entry allocated later is merged into the one allocated earlier, which becomes the run's blob. Merging adds intensity and count (saturating), takes the larger peak, the smaller first column and larger last column, keeps the older entry's first line, sets the last line to L, ORs the flags, and marks the older entry touched. The younger entry becomes an alias of the older, kept until the end of line L + 1, and every alias, name and run that pointed at the younger now points at the older.
 5. The pixel is added to the run: intensity plus y, count plus 1, peak, last column c. Its label is the run's name if it has one, else the run's blob entry, else none.
-6. A run ends at its first unset column, or after column 511. If it has a blob, its accumulators are added to the blob as in a merge (last line L), and the blob is marked touched. If not, the lowest free entry becomes a new blob holding the run (first and last line L, first and last column a and b, edge_top if L is image line 0), allocated after every entry that is allocated now. If no entry is free, the run is dropped: ``DROPPED_RUNS`` counts it and the frame's overflow flag is set. A name that the run held is bound to the run's blob, or to nothing if it was dropped.
+6. A run ends at its first unset column, or after column 511. If it has a blob, its accumulators are added to the blob as in a merge (last line L), and the blob is marked touched. If not, the lowest free entry becomes a new blob holding the run (first and last line L, first and last column a and b, edge_top if L is image line 0), allocated after every entry that is allocated now and marked touched. If no entry is free, the run is dropped: ``DROPPED_RUNS`` counts it and the frame's overflow flag is set. A name that the run held is bound to the run's blob, or to nothing if it was dropped.
 
 Columns of a line that is not an image line are never set and their labels are none.
+
+Run names bound a late join. A run that meets its blob late keeps it only if a name was free at the run's first pixel. Names are held until the end of the line after they were taken, so a line that opens 16 blobs with unjoined runs leaves no name for the next line, and a run there that would meet its blob late is dropped.
 
 At the end of every segmenter line L the sweep runs:
 
@@ -88,7 +90,7 @@ At the end of every segmenter line L the sweep runs:
 2. Aliases made on line L - 1 and names taken on line L - 1 are freed.
 3. Every touched bit is cleared.
 
-A blob is therefore retired at the end of the first line that adds nothing to it, and every blob of a frame is retired at the end of the first fill line after the frame's last image line. The overflow flag is cleared when the first image line of a frame reaches the segmenter.
+A saturated flag is set when an exact sum would pass its maximum. A blob is therefore retired at the end of the first line that adds nothing to it, and every blob of a frame is retired at the end of the first fill line after the frame's last image line. The overflow flag is cleared when the first image line of a frame reaches the segmenter.
 
 Size estimate
 ~~~~~~~~~~~~~

@@ -151,10 +151,6 @@ module record_queue (
 
   // CHECKS
   // The segmenter's credit keeps the records in flight at QUEUE_DEPTH, so a record never arrives at a full store.
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      store_never_overflows: assert (!(in_valid && store_full));
-    end
-  end
+  store_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && store_full));
 
 endmodule

@@ -246,10 +246,7 @@ module size_estimator (
 
   // CHECKS
   // Working copies change only between frames, when no blob is in flight
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      load_between_frames: assert (!(size_load && (blob_valid || first_valid || second_valid || third_valid)));
-    end
-  end
+  load_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(size_load && (blob_valid || first_valid || second_valid || third_valid)));
 
 endmodule
