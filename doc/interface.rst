@@ -319,7 +319,7 @@ Resets
 ------
 
 Core reset alone (``rst_n``)
-  The core returns to idle. The record queue is emptied and every blob, run and partial line is lost. ``pix_ready`` and ``rec_valid`` are low from the first edge of reset. Medians return to 0, block counting restarts, and both histogram SRAMs are cleared (512 cycles) before ``pix_ready`` rises. Beats before the next frame start are dropped and counted. The settings registers in the AXI domain keep their values. ``STATUS`` and the counters read as 0.
+  The core returns to idle. The record queue is emptied and every blob, run and partial line is lost. ``pix_ready`` and ``rec_valid`` are low from the edge at which the synchronized reset takes effect, at most three edges after ``rst_n`` falls. Medians return to 0, block counting restarts, and both histogram SRAMs are cleared (512 cycles) before ``pix_ready`` rises. Beats before the next frame start are dropped and counted. The settings registers in the AXI domain keep their values. ``STATUS`` and the counters read as 0.
 
 AXI reset alone (``axi_rst_n``)
   The settings return to their reset values and every ready and valid of the AXI ports is low during reset. A transfer in flight is lost. Frames already started keep their snapshots and working copies, and the reset values are taken at the next frame start. The core is not affected.

@@ -1,0 +1,196 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``scatter_classifier_tb`` in tb/scatter_classifier_tb.sv. It was written from the specification and the interface description, not from the RTL. The Python model in model/ turns each case's stimulus into the records that the block must send, and the testbench replays the stimulus into the design and compares. One run executes one case. The same runs serve the RTL, the synthesized and routed netlists, coverage and mutants.
+
+Testbench
+---------
+
+The design is instantiated once as ``dut`` with its default parameters. The testbench contains no model of the function. Everything that it knows about the expected behaviour comes from the case files and from the port rules listed below, and it reads nothing inside the design.
+
+Clocks and resets
+  ``clk`` runs at the period given by ``+period_ns`` (8.51 ns by default). ``axi_clk`` has twice that period, and its rising edges fall on every other rising edge of ``clk``. Both reset ports are low from time zero for ten ``clk`` cycles (five ``axi_clk`` cycles). ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+Drivers
+  Every input changes at a falling edge of ``clk`` and holds to the next one, and all checks sample the ports a quarter period after the falling edge. No process of the testbench therefore meets a rising edge of the design, in either simulator or in a netlist.
+
+  - The beat driver sends the case's beats in order and honours ``pix_ready``. With ``+gaps`` it drops ``pix_valid`` in a random share of cycles. While ``pix_valid`` is low, ``pix_data`` carries random bits.
+  - ``rec_ready`` is high in every cycle, or low in a random share of cycles with ``+backpressure``.
+  - The AXI master performs one access at a time. For each write it picks at random whether the address and data go out together, the address first or the data first, with the second channel one to three cycles later. ``s_axi_bready`` and ``s_axi_rready`` are held high throughout a run without back-pressure, and are drawn at random in every cycle with the ``+backpressure`` share otherwise. Address and data lines carry random bits while their valid is low.
+
+Knobs
+  .. list-table::
+     :header-rows: 1
+
+     * - Plusarg
+       - Default
+       - Effect
+     * - ``+case=NAME``
+       - none
+       - Reads tests/cases/NAME.stim and NAME.expect, relative to the repository root.
+     * - ``+gaps=PERCENT``
+       - 0
+       - Share of cycles in which ``pix_valid`` is dropped.
+     * - ``+backpressure=PERCENT``
+       - 0
+       - Share of cycles in which ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready`` are low.
+     * - ``+seed=N``
+       - 1
+       - Seed of the random choices.
+     * - ``+period_ns=T``
+       - 8.51
+       - ``clk`` period in ns. Sign-off appends it to every run.
+
+Verdict
+  A run ends with the line ``BENCH PASS``, or with ``$error`` followed by ``BENCH FAIL`` at the first error. A failure prints the time, the stimulus line being executed and the values involved. A record that differs is printed in hex and field by field, with its index in the expected list and in its segment.
+
+Case files
+----------
+
+Cases are kept in tests/cases/. model/make_cases.py writes each one as a stimulus file NAME.stim and an expected file NAME.expect, and says so in the first line.
+
+.. list-table:: Stimulus commands, one per line, hex without a prefix
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``# text``
+     - Comment
+   * - ``B h``
+     - One beat, ``pix_data[97:0]`` as 25 hex digits
+   * - ``Z n``
+     - n beats of zeros (decimal)
+   * - ``W aa dddddddd s r``
+     - AXI write of data d to address a with strobe s, expecting ``bresp`` r (0 or 2)
+   * - ``R aa dddddddd r``
+     - AXI read of address a, expecting ``rdata`` d and ``rresp`` r
+   * - ``Q n``
+     - Wait until n records have been received since the last core reset
+   * - ``X core n``
+     - ``rst_n`` low for n ``clk`` cycles, then released
+   * - ``X axi n``
+     - ``axi_rst_n`` low for n ``axi_clk`` cycles, then released
+   * - ``E``
+     - End of the case
+
+The commands are executed in order, with these rules, which the model relies on:
+
+- Beats go out in order through the beat driver, with idle cycles where the run asks for gaps.
+- ``W``, ``R`` and ``X`` wait until every earlier beat has been accepted. Later commands wait until the access has completed (response taken) or the reset port has been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
+- An access after an ``X`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
+- ``Q`` returns 32 ``clk`` cycles after the n-th record, so that a counter read after it has taken the record and any line-end sweep has finished.
+- Resets shorter than four cycles of their clock are refused as a fault of the case.
+
+The testbench does not fix the number of cycles that an access takes, so a case reads only values that do not depend on it. Counters are read after a ``Q`` (``Q 0`` serves as a pause where no record is awaited). Bit 0 of ``STATUS`` is read as 0 only among the first eight accesses after a core reset or the start, with no beat before them, since fewer than 512 cycles can have passed then. It is read as 1 only after a beat has been accepted since the reset.
+
+The expected file holds one record per line, 32 hex digits (``rec_data[127:0]``). A line ``S`` closes a segment, and the model writes one for each ``X core``.
+
+How records are checked
+-----------------------
+
+Every record transferred on the record stream is compared with the next expected record of the current segment, in order. A core reset closes the segment when its port is released. The records of a closed segment must be a prefix of its expected list, because records in flight at the reset are lost. The last segment must match exactly. At ``E`` the testbench waits until every beat has been accepted, then allows 4,000 cycles between records for the rest to arrive, and then 256 more cycles in which no further record may come. A record beyond a segment's list, a missing record and a number of core resets that differs from the number of ``S`` lines each fail the run. Because every record carries its blob's sums and bounding box, a lost, repeated or misplaced column shows as a record that differs.
+
+AXI responses and read data are compared with the case's expected values, including ``SLVERR`` and the data returned with it.
+
+Port rules
+----------
+
+The rules below are checked in every cycle of every run, on the values that the next rising edge samples. Edges are counted from the falling edge at which the testbench moves a reset port. Since each reset passes through a two-flop synchronizer, the logic behind it is taken to be in reset from the fourth edge after the port falls to the second edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Rule
+   * - Every control output
+     - ``pix_ready``, ``rec_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are known (not X) once the first reset of their domain has acted. ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` are known whenever their valid is high.
+   * - ``pix_ready``
+     - Low in core reset and for 512 cycles after ``rst_n`` rises (the histogram clear). High again within 540 cycles of the release.
+   * - ``rec_valid``, ``rec_data``
+     - Low in core reset. Once ``rec_valid`` is high it stays high, with ``rec_data`` unchanged, until the record is taken.
+   * - Line rate
+     - Between two accepted beats at own column 0, with ``pix_valid`` and ``rec_ready`` high in every cycle between them, at most 528 cycles.
+   * - AXI readies and valids
+     - All low in AXI reset.
+   * - ``s_axi_awready``, ``s_axi_wready``
+     - Low from the acceptance of their channel until the write response has been taken.
+   * - ``s_axi_bvalid``, ``s_axi_bresp``
+     - Rises at the first edge after address and data have both been accepted, and not earlier. Never high without an outstanding write. Stays high, with ``bresp`` unchanged, until taken.
+   * - ``s_axi_arready``
+     - Low from the acceptance of a read address until its data has been taken.
+   * - ``s_axi_rvalid``, ``s_axi_rdata``, ``s_axi_rresp``
+     - Rises at the edge after the read address was accepted, and not earlier. Never high without an outstanding read. Stays high, with data and response unchanged, until taken.
+
+The testbench keeps the block's own column count from the accepted beats, following the framing rules of the interface (the first frame start after a core reset is column 0, earlier beats do not count). It prints ``FIGURE line_cycles N``, with N the largest count of ``clk`` cycles between two accepted beats at own column 0 over the lines measured as above, in every run that measured a line. The figure of record is that of the ``workload`` run, where the input is always valid and the record stream always ready.
+
+A watchdog fails the run when no beat, record or AXI transfer has moved and no command has started for 8,000 cycles.
+
+Runs
+----
+
+The list below is the ``plusargs`` list of the testbench in design.json. The cases come from model/make_cases.py, which also writes ``kernel_w4`` and ``kernel_w6`` for builds of the other kernel widths. The testbench cannot override parameters, so only the case of the build's ``KERNEL_WIDTH`` is run, and its first access reads ``INFO``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Plusargs
+     - Covers
+     - Design review findings
+   * - ``+case=workload``
+     - Sustained input, record stream always ready, dense blobs on every line and 16 blobs closing on one line. ``FIGURE line_cycles`` at most 528. Activity for power.
+     - Skid buffer depth, record queue depth
+   * - ``+case=backpressure +backpressure=50 +gaps=20 +seed=1``
+     - Ordinary blobs over several frames with random ``rec_ready`` and gaps in ``pix_valid``, every record matched once and in order. Settings writes with toggled ``bready`` and ``rready``.
+     - Registered ready inputs, skid buffer depth
+   * - ``+case=backpressure +backpressure=85 +gaps=5 +seed=2``
+     - The same with the record queue full most of the time, so that sweeps and the pipeline stop often.
+     - Registered ready inputs, skid buffer depth
+   * - ``+case=histogram``
+     - Columns three apart in adjacent bins of one histogram word, bins at band edges, long runs of one bin, several blocks of 2 lines and other lengths, medians seen in later records, and a block length changed by a frame in mid-block.
+     - Histogram forwarding by word, block length loaded in mid-block
+   * - ``+case=frames``
+     - Coefficients, shift, threshold, K, I0 and class limits changed between frames, blobs on a frame's last image line, frames of eight and nine lines with changed settings.
+     - Settings switched too early, frames of eight or nine lines
+   * - ``+case=overflow``
+     - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. ``DROPPED_RUNS`` and the overflow flag.
+     - Late join with a full table
+   * - ``+case=framing +gaps=10 +seed=3``
+     - Beats before the first frame start, line starts off column 0, a misplaced frame start, and a core reset at column 200 with the stream going on from there. The framing counters.
+     - Core reset in mid-line
+   * - ``+case=core_reset``
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear.
+     - Enables of the sweep and the clear, reset assertion across domains
+   * - ``+case=axi_reset``
+     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start.
+     - Reset assertion across domains
+   * - ``+case=axi``
+     - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. ``bready`` and ``rready`` held high.
+     - Registered ready inputs
+   * - ``+case=axi +backpressure=40 +seed=4``
+     - The same accesses with ``bready`` and ``rready`` toggled.
+     - Registered ready inputs
+   * - ``+case=kernel_w5``
+     - Every coefficient position of the build's kernel width, both signs, shifts with halves rounded up, saturation both ways.
+     - None
+
+The remaining findings of the design review (the IR-drop share, the SRAM clock lead, the skew between the clock pins and line numbers past 4,096) are answered by sign-off, the project's own scripts or the model, not by the testbench.
+
+Simulators
+----------
+
+Sign-off builds the testbench with Verilator (``--binary --timing``) and runs every entry of the list from the repository root. The same runs are made in the four-state simulator, where the X checks above take effect and where the SRAM model tb/models/sram_model.v returns X for a word read and written at the same edge. A missed histogram forward therefore fails ``histogram`` there, while in Verilator the model returns the inverted old word, which fails the same run through its records. tb/models/cells.v models the clock gate cell for both.
+
+Results
+-------
+
+On the RTL of this revision every run passes in both simulators. The twelve runs take about 490,000 ``clk`` cycles together and 14 s in Verilator on one thread, of which ``frames`` takes 3.6 s and ``workload`` 2.7 s. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 517 to 522 elsewhere. The same cases also passed with gaps of 13 to 19% and back-pressure of 55 to 65% on three further seeds each.
+
+What is not tested
+------------------
+
+- Builds with another ``KERNEL_WIDTH``, because the testbench does not override parameters. Their cases exist and run once the width is changed.
+- Line numbers past 4,096 in one frame. Such a frame takes about two million cycles, far beyond the time budget of the runs.
+- A reset that falls during an AXI access, an access lost in an AXI reset, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. The case format executes accesses and resets one after the other, so these meetings cannot be expressed. The specification gives their outcome, and the reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
+- ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
+- Scan shift, which the project's own scan simulation covers.
