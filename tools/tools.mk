@@ -1,0 +1,40 @@
+# TOOLS
+PIN := taskset -c $(CPUS)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# SYNTHESIS
+# $(call synthesize,FILE_LIST,OUT_DIR). A constraint that names nothing (SDC-002) fails the step.
+define synthesize
+THREADS=$(THREADS) $(PIN) gatesyn --run-record $2/run.json tools/synth.tcl $(TOP) $1 $2 > $2/synth.log 2>&1 \
+  || { tail -20 $2/synth.log; exit 1; }
+! grep 'SDC-002' $2/synth.log || { echo "synthesis: a constraint names nothing"; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $2/synth.log
+endef
+
+# PLACE AND ROUTE
+# $(call layout,SCRIPT,INPUT,LOG). A constraint that names nothing (STA warnings "not found") fails the step.
+define layout
+FLOW_INPUT=$2 OUT_DIR=$(FLOW_DIR) $(PIN) laypnr -exit $1 > $3 2>&1 || { tail -30 $3; exit 1; }
+! grep -E '\[WARNING STA-[0-9]+\].* not found' $3 || { echo "$1: a constraint names nothing"; exit 1; }
+grep -E '^(FLOORPLAN|SCAN|PLACE|REPORT) ' $3 || true
+endef
+
+# EQUIVALENCE
+# $(call equivalence,NETLIST,STAGES,DIR). The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below. The scan outputs are taken off both sides, and
+# scan_en is held low, so the comparison is of functional operation.
+define equivalence
+rm -rf $3 && mkdir -p $3/in
+gatesyn ref --top $(TOP) --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out \
+  $(if $(KERNEL_WIDTH),-G KERNEL_WIDTH=$(KERNEL_WIDTH)) -o $3/in/ref.v $(RTL) > $3/ref.log 2>&1 \
+  || { tail -20 $3/ref.log; exit 1; }
+python3 tools/drop_port.py scan_out < $1 > $3/in/netlist.v
+cp -r $2 $3/in/stages
+cp $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $3/in/cells.lib
+cp $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $3/in/sram.lib
+sed -e 's/@TOP@/$(TOP)/g' -e 's/@THREADS@/$(THREADS)/g' tools/eqcheck.yaml > $3/job.yaml
+cd $3 && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
+endef
