@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan and requirements followed, also by reading alone. Each finding below was shown with a concrete failing case. The plan and the specification were fixed for every finding, and each names the testbench run (``+case=NAME``, doc/verification.rst) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Histogram forwarding by bin: columns 4 and 7 of band 0 land in bins 40 and 41 of one word, and column 7's read meets column 4's write on one edge. Comparing bins also forwards band 0's bin 50 into band 1's.
+     - high
+     - Compare word addresses with the three writes in flight, forward the newest whole word, increment one half, write whole words. The simulation SRAM model returns an undefined word on a same-word read and write.
+     - ``histogram`` (adjacent bins three columns apart, band edges), on tb/models/sram_model.v
+   * - A registered copy of ``rec_ready`` sends a record twice, and a registered ``s_axi_bready`` gives two write responses.
+     - high
+     - ``rec_ready`` and every AXI input reach their handshake registers through the interface logic. Outputs stay registered.
+     - ``backpressure`` (random ``rec_ready``), ``axi`` (``bready`` and ``rready`` held and toggled, AW before W and W before AW)
+   * - A two-entry buffer behind the pin register loses one beat at every line-end sweep.
+     - high
+     - Three buffer entries behind the pin register.
+     - ``backpressure`` and ``workload`` (every record matches the model, so no column is lost), with gaps in ``pix_valid``
+   * - Settings switched when a frame's first line reached a unit, so the last rows of frame F were filtered with F+1's coefficients.
+     - medium
+     - Each unit loads its working copy when the new frame's first image line reaches it.
+     - ``frames`` (settings changed between frames, blobs on a frame's last image line)
+   * - A four-entry record queue stretches a 16-blob sweep to 19 to 22 cycles.
+     - medium
+     - Queue depth of at least the size estimator's stages plus three (eight entries). The sweep takes at most 16 cycles.
+     - ``workload`` (16 blobs closing on one line, ``FIGURE line_cycles`` at most 528)
+   * - Enables tied to ``advance`` stop the sweep and the histogram clear after reset.
+     - medium
+     - The sweep and blob table run on ``advance`` or ``sweep_busy``. The clear has its own write enable.
+     - every run with blobs, ``core_reset`` (first medians after reset match the model), gate simulation from random memory contents (sign-off ``gatesim``)
+   * - An asynchronous reset assertion sampled by the other domain gives torn settings or counter reads.
+     - medium
+     - A two-flop synchronizer per reset port, for assertion and release.
+     - ``core_reset`` and ``axi_reset`` (each reset alone in mid-traffic, an access in the first cycle after each reset)
+   * - The block took the whole 3% IR-drop budget, but the chip top adds its own drop.
+     - medium
+     - The limit stays 3% from the block's pins. The grid is designed for 2%, and the integration notes give the top's share.
+     - sign-off ``ir`` figure (first full pass, not yet run)
+   * - A 0.3 ns SRAM clock lead spends half the skew limit and buys no setup.
+     - medium
+     - SRAM clock pins balanced with their registers (at most 0.1 ns early). Hold into the SRAM inputs closed with delay cells.
+     - own clock insertion and skew script at both corners, sign-off hold slack (first full pass, not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With a full table, a run that reaches its blob late is dropped at its first pixel, and the blob is split.
+     - high
+     - A run that starts unjoined takes a run name and keeps its sums outside the table. It claims an entry only if it ends unjoined. Running out of names drops the run and is counted.
+     - ``overflow`` (a late join with the table full)
+   * - A block length loaded in mid-block gives a median at the wrong rank.
+     - medium
+     - A block takes ``BLOCK_LINES`` from the frame of its first binned line and keeps it to its end.
+     - ``histogram`` (a frame with another block length starting in mid-block)
+   * - After a core reset in mid-line, dropped beats advanced the column count, misaligning every later frame.
+     - medium
+     - The column count stays at 0 while beats are dropped. The first frame-start beat is column 0.
+     - ``framing`` (a core reset at column 200 with the stream going on)
+   * - Skew between the ``clk`` and ``axi_clk`` pins is not budgeted, so hold between the domains can fail after block sign-off.
+     - medium
+     - A maximum arrival difference between the two pins is added to the uncertainty between the clocks and stated in the integration notes as a limit the chip top checks.
+     - constraints (clock uncertainty between ``clk`` and ``axi_clk``), sign-off setup and hold slack
+   * - Line numbers past 4096 give a bounding box over the whole range on a merge.
+     - low
+     - Line numbers are modulo 4096, age comes from allocation order, and a merge keeps the older entry's first line and takes the current line as the last.
+     - specification and model. A testbench case would need a frame of more than 4,096 lines (about two million cycles), beyond the testbench's time budget, so it is not run yet.
+   * - Frames of eight or nine lines are processed with the next frame's settings.
+     - medium
+     - A second snapshot is taken when a frame's line 7 is accepted, and the units load from it.
+     - ``frames`` (eight-line and nine-line frames with changed settings)

@@ -1,0 +1,14 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+# VIEW
+# Cells, SRAMs and pins, without the supply grid
+set hidden {Nets/Power Nets/Ground}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 900 {*}$options [file normalize $::env(PICTURE)]
