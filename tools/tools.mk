@@ -38,3 +38,8 @@ cp $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $3/in/sram.lib
 sed -e 's/@TOP@/$(TOP)/g' -e 's/@THREADS@/$(THREADS)/g' tools/eqcheck.yaml > $3/job.yaml
 cd $3 && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
 endef
+
+# SIMULATION
+# $(call simulator,TOP) is the four-state simulator's command for one testbench, to be followed by a file list and
+# plusargs. Specify blocks are off, so the kit's cells switch without delay.
+simulator = taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) -nospecify --top $1 -f
