@@ -103,3 +103,16 @@ cases:
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test
+
+# OWN CHECKS
+CHECKS_DIR := $(BUILD)/checks
+CHECK_CPUS ?= 8-11
+CHECK_THREADS ?= 4
+
+.PHONY: scan-shift x-check
+
+scan-shift: $(PLACED_DB)
+	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(PLACED_NETLIST) $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)
+
+x-check: $(NETLIST)
+	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)
