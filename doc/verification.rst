@@ -147,13 +147,13 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - The same with the record queue full most of the time, so that sweeps and the pipeline stop often.
      - Registered ready inputs, skid buffer depth
    * - ``+case=histogram``
-     - Columns three apart in adjacent bins of one histogram word, bins at band edges, long runs of one bin, several blocks of 2 lines and other lengths, medians seen in later records, and a block length changed by a frame in mid-block.
+     - Columns three apart in adjacent bins of one histogram word, bins at band edges, long runs of one bin, several blocks of 2 lines and other lengths, medians seen in later records, and a block length changed by a frame in mid-block. A block of 64 lines whose columns cycle through three histogram words, so that counts above 1,024 are taken from the oldest write in flight and decide the median.
      - Histogram forwarding by word, block length loaded in mid-block
    * - ``+case=frames``
      - Coefficients, shift, threshold, K, I0 and class limits changed between frames, blobs on a frame's last image line, frames of eight and nine lines with changed settings.
      - Settings switched too early, frames of eight or nine lines
    * - ``+case=overflow``
-     - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. ``DROPPED_RUNS`` and the overflow flag.
+     - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. Every run name bound to a blob that a later merge moves, every table entry merged as the younger one and read again, a chain of two merges on one run, a dropped run that reaches column 511 while entries are free, joins to the up-left pixel of a named run, a diagonal join at columns 509 and 510, and separate runs at columns 0 and 511 of one line. ``DROPPED_RUNS`` and the overflow flag.
      - Late join with a full table
    * - ``+case=framing +gaps=10 +seed=3``
      - Beats before the first frame start, line starts off column 0, a misplaced frame start, and a core reset at column 200 with the stream going on from there. The framing counters.
@@ -165,7 +165,7 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start.
      - Reset assertion across domains
    * - ``+case=axi``
-     - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. ``bready`` and ``rready`` held high.
+     - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. Every coefficient written with its own value, read back after all other settings have been written, and used in a frame. ``bready`` and ``rready`` held high.
      - Registered ready inputs
    * - ``+case=axi +backpressure=40 +seed=4``
      - The same accesses with ``bready`` and ``rready`` toggled.
@@ -184,7 +184,46 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators. The twelve runs take about 490,000 ``clk`` cycles together and 14 s in Verilator on one thread, of which ``frames`` takes 3.6 s and ``workload`` 2.7 s. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 517 to 522 elsewhere. The same cases also passed with gaps of 13 to 19% and back-pressure of 55 to 65% on three further seeds each.
+On the RTL of this revision every run passes in both simulators. The twelve runs take about 640,000 ``clk`` cycles together and 14 to 15 s in Verilator on one thread, of which ``frames`` takes 3.2 s and ``histogram`` and ``workload`` 2.4 s each. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each.
+
+Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. The three survivors change no output, although the proof gave up on them:
+
+- The zero label that the filter gives as ``label_up_right`` at column 511 with bit 1 set. The valid bit stays clear, so the label still resolves to nothing.
+- Bit 0 of ``current_label_left`` stuck at 1 during a sweep. The column held during a sweep is always column 0 of the next line, whose up-left label is zero, so the label stays invalid.
+- The comparison with the younger entry of the last merge inverted in ``primary_now``. The primary label is used only at a run's first pixel, and a merge on the column before is possible only at column 511, after which the sweep clears the record of the last merge.
+
+Own checks
+----------
+
+Two checks of our own cover what sign-off does not: the scan chains of the layout and unknown outputs after reset. Each is a make target that runs the four-state simulator and writes one figure and a verdict (``PASS`` or ``FAIL``) to build/checks/NAME.txt. A missing input, a crash or a missing figure gives ``FAIL``.
+
+Scan shift (``make scan-shift``)
+  tb/scan_shift_tb.sv drives the placed netlist, with its chains stitched, on the kit's cell models and the SRAM model. ``scan_mode`` and ``scan_en`` are high, both reset ports are high, and both clocks toggle together at the shift period of 40 ns. A random pattern is shifted into all eight chains at once. Since the flops start unknown, each ``scan_out`` must turn known after exactly as many shifts as the chain report of the placement gives for its chain, and then return the pattern bit for bit for 128 shifts past the longest chain. ``scan_chains_flushed`` counts the chains that do so and must be 8. The netlist is taken before the clock tree and its cells have no delay, so shift timing is left to sign-off's shift mode.
+
+X check (``make x-check``)
+  tb/x_check_tb.sv runs the RTL and then the synthesized netlist from an unknown state. Both reset ports are low for 16 ``clk`` cycles and then released, with both clocks running and every other input at 0. From the eighth ``clk`` cycle, when both synchronized resets have acted, until 600 cycles after the release, the seven control outputs (``pix_ready``, ``rec_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``) are sampled in every cycle. ``x_outputs_after_reset`` counts those found unknown in any sample, over both runs, and must be 0. At the end of each run every output bit must be known as well.
+
+Each check was seen to fail on a bad input:
+
+- ``scripts/scan_shift`` on a copy of the placed netlist in which the scan input of ``u_background.applied_medians[0]`` (chain 1) was tied low. Chain 1 turned known after 200 shifts instead of 992 and 54 of 129 bits differed, so ``scan_chains_flushed`` was 7.
+- ``scripts/scan_shift`` on a copy of the chain report that gave chain 5 one flop too many. Chain 5 turned known one shift early and 62 bits differed, so ``scan_chains_flushed`` was 7.
+- ``scripts/scan_shift`` with no chain report. The check failed without a run.
+- ``scripts/x_check`` on a copy of the synthesized netlist in which the reset pin of the ``s_axi_bvalid`` register was tied high. ``s_axi_bvalid`` was unknown from cycle 8 and ``s_axi_awready`` and ``s_axi_wready`` from cycle 21, so ``x_outputs_after_reset`` was 3.
+
+.. list-table:: Results on this revision (placed netlist with chains of 991 and 992 flops)
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - ``scan-shift``
+     - ``scan_chains_flushed`` 8
+     - ``PASS``
+   * - ``x-check``
+     - ``x_outputs_after_reset`` 0
+     - ``FAIL``
+
+The X check fails on ``rec_data``, whose 128 bits are still unknown after 600 idle cycles in both the RTL and the netlist. The record register has no reset and its clock gate opens only when a record is loaded, so it holds X until the first record. The interface leaves ``rec_data`` open while ``rec_valid`` is low, and the testbench does not judge it then, but this check requires every output to be known.
 
 What is not tested
 ------------------

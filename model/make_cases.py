@@ -371,6 +371,28 @@ def case_histogram(directory):
             histogram_line(image, line, levels, random_source)
         case.comment(f"frame {number}, BLOCK_LINES {block_lines}")
         case.frame(image)
+
+    # Columns cycle through bins 40, 42 and 45 of three words, so every read takes the write
+    # three columns back and the counts of bins 40 and 42 pass 1024 within the block.
+    # The median is bin 42, and a lost 1024 in both even bins would move it to bin 45.
+    case.settings(block_lines=64)
+    image = FrameImage(64)
+    for line in range(image.image_lines):
+        for column in range(COLUMNS):
+            image.set(line, column, (130, 162, 210)[column % 3] + (column + line) % 7)
+    case.comment("block of 64 lines forwarded from the oldest write")
+    case.frame(image)
+
+    case.settings(block_lines=2)
+    image = FrameImage(6)
+    for line in range(image.image_lines):
+        for column in range(COLUMNS):
+            image.set(line, column, 20)
+    for band in range(8):
+        for line in (2, 3):
+            image.set(line, 64 * band + 30, 3000 + 37 * band + 5 * line)
+    case.comment("blobs under the medians of the long block")
+    case.frame(image)
     case.flush()
     case.read_counters()
     return case.save(directory)
@@ -479,6 +501,55 @@ def case_overflow(directory):
     paint(image, [(1, column) for column in range(300, 332, 4)])
     paint(image, [(2, column) for column in range(100, 148, 4)])
     case.comment("names held over a line")
+    case.frame(image)
+
+    image = FrameImage(10)
+
+    # A diagonal join at columns 509 and 510, separate runs at both ends of line 3, and a
+    # line that starts at column 1 under a pixel at column 0 after a sweep that retires a blob
+    paint(image, [(0, 510), (1, 509), (2, 0), (3, 0), (3, 511), (7, 300), (8, 0), (9, 1)])
+
+    # A run whose only neighbour is the up-left pixel of a named run
+    paint(image, rectangle([0], range(10, 13)) + rectangle([1], range(13, 15)))
+
+    # Blob B is younger than A. The run that meets B late binds its name to B, the merge
+    # on line 3 moves B into A, and line 4 must then resolve that name to A.
+    paint(image, rectangle(range(0, 3), range(60, 63)) + rectangle(range(1, 3), range(50, 53)))
+    paint(image, rectangle([3], range(45, 50)) + rectangle([3], range(51, 60)) + rectangle([4], range(44, 48)))
+
+    # U shape whose younger right arm is read for several columns after the merge
+    paint(image, rectangle(range(0, 4), [100, 101]) + rectangle(range(1, 4), range(106, 113)) + rectangle([4], range(100, 113)))
+
+    # Three arms allocated right to left and joined by one run. The next line reads
+    # labels of all three arms, so the alias of the first merge must follow the second.
+    paint(image, rectangle(range(0, 5), [220, 221]) + rectangle(range(1, 5), [210, 211]) + rectangle(range(2, 5), [200, 201]))
+    paint(image, rectangle([5], range(200, 222)) + rectangle([6], range(201, 205)) + rectangle([6], range(209, 215)) + rectangle([6], range(219, 223)))
+    case.comment("diagonal joins, names and aliases redirected by merges")
+    case.frame(image)
+
+    # Blob B is a bar with eighteen teeth, younger than blob A on its right. On line 4 sixteen
+    # runs start between the teeth, take names 0 to 15 and meet B late, so every name is bound
+    # to B. The last run under B then merges B into A, which must move all sixteen names to A
+    # before line 5 reads them. The run that ends after column 511 finds no name and is dropped
+    # while the table is almost empty.
+    image = FrameImage(6)
+    paint(image, rectangle(range(0, 4), range(360, 366)))
+    paint(image, rectangle([1], range(0, 346)))
+    paint(image, rectangle([2, 3], [column for tooth in range(18) for column in (20 * tooth, 20 * tooth + 1)]))
+    paint(image, rectangle([4], [column for run in range(16) for column in range(20 * run + 3, 20 * run + 20)]))
+    paint(image, rectangle([4], range(340, 360)) + rectangle([4], range(505, 512)))
+    paint(image, rectangle([5], [column for run in range(16) for column in range(20 * run + 5, 20 * run + 9)]))
+    case.comment("every name bound to a blob that is then merged, dropped run at the line end")
+    case.frame(image)
+
+    # A bar on line 1 meets sixteen teeth of four columns, entries 0 to 15 in age order, and
+    # merges teeth 1 to 15 in turn. The bar reads each merged tooth for two more columns.
+    # On lines 3 to 7 entry 0 is freed and taken again by the younger arm of a U.
+    image = FrameImage(8)
+    paint(image, rectangle([0], [column for tooth in range(16) for column in range(6 * tooth, 6 * tooth + 4)]))
+    paint(image, rectangle([1], range(0, 94)))
+    paint(image, [(3, 150)] + rectangle(range(3, 8), [200, 201]) + rectangle(range(5, 7), range(204, 210)) + rectangle([7], range(200, 210)))
+    case.comment("every entry merged as the younger one and read again")
     case.frame(image)
 
     case.flush()
@@ -707,6 +778,29 @@ def case_axi(directory):
     case.wait_records()
     for address in [STATUS] + counter_addresses:
         case.read(address)
+
+    # The other settings are written after the coefficients with low six bits of 0 or 3,
+    # which no coefficient has, so a write that also reaches a coefficient shows in its read.
+    case.comment("distinct coefficients, the other settings written after them, and a frame that uses them")
+    magnitudes = [magnitude for magnitude in range(1, 32) if magnitude != 3]
+    random_source.shuffle(magnitudes)
+    kernel = [[0] * width for _ in range(KERNEL_ROWS)]
+    for row in range(KERNEL_ROWS):
+        for column in range(width):
+            magnitude = magnitudes.pop()
+            kernel[row][column] = -magnitude if (row + column) % 3 == 2 else magnitude
+    case.settings(kernel=kernel)
+    case.settings(block_lines=0x100, shift=0x43, threshold=0x0FC0, size_k=0x0140, size_i0=0x1000, limits=[0x40 * index for index in range(1, 8)])
+    for row in range(KERNEL_ROWS):
+        for column in range(width):
+            case.read(coef_address(row, column))
+
+    image = FrameImage(6)
+    for line, column in [(1, 40), (1, 200), (3, 120), (3, 300), (4, 305), (5, 480)]:
+        image.set(line, column, 900 + 7 * column + 50 * line)
+    case.frame(image)
+    case.flush()
+    case.read_counters()
     return case.save(directory)
 
 
