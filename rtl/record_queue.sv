@@ -105,8 +105,12 @@ module record_queue (
     .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    rec_data <= head_record;
+  // Reset so the port is known before the first record, as every other output is
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n)
+      rec_data <= '0;
+    else
+      rec_data <= head_record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
