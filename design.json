@@ -72,7 +72,7 @@
       "+case=axi_reset",
       "+case=axi",
       "+case=axi +backpressure=40 +seed=4",
-      "+case=kernel_w5"
+      "+case=kernel_w4"
     ]
   },
   "spec": "doc/specification.rst",

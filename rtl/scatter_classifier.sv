@@ -1,6 +1,6 @@
 // One tap of the darkfield defect-scatter classifier.
 module scatter_classifier #(
-  parameter int KERNEL_WIDTH = 5
+  parameter int KERNEL_WIDTH = 4
 ) (
   input  logic         clk,
   input  logic         axi_clk,
