@@ -23,15 +23,34 @@ PLACED_DEF := $(FLOW_DIR)/$(TOP).placed.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP).placed.v
 REPORT := $(FLOW_DIR)/reports/timing.txt
 PICTURE := runs/$(TOP)_placed.png
+CTS_DB := $(FLOW_DIR)/$(TOP).cts.odb
+GROUTE_DB := $(FLOW_DIR)/$(TOP).groute.odb
+ROUTED_DB := $(FLOW_DIR)/$(TOP).routed.odb
+ECO_DB := $(FLOW_DIR)/$(TOP).eco.odb
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef .sdc)
+CHECKS_DIR := $(BUILD)/checks
+ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place eq early check-floorplan picture ci-flow clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds views eq early check-floorplan check-final clock-tree \
+        picture routed-picture ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DB) $(REPORT)
+cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTED_DB)
+eco: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 # STAMPS
 # A stage is redone when the content of its inputs or settings changes, whatever their dates.
@@ -66,6 +85,55 @@ $(FLOW_DIR)/report.sha: $(PLACED_DB) FORCE
 $(REPORT): $(FLOW_DIR)/report.sha
 	$(call layout,flow/report.tcl,$(PLACED_DB),$(FLOW_DIR)/report.log)
 
+# CLOCK TREES
+$(FLOW_DIR)/cts.sha: $(PLACED_DB) FORCE
+	@$(call stamp,$@,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc,)
+
+$(CTS_DB): $(FLOW_DIR)/cts.sha
+	$(call layout,flow/cts.tcl,$(PLACED_DB),$(FLOW_DIR)/cts.log)
+
+# ROUTING
+$(FLOW_DIR)/groute.sha: $(CTS_DB) FORCE
+	@$(call stamp,$@,$< flow/setup.tcl flow/global_route.tcl constraints/func.sdc,)
+
+$(GROUTE_DB): $(FLOW_DIR)/groute.sha
+	$(call layout,flow/global_route.tcl,$(CTS_DB),$(FLOW_DIR)/groute.log)
+
+$(FLOW_DIR)/route.sha: $(GROUTE_DB) FORCE
+	@$(call stamp,$@,$< flow/setup.tcl flow/route.tcl constraints/func.sdc,)
+
+$(ROUTED_DB): $(FLOW_DIR)/route.sha
+	$(call layout,flow/route.tcl,$(GROUTE_DB),$(FLOW_DIR)/route.log)
+
+# ECO
+$(FLOW_DIR)/eco.sha: $(ROUTED_DB) FORCE
+	@$(call stamp,$@,$< flow/setup.tcl flow/eco.tcl constraints/func.sdc,)
+
+$(ECO_DB): $(FLOW_DIR)/eco.sha
+	$(call layout,flow/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/eco.log)
+
+$(FINAL_DEF): $(ECO_DB)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_DIR)/$(TOP).eco.def $@
+
+# GDS
+# The merge reads the DEF beside the GDS it writes, so the LEF paths of the layer setup hold.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	grep '^GDS ' $(FINAL_DIR)/gds.log
+
+# VIEWS
+# Each Liberty view comes from a session that has only its own corner loaded.
+$(VIEWS_DIR)/views.sha: $(ECO_DB) FORCE
+	@$(call stamp,$@,$< flow/views.tcl constraints/func.sdc,)
+
+$(VIEWS): $(VIEWS_DIR)/views.sha
+	mkdir -p $(VIEWS_DIR)
+	$(call views,all,$(ECO_DB),$(VIEWS_DIR)/views.log)
+	$(call views,slow,$(ECO_DB),$(VIEWS_DIR)/views_slow.log)
+	$(call views,fast,$(ECO_DB),$(VIEWS_DIR)/views_fast.log)
+
 # CHECKS
 eq: $(PLACED_DB)
 	$(call equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
@@ -75,6 +143,14 @@ early: $(PLACED_DB)
 
 check-floorplan: $(PLACED_DB)
 	PLACED_DEF=$(PLACED_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-final: $(FINAL_DEF)
+	PLACED_DEF=$(FINAL_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+
+clock-tree: $(FINAL_DEF) $(VIEWS)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/clock_tree.txt \
+	  $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
 
 ci-flow:
 	$(MAKE) place
@@ -87,8 +163,25 @@ $(PICTURE): $(PLACED_DB) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
+	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# SIGN-OFF
+# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run. All of them run
+# whatever the others give, and the target fails if any failed.
+signoff: $(FINAL_GDS) $(VIEWS)
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) x-check || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4
@@ -116,3 +209,21 @@ scan-shift: $(PLACED_DB)
 
 x-check: $(NETLIST)
 	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)
+
+# LONG RUN
+# A frame of over 4096 image lines takes two million cycles, too long for the testbench's twelve runs.
+BENCH_DIR := $(BUILD)/bench
+BENCH := $(BENCH_DIR)/scatter_classifier_tb
+
+.PHONY: test-long
+
+$(BENCH): $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_DIR)/obj \
+	  --top-module scatter_classifier_tb $(RTL) tb/models/sram_model.v tb/models/cells.v tb/scatter_classifier_tb.sv \
+	  -o $(abspath $(BENCH)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+test-long: $(BENCH)
+	$(BENCH) +case=wrap +period_ns=8.51 > $(BENCH_DIR)/wrap.log 2>&1 || true
+	tail -3 $(BENCH_DIR)/wrap.log
+	test "$$(grep -v '^- ' $(BENCH_DIR)/wrap.log | tail -1)" = "BENCH PASS"

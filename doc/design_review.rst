@@ -81,7 +81,7 @@ Second review
    * - Line numbers past 4096 give a bounding box over the whole range on a merge.
      - low
      - Line numbers are modulo 4096, age comes from allocation order, and a merge keeps the older entry's first line and takes the current line as the last.
-     - specification and model. A testbench case would need a frame of more than 4,096 lines (about two million cycles), beyond the testbench's time budget, so it is not run yet.
+     - ``make test-long`` (``+case=wrap``: a U whose arms start at lines 4,094 and 4,096 and join at 4,100), outside the twelve runs because it takes two million cycles
    * - Frames of eight or nine lines are processed with the next frame's settings.
      - medium
      - A second snapshot is taken when a frame's line 7 is accepted, and the units load from it.

@@ -174,7 +174,7 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - Every coefficient position of the build's kernel width, both signs, shifts with halves rounded up, saturation both ways.
      - None
 
-The remaining findings of the design review (the IR-drop share, the SRAM clock lead, the skew between the clock pins and line numbers past 4,096) are answered by sign-off, the project's own scripts or the model, not by the testbench.
+The remaining findings of the design review (the IR-drop share, the SRAM clock lead, and the skew between the clock pins) are answered by sign-off and the project's own scripts, not by the testbench. Line numbers past 4,096 are answered by the long run below.
 
 Simulators
 ----------
@@ -225,11 +225,16 @@ Each check was seen to fail on a bad input:
 
 The X check fails on ``rec_data``, whose 128 bits are still unknown after 600 idle cycles in both the RTL and the netlist. The record register has no reset and its clock gate opens only when a record is loaded, so it holds X until the first record. The interface leaves ``rec_data`` open while ``rec_valid`` is low, and the testbench does not judge it then, but this check requires every output to be known.
 
+Long run
+--------
+
+``make test-long`` builds the testbench with Verilator and runs ``+case=wrap``: one frame of 4,106 image lines in which a U-shaped blob has arms starting at image lines 4,094 and 4,096 that join on line 4,100, and a second blob crosses line 4,095 to 4,096. The U must leave with first line 4,094 and last line 4 (modulo 4,096). The run takes about 2.1 million cycles and 36 s.
+
 What is not tested
 ------------------
 
 - Builds with another ``KERNEL_WIDTH``, because the testbench does not override parameters. Their cases exist and run once the width is changed.
-- Line numbers past 4,096 in one frame. Such a frame takes about two million cycles, far beyond the time budget of the runs.
+- Line numbers past 4,096 in the twelve runs. Such a frame takes about two million cycles, far beyond their time budget, so ``make test-long`` runs it apart (below). It is not part of sign-off's bench, mutants or coverage, and CI does not run it.
 - A reset that falls during an AXI access, an access lost in an AXI reset, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. The case format executes accesses and resets one after the other, so these meetings cannot be expressed. The specification gives their outcome, and the reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
 - Scan shift, which the project's own scan simulation covers.

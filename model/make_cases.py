@@ -875,6 +875,38 @@ def case_kernel(directory, width):
     return case.save(directory)
 
 
+def case_wrap(directory):
+    """A frame of over 4096 image lines, for the long run outside the testbench's twelve."""
+    case = CaseWriter("wrap")
+    case.settings(shift=0, threshold=1000, size_k=0x0100, size_i0=0, limits=[1, 2, 3, 4, 5, 6, 7], kernel=centre_kernel(KERNEL_WIDTH))
+
+    # Each image line's sum comes from stage 7 alone, on frame line (image line + 7)
+    image_lines = 4106
+    content = {}
+    for line in range(4094, 4101):
+        content.setdefault(line, {})[100] = 3000
+    for line in range(4096, 4101):
+        content.setdefault(line, {})[110] = 3000
+    for column in range(100, 111):
+        content.setdefault(4100, {})[column] = 3000
+    for line in range(4093, 4099):
+        content.setdefault(line, {})[300] = 2000
+    for line in (2, 3):
+        content.setdefault(line, {})[400] = 2500
+
+    case.comment(f"frame of {image_lines} image lines: a U whose arms start at lines 4094 and 4096 and join at 4100")
+    for frame_line in range(FILL_LINES + image_lines):
+        pixels = content.get(frame_line - FILL_LINES, {})
+        for column in range(COLUMNS):
+            data = pixels.get(column, 0) << (12 * (STAGES - 1))
+            if column == 0:
+                data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
+            case.beat(data)
+    case.flush()
+    case.read_counters()
+    return case.save(directory)
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -888,6 +920,7 @@ CASES = {
     "kernel_w4": lambda directory: case_kernel(directory, 4),
     "kernel_w5": lambda directory: case_kernel(directory, 5),
     "kernel_w6": lambda directory: case_kernel(directory, 6),
+    "wrap": case_wrap,
 }
 
 
