@@ -188,3 +188,53 @@ Labels between filter and segmenter. With the output beat of column c of segment
 Records between segmenter, size estimator and queue. The segmenter sends a retired blob to the size estimator as a one-cycle ``blob_valid`` with its fields (``blob_flags`` in record order, bit 0 ``edge_left`` to bit 6 ``overflow``). The size estimator sends the full record to the queue a fixed number of cycles later. The segmenter starts with ``QUEUE_DEPTH`` credits, spends one per retired blob and gets one back with each ``record_credit``.
 
 Settings between units. The settings bus is ordered ``{block_lines[8:0], filter_shift[4:0], threshold[14:0], coefficients, size_k[15:0], size_i0[31:0], class_limits}``. Coefficient (i, k) is at bits 6(W i + k) + 5 to 6(W i + k) of ``coefficients``, and limit i (1 to 7) at bits 12 i - 1 to 12 i - 12 of ``class_limits``. ``size_load`` is a one-cycle pulse from the segmenter when the first image line of a frame reaches it.
+
+Size
+----
+
+The cell counts below come from synthesizing each unit alone at the slow corner and 8.51 ns, and the registers from the flat netlist of the whole block at ``KERNEL_WIDTH`` 4 (commit 607f28d). The flat netlist holds 32,462 cells, of which 1,322 are buffers that synthesis adds between units, so 31,140 cells of logic against the specification's estimate of 31,000. The width was chosen as the one nearest that estimate: the whole block synthesized to 31,150, 33,478 and 35,615 cells without buffers at widths 4, 5 and 6. Each kernel column costs about 2,200 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, alone
+     - Registers
+   * - input stage
+     - 1,519
+     - 584
+   * - TDI accumulator
+     - 945
+     - 498
+   * - background
+     - 1,976
+     - 588
+   * - matched filter, width 4
+     - 9,259
+     - 762
+   * - segmenter and blob table
+     - 9,970
+     - 2,833
+   * - size estimator
+     - 3,310
+     - 665
+   * - record queue
+     - 2,115
+     - 1,066
+   * - registers
+     - 1,956
+     - 373
+   * - settings snapshots
+     - about 600
+     - 562
+
+The segmenter and the record path are larger than planned (16 table entries of 108 bits with two read ports, the run names and a second table stage, and records carried through the size estimator's stages), and the filter smaller, since the width came down to 4.
+
+Budgets
+-------
+
+- SRAM read: 6.62 ns clock to ``DOUT`` at the slow corner, 6.95 ns with the 5% derate, leaves 8.51 - 0.25 - 6.95 = 1.31 ns for the wire to a register at the pins and its setup. ``DOUT`` therefore goes straight into a register.
+- Record stream: ``rec_ready`` arrives 4.25 ns into the cycle and has 8.51 - 4.25 - 0.25 = 4.01 ns to the queue's read pointer and output enables.
+- AXI inputs: 8.5 ns of the 17.02 ns period, which leaves 8.27 ns to the handshake registers.
+- Between the clocks: every path from ``axi_clk`` to ``clk`` registers, or back, is one ``clk`` period (8.51 ns) with 100 ps more uncertainty for the arrival difference of the two clock pins (doc/integration.rst).
+- Line rate: 512 columns and a sweep of at most 16 cycles give 528 cycles a line, 4.49 us at 117.5 MHz.
