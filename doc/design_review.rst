@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan and requirements followed, also by reading alone. Each finding below was shown with a concrete failing case. The plan and the specification were fixed for every finding, and each names the testbench run (``+case=NAME``, doc/verification.rst) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan and requirements followed, also by reading alone. Each finding below was shown with a concrete failing case. The plan and the specification were fixed for every finding, and each names the testbench run (``+case=NAME``, described in *Verification*) or flow run that covers it.
 
 First review
 ------------

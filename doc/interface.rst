@@ -1,7 +1,7 @@
 Interface of scatter_classifier
 ===============================
 
-The block has two clocks, four streams of ports and one set of registers. Everything seen at the ports and in the registers is specified here, fully enough to verify from. The function behind them is in the specification (doc/specification.rst, sections Function and Segmentation).
+The block has two clocks, four streams of ports and one set of registers. Everything seen at the ports and in the registers is specified here, fully enough to verify from. The function behind them is in the specification (*Specification of scatter_classifier*, sections Function and Segmentation).
 
 Clocks and resets
 -----------------

@@ -1,7 +1,7 @@
 Specification of scatter_classifier
 ===================================
 
-The block is one tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC. The chip carries four instances, one per 512-column tap of the TDI sensor. Each takes the eight stage pixels of every column, sums the TDI stages, removes the background, runs a 5-row matched filter, segments the filtered image into blobs and sends one 128-bit record per blob. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs. The ports, registers and record format are in doc/interface.rst. The Python model in model/ follows this text bit for bit, and where the two differ this text rules.
+The block is one tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC. The chip carries four instances, one per 512-column tap of the TDI sensor. Each takes the eight stage pixels of every column, sums the TDI stages, removes the background, runs a 5-row matched filter, segments the filtered image into blobs and sends one 128-bit record per blob. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs. The ports, registers and record format are in *Interface of scatter_classifier*. The Python model in model/ follows this text bit for bit, and where the two differ this text rules.
 
 Function
 --------
@@ -86,7 +86,7 @@ Run names bound a late join. A run that meets its blob late keeps it only if a n
 
 At the end of every segmenter line L the sweep runs:
 
-1. Each blob that was not touched on line L is retired, in ascending entry order, and its entry is freed. It leaves as a record (doc/interface.rst, Record format) with edge_left = (first column = 0), edge_right = (last column = 511), edge_bottom = (line L is not an image line), overflow = the frame's overflow flag.
+1. Each blob that was not touched on line L is retired, in ascending entry order, and its entry is freed. It leaves as a record (*Interface of scatter_classifier*, Record format) with edge_left = (first column = 0), edge_right = (last column = 511), edge_bottom = (line L is not an image line), overflow = the frame's overflow flag.
 2. Aliases made on line L - 1 and names taken on line L - 1 are freed.
 3. Every touched bit is cleared.
 
@@ -118,7 +118,7 @@ The input stage has a pin register and a three-entry buffer, so that ``pix_ready
 Settings
 --------
 
-The settings registers are in the ``axi_clk`` domain. The core reads them at two copy points (doc/interface.rst, Settings and frames), both on ``clk`` edges that are also ``axi_clk`` edges or between them, as synchronous paths of one ``clk`` period. The filter loads its coefficients and shift when the first image line of a frame becomes the centre row of the filter's multipliers. The segmenter loads its threshold, and the size estimator its K, I0 and class limits, when the first image line of a frame reaches the segmenter. At that point the last blob of the previous frame has been retired at least six lines earlier.
+The settings registers are in the ``axi_clk`` domain. The core reads them at two copy points (*Interface of scatter_classifier*, Settings and frames), both on ``clk`` edges that are also ``axi_clk`` edges or between them, as synchronous paths of one ``clk`` period. The filter loads its coefficients and shift when the first image line of a frame becomes the centre row of the filter's multipliers. The segmenter loads its threshold, and the size estimator its K, I0 and class limits, when the first image line of a frame reaches the segmenter. At that point the last blob of the previous frame has been retired at least six lines earlier.
 
 Units
 -----
@@ -236,5 +236,5 @@ Budgets
 - SRAM read: 6.62 ns clock to ``DOUT`` at the slow corner, 6.95 ns with the 5% derate, leaves 8.51 - 0.25 - 6.95 = 1.31 ns for the wire to a register at the pins and its setup. ``DOUT`` therefore goes straight into a register.
 - Record stream: ``rec_ready`` arrives 4.25 ns into the cycle and has 8.51 - 4.25 - 0.25 = 4.01 ns to the queue's read pointer and output enables.
 - AXI inputs: 8.5 ns of the 17.02 ns period, which leaves 8.27 ns to the handshake registers.
-- Between the clocks: every path from ``axi_clk`` to ``clk`` registers, or back, is one ``clk`` period (8.51 ns) with 100 ps more uncertainty for the arrival difference of the two clock pins (doc/integration.rst).
+- Between the clocks: every path from ``axi_clk`` to ``clk`` registers, or back, is one ``clk`` period (8.51 ns) with 100 ps more uncertainty for the arrival difference of the two clock pins (*Integration notes*, Clocks).
 - Line rate: 512 columns and a sweep of at most 16 cycles give 528 cycles a line, 4.49 us at 117.5 MHz.
