@@ -611,7 +611,8 @@ module scatter_classifier_tb;
       if (rec_data !== last_rec_data)
         fail($sformatf("rec_data changed from %032h to %032h before the record was taken", last_rec_data, rec_data));
     end
-    if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+    // Outputs mean nothing until the first reset has acted, whatever the start state
+    if (core_known && rec_valid === 1'b1 && rec_ready === 1'b1) begin
       check_record(rec_data);
       idle_cycles = 0;
     end
@@ -674,6 +675,12 @@ module scatter_classifier_tb;
     in_reset = (axi_rst_n === 1'b0) ? axi_low >= RESET_ACTS : axi_high <= RESET_HOLDS;
     if (axi_rst_n === 1'b0 && axi_low >= RESET_ACTS)
       axi_known = 1'b1;
+
+    // Outputs mean nothing until the first reset has acted, whatever the start state
+    if (!axi_known) begin
+      remember_axi_outputs();
+      return;
+    end
 
     // Known outputs
     if (axi_known) begin
@@ -759,6 +766,10 @@ module scatter_classifier_tb;
     if (read_data_fire)
       read_taken = 1'b0;
 
+    remember_axi_outputs();
+  endtask
+
+  task automatic remember_axi_outputs();
     last_bvalid = s_axi_bvalid;
     last_bready = s_axi_bready;
     last_bresp = s_axi_bresp;
