@@ -32,7 +32,6 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef .sdc)
-CHECKS_DIR := $(BUILD)/checks
 ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
@@ -117,7 +116,6 @@ $(FINAL_DEF): $(ECO_DB)
 	cp $(FLOW_DIR)/$(TOP).eco.def $@
 
 # GDS
-# The merge reads the DEF beside the GDS it writes, so the LEF paths of the layer setup hold.
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
@@ -128,7 +126,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 $(VIEWS_DIR)/views.sha: $(ECO_DB) FORCE
 	@$(call stamp,$@,$< flow/views.tcl constraints/func.sdc,)
 
-$(VIEWS): $(VIEWS_DIR)/views.sha
+$(VIEWS) &: $(VIEWS_DIR)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	$(call views,all,$(ECO_DB),$(VIEWS_DIR)/views.log)
 	$(call views,slow,$(ECO_DB),$(VIEWS_DIR)/views_slow.log)
@@ -148,7 +146,7 @@ check-final: $(FINAL_DEF)
 	PLACED_DEF=$(FINAL_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 
 clock-tree: $(FINAL_DEF) $(VIEWS)
-	mkdir -p $(CHECKS_DIR)
+	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/clock_tree.txt
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/clock_tree.txt \
 	  $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
 
@@ -160,11 +158,11 @@ ci-flow:
 
 # PICTURE
 $(PICTURE): $(PLACED_DB) flow/picture.tcl
-	PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit flow/picture.tcl \
 	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF

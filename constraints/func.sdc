@@ -7,6 +7,13 @@ create_clock -name axi_clk -period 17.02 -waveform {0 8.51} [get_ports axi_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Paths between the two clocks carry 100 ps more uncertainty, for setup and for hold, because the block cannot
+# see the arrival difference of its two clock pins. The chip top keeps that difference within 100 ps.
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.35 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

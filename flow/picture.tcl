@@ -11,4 +11,4 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 900 {*}$options [file normalize $::env(PICTURE)]
+save_image -width $::env(PICTURE_WIDTH) {*}$options [file normalize $::env(PICTURE)]

@@ -229,6 +229,12 @@ proc stitch_scan_chains {count report} {
     set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
+
+    # Synthesis named the tie net after the port it fed. Where that net still feeds other logic, it is renamed,
+    # since a netlist would read it as the port and give the port two drivers.
+    if {[$old getName] eq [$port getName]} {
+      $old rename "scan_out_tie_$chain"
+    }
     set net [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $net
     set buffer [new_cell sg13g2_buf_4 "scan_out_buffer_$chain" [lindex $previous 0]]

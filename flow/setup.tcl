@@ -21,19 +21,24 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
   read_verilog $::env(FLOW_INPUT)
   link_design $top
 }
-read_sdc constraints/func.sdc
 
-# SCAN ENABLE
+# CONSTRAINTS
 # The layout is timed with the scan enable free, so that repair buffers it and the shift paths get hold repair
 # along with the functional ones. The sign-off modes hold it low in functional operation and high in shift.
 # It switches only between shift and capture, where the 40 ns test cycle leaves 24 ns after the tester's 16 ns,
 # so its paths get three core periods here, 21.3 ns after the port budget.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path 3 -setup -end -from [get_ports scan_en]
-set_multicycle_path 2 -hold -end -from [get_ports scan_en]
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path 3 -setup -end -from [get_ports scan_en]
+  set_multicycle_path 2 -hold -end -from [get_ports scan_en]
+}
+read_constraints
 
 # PARASITICS
+# With the extraction rules named, placement and route estimates follow the extraction that routing will see.
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # CELLS
 # Clock gates and hold cells are placed on purpose, so repair keeps to plain logic and the platform's list.

@@ -139,7 +139,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
-# Each chain is traced from scan_in through buffers and lockup latches to scan_out, counting its flops.
+# Each chain is traced from scan_in through buffers, inverters, hold delay cells and lockup latches to scan_out,
+# counting its flops. Repair may have put inverter pairs into a chain, so an inverter is followed like a buffer.
+proc passes_data {master} {
+  expr {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]
+        || [string match sg13g2_dlygate* $master]}
+}
 proc loads_through {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -151,7 +156,7 @@ proc loads_through {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend found $inst
-    } elseif {[string match sg13g2_buf* $master] || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+    } elseif {[passes_data $master] || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[loads_through [$output getNet]]
@@ -167,7 +172,7 @@ proc reaches_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [passes_data [[$inst getMaster] getName]]} {
       if {[reaches_port [[$inst findITerm X] getNet] $name]} { return 1 }
     }
   }
@@ -181,7 +186,7 @@ proc driven_by_port {iterm ports} {
     }
     set next "NULL"
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match sg13g2_buf* [[[$other getInst] getMaster] getName]]} {
+      if {[$other isOutputSignal] && [passes_data [[[$other getInst] getMaster] getName]]} {
         set next [[[$other getInst] findITerm A] getNet]
       }
     }

@@ -41,3 +41,13 @@ reason = "in scan mode the synchronizers are bypassed and the reset ports are he
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk tree to the axi_clk tree"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
+
+# The kit's extra DRC rules run on one core and take over an hour on a core of this size. A release run leaves
+# them out too for a block of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -1,0 +1,7 @@
+run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),global route overflow,DRC markers,cell area (um2),utilization (%),outcome
+flow-1,placement,+0.901,0,-0.243 (ideal clocks),-,-,649803 (synthesis),54.7,"ci-flow passed at KERNEL_WIDTH 5"
+pd-1,clock trees,+0.852,0,+0.038,-,-,-,56.2,"stopped: clk insertion 2.58 to 2.77 ns and the AXI tree 0.8 ns early"
+pd-2,ECO,+1.115,0,+0.031,-,0,-,-,"clock check failed: skew 0.850 ns and SRAM clock pins up to 0.594 ns early"
+pd-3,ECO,+0.845 (sign-off +0.836),0,+0.049 (sign-off +0.027),0,0,811302,55.4,"timing and layout passed; full sign-off stopped at structure"
+pd-4,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"28 checks passed; gatesim failed on the testbench, then passed once it waited for the first reset"
+pd-5,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder, own checks pass"
