@@ -3,7 +3,9 @@ DESIGN ?= design.json
 BUILD ?= build
 THREADS ?= 8
 CPUS ?= 0-7
-OUTLINE ?=
+# The die outline is frozen with the RTL: 53% utilization of the core and a 1.5:1 rectangle gave it at commit
+# 4b96689 (the floorplan stage computes it afresh when OUTLINE is set empty).
+OUTLINE ?= 2364.39 1576.26
 KERNEL_WIDTH ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
@@ -202,8 +204,9 @@ CHECK_THREADS ?= 4
 
 .PHONY: scan-shift x-check
 
-scan-shift: $(PLACED_DB)
-	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(PLACED_NETLIST) $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)
+# The routed netlist, with its hold cells and the inverter pairs that repair put into the chains
+scan-shift: $(VIEWS)
+	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(VIEWS_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)
 
 x-check: $(NETLIST)
 	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)

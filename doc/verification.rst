@@ -198,7 +198,7 @@ Own checks
 Two checks of our own cover what sign-off does not: the scan chains of the layout and unknown outputs after reset. Each is a make target that runs the four-state simulator and writes one figure and a verdict (``PASS`` or ``FAIL``) to build/checks/NAME.txt. A missing input, a crash or a missing figure gives ``FAIL``.
 
 Scan shift (``make scan-shift``)
-  tb/scan_shift_tb.sv drives the placed netlist, with its chains stitched, on the kit's cell models and the SRAM model. ``scan_mode`` and ``scan_en`` are high, both reset ports are high, and both clocks toggle together at the shift period of 40 ns. A random pattern is shifted into all eight chains at once. Since the flops start unknown, each ``scan_out`` must turn known after exactly as many shifts as the chain report of the placement gives for its chain, and then return the pattern bit for bit for 128 shifts past the longest chain. ``scan_chains_flushed`` counts the chains that do so and must be 8. The netlist is taken before the clock tree and its cells have no delay, so shift timing is left to sign-off's shift mode.
+  tb/scan_shift_tb.sv drives the routed netlist of the hand-off views, with its chains stitched and the hold cells and inverter pairs that timing repair put into them, on the kit's cell models and the SRAM model. ``scan_mode`` and ``scan_en`` are high, both reset ports are high, and both clocks toggle together at the shift period of 40 ns. A random pattern is shifted into all eight chains at once. Since the flops start unknown, each ``scan_out`` must turn known after exactly as many shifts as the chain report of the placement gives for its chain, and then return the pattern bit for bit for 128 shifts past the longest chain. ``scan_chains_flushed`` counts the chains that do so and must be 8. The cells have no delay and the clock tree's buffers pass the clock at once, so shift timing is left to sign-off's shift mode.
 
 X check (``make x-check``)
   tb/x_check_tb.sv runs the RTL and then the synthesized netlist from an unknown state. Both reset ports are low for 16 ``clk`` cycles and then released, with both clocks running and every other input at 0. From the eighth ``clk`` cycle, when both synchronized resets have acted, until 600 cycles after the release, the seven control outputs (``pix_ready``, ``rec_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``) are sampled in every cycle. ``x_outputs_after_reset`` counts those found unknown in any sample, over both runs, and must be 0. At the end of each run every output bit must be known as well.
@@ -210,7 +210,7 @@ Each check was seen to fail on a bad input:
 - ``scripts/scan_shift`` with no chain report. The check failed without a run.
 - ``scripts/x_check`` on a copy of the synthesized netlist in which the reset pin of the ``s_axi_bvalid`` register was tied high. ``s_axi_bvalid`` was unknown from cycle 8 and ``s_axi_awready`` and ``s_axi_wready`` from cycle 21, so ``x_outputs_after_reset`` was 3.
 
-.. list-table:: Results on this revision (placed netlist with chains of 991 and 992 flops)
+.. list-table:: Results of run pd-5 (routed netlist with chains of 991 and 992 flops)
    :header-rows: 1
 
    * - Check
@@ -221,9 +221,9 @@ Each check was seen to fail on a bad input:
      - ``PASS``
    * - ``x-check``
      - ``x_outputs_after_reset`` 0
-     - ``FAIL``
+     - ``PASS``
 
-The X check fails on ``rec_data``, whose 128 bits are still unknown after 600 idle cycles in both the RTL and the netlist. The record register has no reset and its clock gate opens only when a record is loaded, so it holds X until the first record. The interface leaves ``rec_data`` open while ``rec_valid`` is low, and the testbench does not judge it then, but this check requires every output to be known.
+The X check failed on ``rec_data`` before the record register got a reset (commit 4b96689): its 128 bits held X until the first record. The clock-tree and floorplan checks of the layout are described in the physical design document, section Checks.
 
 Long run
 --------
