@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 CPUS ?= 0-7
 # The die outline is frozen with the RTL: 53% utilization of the core and a 1.5:1 rectangle gave it at commit
-# 4b96689 (the floorplan stage computes it afresh when OUTLINE is set empty).
+# 607f28d (the floorplan stage computes it afresh when OUTLINE is set empty).
 OUTLINE ?= 2364.39 1576.26
 KERNEL_WIDTH ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml

@@ -45,11 +45,11 @@ First review
    * - The block took the whole 3% IR-drop budget, but the chip top adds its own drop.
      - medium
      - The limit stays 3% from the block's pins. The grid is designed for 2%, and the integration notes give the top's share.
-     - sign-off ``ir`` figure (first full pass, not yet run)
+     - sign-off ``ir`` figure: 0.11% on each rail at 83.1 mW (run pd-5), margin to 2% in the integration notes
    * - A 0.3 ns SRAM clock lead spends half the skew limit and buys no setup.
      - medium
      - SRAM clock pins balanced with their registers (at most 0.1 ns early). Hold into the SRAM inputs closed with delay cells.
-     - own clock insertion and skew script at both corners, sign-off hold slack (first full pass, not yet run)
+     - ``make clock-tree`` at both corners (SRAM pins at most 0.030 ns ahead, run pd-3), sign-off hold slack at both corners (+0.027 ns worst, run pd-5)
 
 Second review
 -------------

@@ -27,9 +27,13 @@ Power
 -----
 
 - The block's supply pins are TopMetal1 straps. The top joins them from TopMetal2, which the block leaves free.
-- Static IR drop is limited to 3% of the supply per rail. The block's grid is designed for 2% from its own pins, which leaves 1% for the chip top's grid at the same cells. The figure measured at sign-off is given in runs/ once the first full pass has been made.
+- Static IR drop is limited to 3% of the supply per rail. The block's grid is designed for 2% from its own pins, which leaves 1% for the chip top's grid at the same cells. Sign-off measured 0.11% on each rail at 83.1 mW from the block's pins (run pd-5), so 1.89 points of the block's 2% are unused. The top's own share stays at 1% unless the top's analysis includes the block's grid.
 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, LEF, Liberty at the slow and fast corners, the netlist, SPEF and SDC. Each timing view is written in a session with one corner loaded, from constraints without the driving cell, so that the fast view carries fast clock-to-output delays. These views are not yet built: they follow the first routed database.
+``make views`` builds the LEF abstract, Liberty at the slow and fast corners, the routed netlist, SPEF and SDC under build/views, and ``make gds`` the GDS under build/final. None of them is committed, since ``make`` rebuilds them from the repository. Each timing view is written in a session with one corner loaded, from constraints without the driving cell, so that the fast view carries fast clock-to-output delays and no arc includes a buffer that the top does not have.
+
+- The LEF gives every pin its antenna areas (gate area on the inputs, diffusion area on the outputs), so the top's antenna repair sees the block's side of each net.
+- Hold inside the block closed at +0.027 ns at the fast corner in shift mode and +0.048 ns in functional mode (run pd-5). Flat timing at the top can read hold a few picoseconds worse than the block alone, which that margin leaves room for.
+- The block's DRC was run without the kit's extra rules and density rules, and the block has no metal fill. The top's fill and density check must cover the block's area.

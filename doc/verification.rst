@@ -210,7 +210,7 @@ Each check was seen to fail on a bad input:
 - ``scripts/scan_shift`` with no chain report. The check failed without a run.
 - ``scripts/x_check`` on a copy of the synthesized netlist in which the reset pin of the ``s_axi_bvalid`` register was tied high. ``s_axi_bvalid`` was unknown from cycle 8 and ``s_axi_awready`` and ``s_axi_wready`` from cycle 21, so ``x_outputs_after_reset`` was 3.
 
-.. list-table:: Results of run pd-5 (routed netlist with chains of 991 and 992 flops)
+.. list-table:: Results of run pd-6 (routed netlist with chains of 991 and 992 flops)
    :header-rows: 1
 
    * - Check

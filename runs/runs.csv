@@ -5,3 +5,4 @@ pd-2,ECO,+1.115,0,+0.031,-,0,-,-,"clock check failed: skew 0.850 ns and SRAM clo
 pd-3,ECO,+0.845 (sign-off +0.836),0,+0.049 (sign-off +0.027),0,0,811302,55.4,"timing and layout passed; full sign-off stopped at structure"
 pd-4,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"28 checks passed; gatesim failed on the testbench, then passed once it waited for the first reset"
 pd-5,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder, own checks pass"
+pd-6,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder on a new machine in 9 minutes, outline held by the Makefile, scan shift on the routed netlist"

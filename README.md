@@ -2,34 +2,50 @@
 
 One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC, which carries four of these blocks, one per 512-column tap of the TDI sensor. The block sums the eight TDI stages of every column, removes the background with per-band histogram medians, runs a 5-row matched filter, segments the filtered image into 8-connected blobs and sends one 128-bit record per blob with its intensity, size, peak, bounding box and diameter class. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs.
 
-![Placed layout](runs/scatter_classifier_placed.png)
+![Routed layout](runs/scatter_classifier_routed.png)
 
-The picture is drawn by `flow/picture.tcl` from the placed design (run flow-2): SRAMs in green, the sensor pins on the west edge, records on the east, AXI4-Lite on the north and scan on the south.
+The picture is drawn by `flow/picture.tcl` from the final DEF of run pd-6: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
-**The block is not signed off.** The RTL, testbench, model and the flow through placement are complete at full size. Clock trees, routing and the first whole sign-off run are the next work (see Status).
+**The block is signed off.** `make signoff` on a clean build folder gave SIGNOFF PASS in run pd-6: 30 checks passed and four were not applicable (frozen, rebuilt, levels, faults). The project's own checks passed in the same run.
 
 ## Targets and results
 
+Every figure is from run pd-6 (the RTL of commit 607f28d), unless the row names another source. Run pd-6 repeated run pd-5 from an empty build folder and gave the same final DEF and the same figures.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.51 ns | +0.90 ns slack, placed, ideal clocks (estimate) | run flow-2, `make place` |
-| Hold, slow and fast corners | 0 ns or better | -0.24 ns fast, before hold repair (estimate) | run flow-2 |
-| Line rate with records ready | at most 528 cycles a line | 528 cycles | sign-off `bench`, run `+case=workload` |
-| Size | about 31,000 cells | 31,150 cells without synthesis buffers, `KERNEL_WIDTH` 4 | synthesis, commit 607f28d |
-| Starting utilization | 53% | 53.1% at the floorplan | run flow-2 |
-| Outline | 1.5 : 1 | see doc/physical.rst | run flow-2 |
-| Clock insertion, skew | 2.7 ns, 0.6 ns | not measured yet | |
-| Static IR drop | 3% a rail | 0.56% VDD, 0.42% VSS at placement (estimate) | run flow-2 |
-| Scan | 8 chains within 10% | 8 chains of equal length within one flop | `make scan-shift` |
-| Testbench | every record matches the model | 12 of 12 runs pass | sign-off `bench` |
+| Core clock, setup, slow corner | 8.51 ns | +0.836 ns slack (SRAM read into the histogram path) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or better | +0.027 ns (`shift`, fast), +0.048 ns (`func`, fast) | sign-off `slack` |
+| Line rate with records ready | at most 528 cycles a line | 528 cycles | sign-off `bench`, `+case=workload` |
+| Size | about 31,000 cells | 31,150 cells without synthesis buffers (32,462 with them), `KERNEL_WIDTH` 4 | synthesis, commit 607f28d |
+| Starting utilization | 53% | 53.0% at the floorplan, 55.4% routed | floorplan log, sign-off `size` |
+| Outline | 1.5 : 1 | die 2364.39 x 1576.26 um, core 2343.84 x 1553.58 um | floorplan log |
+| Clock insertion | at most 2.7 ns | 1.930 ns slow, 0.840 ns fast | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.150 ns slow, 0.090 ns fast (sign-off 0.148 ns) | `make clock-tree`, sign-off `clocks` |
+| SRAM clock pins ahead of their registers | at most 0.1 ns | 0.030 ns | `make clock-tree` |
+| Static IR drop | 3% a rail (designed for 2%) | 0.11% on each rail at 83.1 mW | sign-off `ir` |
+| DRC, LVS | clean | clean on the kit's main rules (see Status) | sign-off `drc`, `lvs` |
+| Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | `make scan-shift`, `make check-final` |
+| Unknown outputs after reset | none | 0 | `make x-check` |
+| Testbench | every record matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | passed | sign-off `coverage` |
 
+## RTL freeze
+
+The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356 um2 (32,462 cells), and with the scan flops and the eight SRAMs the 53% utilization and the 1.5:1 rectangle give a die of 2364.39 x 1576.26 um, which the Makefile's `OUTLINE` now holds. An RTL change from here on names, in its commit, the report, review or failing test that calls for it.
+
 ## Status
 
-Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching and placement within the timing target, equivalence of the placed netlist, and the early sign-off run.
+Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, clock trees, routing, the ECO stage, GDS, the hand-off views, and a whole sign-off run that passed.
 
-Open: clock trees, hold repair, routing, GDS, the hand-off views, and the first whole sign-off run. Until then every timing and drop figure above is an estimate on ideal clocks and estimated wires. The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the figure above is the one to compare.
+Open, or not checked:
+
+- The sign-off DRC runs the kit's main rules, as sign-off does at a release of a block over 10,000 cells. The extra rules and the density rules are not run, and no metal fill is drawn, so the chip top's fill and density check must cover the block. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
+- The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare.
+- Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
+- Builds at `KERNEL_WIDTH` 5 and 6 have cases but are not run.
+- `scan_en` reaches its 7,935 flops through a buffer tree 25 levels deep, which is timed only at the 40 ns shift period.
 
 ## Use
 
@@ -37,11 +53,12 @@ Open: clock trees, hold repair, routing, GDS, the hand-off views, and the first 
 make test        # sign-off's function checks: lock, design, bench, mutants, coverage
 make model-test  # the model's self-test
 make ci-flow     # synthesis, floorplan, placement, equivalence, early sign-off, floorplan check
+make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks
 make test-long   # the 4096-line wrap run (about a minute)
-make scan-shift x-check
+make scan-shift x-check clock-tree check-final
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 9 minutes on eight threads in run pd-6.
 
 ## Documents
 
