@@ -38,7 +38,7 @@ ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts groute route eco gds views eq early check-floorplan check-final clock-tree \
+.PHONY: synth floorplan place cts groute route eco gds views eq early check-floorplan check-final clock-tree scan-enable \
         picture routed-picture ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
@@ -152,6 +152,12 @@ clock-tree: $(FINAL_DEF) $(VIEWS)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/clock_tree.txt \
 	  $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
 
+# The shift mode holds scan_en high, so its own check times it as the tester switches it
+scan-enable: $(FINAL_DEF) $(VIEWS)
+	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/scan_enable.txt
+	SCAN_DEF=$(FINAL_DEF) SCAN_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/scan_enable.txt \
+	  $(PIN) openroad -no_init -exit scripts/scan_enable.tcl
+
 ci-flow:
 	$(MAKE) place
 	$(MAKE) eq
@@ -175,13 +181,14 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	status=0; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) clock-tree || status=1; \
+	$(MAKE) scan-enable || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4

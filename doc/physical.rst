@@ -203,10 +203,16 @@ timed against their clock, since scan mode bypasses the synchronizers.
 The layout steps read ``func`` with ``scan_en`` freed, so that repair buffers it and the shift paths get hold
 repair with the rest. ``scan_en`` switches only between shift and capture, where a 40 ns test cycle leaves 24 ns
 after the tester's 16 ns, so the layout gives its paths three core periods (21.3 ns after the port budget).
+Sign-off holds ``scan_en`` constant in both modes, so ``make scan-enable`` times what that multicycle stands for.
+It reads the final DEF with the shift constraints, frees ``scan_en``, gives it the tester's budget of 16 ns
+(0 ns early) from the mean clock arrival, and requires every scan enable pin of the 7,935 scan flops and the 53
+clock gates to be reached with positive setup slack at the slow corner and hold slack at the fast one. In run
+pd-6 it timed all 7,988 pins, with 19.116 ns of setup slack and 0.118 ns of hold slack. The tree takes 3.6 ns at
+the slow corner, so it would also meet a single core period.
 
 ``make signoff`` rebuilds every stage that is out of date, runs the sign-off command on ``build/final`` and then
-``make clock-tree``, ``check-final``, ``scan-shift`` and ``x-check``, and fails if any of them failed. It took
-23 minutes in run pd-4 and 26 minutes from a clean build folder in run pd-5. DRC runs without the kit's extra rules (``[decks] extra_rules = false``), as a release run
+``make clock-tree``, ``scan-enable``, ``check-final``, ``scan-shift`` and ``x-check``, and fails if any of them
+failed. It took 26 minutes from a clean build folder in run pd-5, and 9 minutes on a faster machine in run pd-6. DRC runs without the kit's extra rules (``[decks] extra_rules = false``), as a release run
 of a block this size does, and the density rules are not checked.
 
 Timing at placement
@@ -333,4 +339,6 @@ pairs that repair put into it. ``make clock-tree`` runs ``scripts/clock_tree.tcl
 ``build/checks/clock_tree.txt`` and fails on insertion over 2.7 ns, skew over 0.6 ns or an SRAM clock pin over
 0.1 ns ahead of its registers at either corner. Given a copy of the final DEF with the clock pin A_CLK of
 ``line0`` moved onto the ``clk`` port's net, it reported that pin 1.825 ns ahead and a skew of 1.900 ns at the
-slow corner, and failed.
+slow corner, and failed. ``make scan-enable`` runs ``scripts/scan_enable.tcl`` (described under Constraints),
+which writes ``build/checks/scan_enable.txt``. Given a copy of the final DEF with the scan enable pin of
+``u_segmenter.label_delay[1][1]`` taken off its net, it timed 7,987 of 7,988 pins and failed.

@@ -45,7 +45,7 @@ Open, or not checked:
 - The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare.
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
 - Builds at `KERNEL_WIDTH` 5 and 6 have cases but are not run.
-- `scan_en` reaches its 7,935 flops through a buffer tree 25 levels deep, which is timed only at the 40 ns shift period.
+- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-6.
 
 ## Use
 
@@ -55,7 +55,7 @@ make model-test  # the model's self-test
 make ci-flow     # synthesis, floorplan, placement, equivalence, early sign-off, floorplan check
 make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks
 make test-long   # the 4096-line wrap run (about a minute)
-make scan-shift x-check clock-tree check-final
+make scan-shift x-check clock-tree scan-enable check-final
 ```
 
 `make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 9 minutes on eight threads in run pd-6.
