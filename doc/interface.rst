@@ -182,7 +182,7 @@ AXI4-Lite registers (north)
      - out, out, out, in
      - Read data
 
-All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other, and a read of a register written in the same cycle returns the old value. Address bits 1:0 are ignored.
+All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. The read returns the register as it stands just before that edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other, and a read of a register written in the same cycle returns the old value. Address bits 1:0 are ignored.
 
 - A read of an unmapped address returns SLVERR with data 0.
 - A write to an unmapped address or to a read-only register returns SLVERR and changes nothing.
@@ -324,7 +324,18 @@ Core reset alone (``rst_n``)
 AXI reset alone (``axi_rst_n``)
   The settings return to their reset values and every ready and valid of the AXI ports is low during reset. A transfer in flight is lost. Frames already started keep their snapshots and working copies, and the reset values are taken at the next frame start. The core is not affected.
 
-A reset that falls in the cycle of a frame-start beat or of an AXI read gives either the old or the reset value of each register read or copied, never a mix within one register.
+Resets that meet a frame start or a read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the fall of a reset port, and the first rising edge of a clock after the fall is its edge 1. The logic behind the port enters reset at edge 2 or 3 of its own clock, and all of its registers take their reset values at that one edge.
+
+AXI reset and a frame's first beat
+  The frame takes the settings that stand just after the ``clk`` edge that accepts its first beat (Settings and frames). If that edge comes before ``axi_clk`` edge 2, the frame runs with the settings from before the reset. This holds for every AXI reset whose port falls in the cycle of the accepting edge or later. If the accepting edge is ``axi_clk`` edge 3 or later, the frame runs with the reset values and any writes made since. At ``axi_clk`` edge 2 and the ``clk`` edge after it, the frame runs with one of the two sets, whole.
+
+Core reset and a read of ``STATUS`` or a counter
+  The read takes its value at the edge at which ``s_axi_rvalid`` rises. If that is ``clk`` edge 1 or 2, or comes before the fall, the read returns the value from before the reset. If it is ``clk`` edge 4 or later, before the core leaves reset, the read returns 0. At ``clk`` edge 3 it returns one of the two. Reads of the settings registers and ``INFO`` are not affected.
+
+In every other meeting of a reset with a read or a snapshot, each register read or copied takes its old or its reset value, never a mix of their bits.
 
 Where requests meet
 -------------------
@@ -332,4 +343,5 @@ Where requests meet
 - A write and a read of the same register in one cycle: the read returns the old value.
 - A write that takes effect at the ``clk`` edge that accepts a frame's first beat applies to that frame. One that takes effect at a later edge does not.
 - A read of a counter in the cycle it changes: the value before the change.
+- A reset that meets a frame's first beat or a read of a core register: as given under Resets.
 - Records leave in retire order. Within one line-end sweep, blobs retire in ascending table entry order.
