@@ -62,6 +62,8 @@ class CaseWriter:
         self.stimulus.append(f"# {text}")
 
     def beat(self, data):
+        if self.block.frame_start_reset:
+            assert data & FRAME_FLAG and self.block.input.column == 0, f"{self.name}: AXI reset meets no frame start"
         self.block.beat(data)
         self.beats += 1
         self.accesses_after_reset = None
@@ -77,6 +79,7 @@ class CaseWriter:
             self.beat(0)
 
     def write(self, address, data, strobe=0xF, response=OKAY):
+        assert not self.block.frame_start_reset, f"{self.name}: an access between F and its frame start"
         self.flush_zeros()
         actual = self.block.write(address, data, strobe)
         assert actual == response, f"{self.name}: write {address:02x} gives {actual}, not {response}"
@@ -88,6 +91,7 @@ class CaseWriter:
             self.accesses_after_reset += 1
 
     def read(self, address):
+        assert not self.block.frame_start_reset, f"{self.name}: an access between F and its frame start"
         self.flush_zeros()
         self.check_settled(address & 0xFC)
         data, response = self.block.read(address)
@@ -127,6 +131,21 @@ class CaseWriter:
         self.flush_zeros()
         self.block.axi_reset()
         self.stimulus.append(f"X axi {cycles}")
+
+    def axi_reset_at_frame_start(self, on_axi_edge, cycles=4):
+        self.flush_zeros()
+        self.block.axi_reset_at_frame_start()
+        self.stimulus.append(f"F {int(on_axi_edge)} {cycles}")
+
+    def read_across_core_reset(self, address, offset, cycles=6):
+        assert offset >= -1, f"{self.name}: the testbench cannot drop rst_n before the read is presented"
+        self.flush_zeros()
+        self.check_settled(address & 0xFC)
+        values, response = self.block.read_across_core_reset(address, offset)
+        self.stimulus.append(f"M {address:02x} {values[0]:08x} {values[-1]:08x} {response} {offset} {cycles}")
+        self.accesses_after_reset = 0
+        self.waited = 0
+        return values
 
     def read_counters(self):
         self.wait_records()
@@ -660,11 +679,28 @@ def case_core_reset(directory):
         if frame_line == 16:
             break
 
+    # Burst lengths with many bits set, so that a torn count shows
+    case.comment("core resets that meet a read of DROPPED_BEATS, STATUS or a setting")
+    for offset, dropped in ((-1, 0x2A5), (0, 0x35A), (1, 0x1D3), (2, 0x2CB)):
+        case.zeros(dropped)
+        case.wait_records()
+        case.read_across_core_reset(DROPPED_BEATS, offset)
+    case.zeros(0x3C)
+    case.wait_records()
+    case.read_across_core_reset(STATUS, 3)
+    case.read_across_core_reset(THRESHOLD, 0)
+
     case.comment("new frame, medians start again from 0")
     case.frame(reset_image(10, 32, 160))
     case.flush()
     case.read_counters()
     case.read(THRESHOLD)
+
+    case.comment("core reset that meets a read of RECORDS, then beats counted again")
+    case.read_across_core_reset(RECORDS, 0)
+    case.zeros(0x55)
+    case.wait_records()
+    case.read(DROPPED_BEATS)
     return case.save(directory)
 
 
@@ -687,6 +723,32 @@ def case_axi_reset(directory):
             if column == 0:
                 data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
             case.beat(data)
+
+    # Every setting differs from its reset value and shows in the records, so a frame that took any of them
+    # from the reset fails. Each of the two frames begins a background block at a new noise level, so that
+    # its block length moves the medians.
+    kernel = centre_kernel(KERNEL_WIDTH, 3)
+    kernel[2][1] = 1
+    kernel[1][KERNEL_WIDTH // 2] = 2
+    kernel[3][KERNEL_WIDTH - 1] = -1
+    case.comment("AXI reset falling in the cycle that accepts a frame's first beat, at an axi_clk edge")
+    case.settings(block_lines=2, shift=2, threshold=900, size_k=0x0280, size_i0=2500, limits=[6, 9, 12, 15, 18, 21, 24], kernel=kernel)
+    case.axi_reset_at_frame_start(True)
+    case.frame(reset_image(8, 44, 700))
+    case.read(SIZE_K)
+
+    kernel = centre_kernel(KERNEL_WIDTH, 5)
+    kernel[2][0] = -1
+    kernel[0][KERNEL_WIDTH // 2] = 1
+    kernel[4][KERNEL_WIDTH - 1] = 2
+    case.comment("the same between axi_clk edges")
+    case.settings(block_lines=6, shift=3, threshold=380, size_k=0x01C0, size_i0=900, limits=[4, 7, 10, 13, 16, 19, 22], kernel=kernel)
+    case.axi_reset_at_frame_start(False)
+    case.frame(reset_image(8, 45, 250))
+    case.read(BLOCK_LINES)
+    case.write(THRESHOLD, 700)
+    case.write(coef_address(2, 2), 1)
+    case.write(SIZE_K, 0x0300)
 
     case.comment("AXI reset just after a frame's first beat, the frame keeps the settings written before it")
     beats = list(reset_image(8, 42, 400).beats())

@@ -45,6 +45,8 @@ RECORDS = 0xD0
 CLASS_LIMITS = 7
 COEF_ROW_STRIDE = 6
 
+CORE_REGISTERS = (STATUS, FRAMING_ERRORS, DROPPED_BEATS, DROPPED_RUNS, LINES, RECORDS)
+
 
 def class_limit_address(index):
     return CLASS_LIMIT_BASE + 4 * (index - 1)
@@ -653,6 +655,7 @@ class ScatterClassifier:
         self.trace = set(trace)
         self.registers = Registers(kernel_width)
         self.segments = [[]]
+        self.frame_start_reset = False
         self.clear_core()
 
     # CORE STATE
@@ -672,6 +675,28 @@ class ScatterClassifier:
     def axi_reset(self):
         self.registers.reset()
 
+    def axi_reset_at_frame_start(self):
+        """axi_rst_n falls in the cycle whose clk edge accepts the next beat, a frame start."""
+        self.frame_start_reset = True
+
+    def read_across_core_reset(self, address, offset):
+        """Reads while rst_n falls offset clk cycles after the address is accepted, then resets the core.
+
+        Returns the values that the read may give and its response. rvalid rises one axi_clk cycle after
+        the address edge, at clk edge 3 - offset counted from the fall, and the core enters reset at
+        edge 2 or 3, so edge 3 allows the old value and 0, and a later edge only 0.
+        """
+        value, response = self.read(address)
+        values = [value]
+        if (address & 0xFC) in CORE_REGISTERS:
+            edge = 3 - offset
+            if edge == 3:
+                values = [value, 0]
+            elif edge > 3:
+                values = [0]
+        self.core_reset()
+        return values, response
+
     @property
     def records(self):
         return self.segments[-1]
@@ -684,6 +709,12 @@ class ScatterClassifier:
     def beat(self, data):
         self.clear_done = True
         line = self.input.beat(data, self.registers.settings)
+
+        # The frame has copied the settings before the reset reaches them
+        if self.frame_start_reset:
+            self.frame_start_reset = False
+            self.registers.reset()
+
         if line is None:
             return
         tag, pixels = line
@@ -798,11 +829,19 @@ def run_stimulus(lines, kernel_width=5, trace=()):
             block.core_reset()
         elif command == "X" and words[1] == "axi":
             block.axi_reset()
+        elif command == "F":
+            block.axi_reset_at_frame_start()
+        elif command == "M":
+            values, response = block.read_across_core_reset(int(words[1], 16), int(words[5]))
+            allowed = {int(words[2], 16), int(words[3], 16)}
+            if set(values) != allowed or response != int(words[4]):
+                shown = " or ".join(f"{value:08x}" for value in values)
+                mismatches.append(f"line {number}: {text.strip()} allows {shown} {response}")
         elif command == "E":
             break
         else:
             raise StimulusError(f"line {number}: unknown command {text.strip()}")
-        if "counters" in block.trace and command in ("R", "Q", "X", "E"):
+        if "counters" in block.trace and command in ("R", "M", "Q", "X", "F", "E"):
             print(f"counters   line {number}: {block.counters()}")
     return block, mismatches
 

@@ -192,5 +192,35 @@ class Framing(unittest.TestCase):
         self.assertEqual(block.input.frame_line, 0)
 
 
+
+class ResetMeetings(unittest.TestCase):
+    def test_frame_keeps_settings_of_a_reset_in_its_first_cycle(self):
+        block = model.ScatterClassifier(5)
+        block.write(model.THRESHOLD, 123, 0xF)
+        block.axi_reset_at_frame_start()
+        block.beat(beat(line=True, frame=True))
+        self.assertEqual(block.input.frame.settings.threshold, 123)
+        self.assertEqual(block.read(model.THRESHOLD), (0x7FFF, model.OKAY))
+        for _ in range(model.COLUMNS - 1):
+            block.beat(beat())
+        block.beat(beat(line=True, frame=True))
+        self.assertEqual(block.input.frame.settings.threshold, 0x7FFF)
+
+    def test_counter_read_across_core_reset(self):
+        # rvalid rises at clk edge 3 - offset after rst_n falls, and the core enters reset at edge 2 or 3
+        for offset, values in [(-1, [0]), (0, [5, 0]), (1, [5]), (3, [5])]:
+            block = model.ScatterClassifier(5)
+            for _ in range(5):
+                block.beat(beat())
+            self.assertEqual(block.read_across_core_reset(model.DROPPED_BEATS, offset), (values, model.OKAY))
+            self.assertEqual(block.read(model.DROPPED_BEATS), (0, model.OKAY))
+            self.assertEqual(len(block.segments), 2)
+
+    def test_setting_read_across_core_reset(self):
+        block = model.ScatterClassifier(5)
+        block.write(model.SIZE_K, 0x1234, 0xF)
+        self.assertEqual(block.read_across_core_reset(model.SIZE_K, -1), ([0x1234], model.OKAY))
+
+
 if __name__ == "__main__":
     unittest.main()

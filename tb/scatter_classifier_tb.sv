@@ -72,6 +72,14 @@ module scatter_classifier_tb;
   bit           command_moved = 1'b0;
   bit           failed = 1'b0;
 
+  // RESET MEETINGS
+  bit           frame_reset_armed = 1'b0;
+  bit           frame_reset_on_axi_edge = 1'b0;
+  int           frame_reset_cycles = 0;
+  int           frame_reset_left = 0;         // clk cycles until axi_rst_n rises
+  bit           axi_reset_busy = 1'b0;
+  bit           read_address_accepted = 1'b0;
+
   // Inputs change only at falling clk edges and the monitor samples a quarter
   // period later, so no process races the design's rising edges.
 
@@ -253,6 +261,27 @@ module scatter_classifier_tb;
     end
 
     show = beat_held && (gap_percent == 0 || $urandom_range(99) >= gap_percent);
+
+    // AXI reset at a frame start
+    // The release comes first, so that the falling edge that drops the port is not counted.
+    if (frame_reset_left > 0) begin
+      frame_reset_left--;
+      if (frame_reset_left == 0) begin
+        axi_rst_n = 1'b1;
+        axi_reset_busy = 1'b0;
+      end
+    end
+    if (frame_reset_armed && beat_held) begin
+      show = pix_ready === 1'b1 && (axi_clk === 1'b0) == frame_reset_on_axi_edge;
+      if (show) begin
+        if (!beat_shown[97])
+          fail("the beat that meets the AXI reset carries no frame start");
+        axi_rst_n = 1'b0;
+        frame_reset_armed = 1'b0;
+        frame_reset_left = 2 * frame_reset_cycles;
+      end
+    end
+
     pix_valid = show;
     noise = random_word();
     pix_data = show ? beat_shown : noise[97:0];
@@ -331,7 +360,7 @@ module scatter_classifier_tb;
   endtask
 
   task automatic axi_read(input logic [7:0] address, input logic [31:0] expected_data,
-                          input logic [1:0] expected_response);
+                          input logic [31:0] other_data, input logic [1:0] expected_response);
     bit address_done;
     bit data_done;
     logic [31:0] data;
@@ -344,8 +373,10 @@ module scatter_classifier_tb;
       s_axi_arvalid = !address_done;
       s_axi_araddr = s_axi_arvalid ? address : 8'($urandom);
       s_axi_rready = draw_axi_ready();
-      if (s_axi_arvalid && s_axi_arready === 1'b1)
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         address_done = 1'b1;
+        read_address_accepted = 1'b1;
+      end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
@@ -354,9 +385,14 @@ module scatter_classifier_tb;
       next_axi_cycle();
     end
 
-    if (data !== expected_data || response !== expected_response)
-      fail($sformatf("read of %02h: rdata %08h rresp %0d, the model expects %08h rresp %0d", address, data,
-                     response, expected_data, expected_response));
+    if (!(data === expected_data || data === other_data) || response !== expected_response) begin
+      if (other_data === expected_data)
+        fail($sformatf("read of %02h: rdata %08h rresp %0d, the model expects %08h rresp %0d", address, data,
+                       response, expected_data, expected_response));
+      else
+        fail($sformatf("read of %02h: rdata %08h rresp %0d, the model expects %08h or %08h rresp %0d", address,
+                       data, response, expected_data, other_data, expected_response));
+    end
   endtask
 
   // RESETS
@@ -376,6 +412,11 @@ module scatter_classifier_tb;
                      segment_end.size()));
   endtask
 
+  task automatic wait_for_axi_reset();
+    while (axi_reset_busy)
+      @(negedge clk);
+  endtask
+
   task automatic axi_reset(input int cycles);
     if (cycles < MIN_RESET_CYCLES)
       fail("an AXI reset must last at least four axi_clk cycles");
@@ -387,6 +428,36 @@ module scatter_classifier_tb;
     repeat (cycles)
       next_axi_cycle();
     axi_rst_n = 1'b1;
+  endtask
+
+  // The beat driver drops axi_rst_n in the cycle that shows the next beat with pix_ready high, once the
+  // accepting edge has the asked phase of axi_clk.
+  task automatic axi_reset_at_frame_start(input int on_axi_edge, input int cycles);
+    if (cycles < MIN_RESET_CYCLES)
+      fail("an AXI reset must last at least four axi_clk cycles");
+    frame_reset_on_axi_edge = on_axi_edge != 0;
+    frame_reset_cycles = cycles;
+    axi_reset_busy = 1'b1;
+    frame_reset_armed = 1'b1;
+  endtask
+
+  // rst_n falls at the falling edge before the clk edge offset cycles after the address edge. The address
+  // is presented one and a half cycles before its edge, so -1 is the earliest offset.
+  task automatic read_across_core_reset(input logic [7:0] address, input logic [31:0] expected_data,
+                                        input logic [31:0] other_data, input logic [1:0] expected_response,
+                                        input int offset, input int cycles);
+    if (offset < -1)
+      fail("a core reset can fall at most one cycle before the read address is accepted");
+    read_address_accepted = 1'b0;
+    fork
+      axi_read(address, expected_data, other_data, expected_response);
+      begin
+        wait (read_address_accepted);
+        repeat (offset + 1)
+          @(negedge clk);
+        core_reset(cycles);
+      end
+    join
   endtask
 
   // CASE END
@@ -407,7 +478,10 @@ module scatter_classifier_tb;
   task automatic finish_case();
     int idle;
     int seen;
+    if (frame_reset_armed)
+      fail("an AXI reset waits for a frame start that never comes");
     wait_for_beats();
+    wait_for_axi_reset();
 
     idle = 0;
     seen = segment_records;
@@ -444,10 +518,13 @@ module scatter_classifier_tb;
     logic [99:0] beat;
     logic [7:0]  address;
     logic [31:0] data;
+    logic [31:0] other_data;
     logic [3:0]  strobe;
     logic [1:0]  response;
     string       kind;
     int          count;
+    int          offset;
+    int          on_axi_edge;
 
     case (text[0])
       "B": begin
@@ -465,13 +542,22 @@ module scatter_classifier_tb;
         if ($sscanf(text, "W %h %h %h %h", address, data, strobe, response) != 4)
           fail("cannot read the write");
         wait_for_beats();
+        wait_for_axi_reset();
         axi_write(address, data, strobe, response);
       end
       "R": begin
         if ($sscanf(text, "R %h %h %h", address, data, response) != 3)
           fail("cannot read the read");
         wait_for_beats();
-        axi_read(address, data, response);
+        wait_for_axi_reset();
+        axi_read(address, data, data, response);
+      end
+      "M": begin
+        if ($sscanf(text, "M %h %h %h %h %d %d", address, data, other_data, response, offset, count) != 6)
+          fail("cannot read the read across a core reset");
+        wait_for_beats();
+        wait_for_axi_reset();
+        read_across_core_reset(address, data, other_data, response, offset, count);
       end
       "Q": begin
         if ($sscanf(text, "Q %d", count) != 1)
@@ -482,12 +568,20 @@ module scatter_classifier_tb;
         if ($sscanf(text, "X %s %d", kind, count) != 2)
           fail("cannot read the reset");
         wait_for_beats();
+        wait_for_axi_reset();
         if (kind == "core")
           core_reset(count);
         else if (kind == "axi")
           axi_reset(count);
         else
           fail("unknown reset");
+      end
+      "F": begin
+        if ($sscanf(text, "F %d %d", on_axi_edge, count) != 2)
+          fail("cannot read the AXI reset at a frame start");
+        wait_for_beats();
+        wait_for_axi_reset();
+        axi_reset_at_frame_start(on_axi_edge, count);
       end
       "E":
         finish_case();
