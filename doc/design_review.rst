@@ -41,7 +41,7 @@ First review
    * - An asynchronous reset assertion sampled by the other domain gives torn settings or counter reads.
      - medium
      - A two-flop synchronizer per reset port, for assertion and release.
-     - ``core_reset`` and ``axi_reset`` (each reset alone in mid-traffic, an access in the first cycle after each reset)
+     - ``axi_reset`` (``axi_rst_n`` falling in the cycle that accepts a frame's first beat, on an ``axi_clk`` edge and between two) and ``core_reset`` (``rst_n`` falling from one cycle before to three cycles after the address edge of a counter read), both also with the reset alone in mid-traffic and an access in the first cycle after it
    * - The block took the whole 3% IR-drop budget, but the chip top adds its own drop.
      - medium
      - The limit stays 3% from the block's pins. The grid is designed for 2%, and the integration notes give the top's share.

@@ -70,20 +70,28 @@ Cases are kept in tests/cases/. model/make_cases.py writes each one as a stimulu
      - ``rst_n`` low for n ``clk`` cycles, then released
    * - ``X axi n``
      - ``axi_rst_n`` low for n ``axi_clk`` cycles, then released
+   * - ``F e n``
+     - ``axi_rst_n`` low for n ``axi_clk`` cycles, falling in the ``clk`` cycle at whose end the next beat, a frame start, is accepted. That edge is an ``axi_clk`` edge for e = 1 and lies between two for e = 0.
+   * - ``M aa dddddddd eeeeeeee r o n``
+     - AXI read of address a, expecting ``rdata`` d or e and ``rresp`` r, with ``rst_n`` low for n ``clk`` cycles from the falling edge before the ``clk`` edge o cycles after the one that accepts the read address (o of -1 or more)
    * - ``E``
      - End of the case
 
 The commands are executed in order, with these rules, which the model relies on:
 
 - Beats go out in order through the beat driver, with idle cycles where the run asks for gaps.
-- ``W``, ``R`` and ``X`` wait until every earlier beat has been accepted. Later commands wait until the access has completed (response taken) or the reset port has been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
-- An access after an ``X`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
+- ``W``, ``R``, ``M``, ``X`` and ``F`` wait until every earlier beat has been accepted and any AXI reset has been released. Later commands wait until the access has completed (response taken) or the reset port has been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
+- ``F`` returns at once. The beat driver holds the next beat until ``pix_ready`` is high in a cycle of the asked ``axi_clk`` phase, then shows it and drops ``axi_rst_n`` in that cycle. That beat must carry a frame start at own column 0, and no access may come between ``F`` and the beat.
+- ``M`` presents the read address as ``R`` does. The master knows the accepting edge from ``s_axi_arready`` in the cycle in which it presents the address, and counts the fall of ``rst_n`` from it. Like ``X core``, it closes a segment when ``rst_n`` rises.
+- An access after an ``X``, ``F`` or ``M`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
 - ``Q`` returns 32 ``clk`` cycles after the n-th record, so that a counter read after it has taken the record and any line-end sweep has finished.
 - Resets shorter than four cycles of their clock are refused as a fault of the case.
 
+The model gives the two values of an ``M`` line from the specification's rule for a core reset that meets a read (*Interface of scatter_classifier*, section Resets). ``s_axi_rvalid`` rises one ``axi_clk`` cycle after the address edge, which is ``clk`` edge 3 - o counted from the fall. For o of 1 or more both values are the old one, for o = 0 they are the old value and 0, and for o = -1 both are 0. A settings register or ``INFO`` gives its old value at every offset. The read must return one of the two exactly, so a torn value fails. For ``F`` the model starts the frame with the settings from before the reset and resets them after the beat, as the same section requires for a reset that falls in the cycle of the accepting edge.
+
 The testbench does not fix the number of cycles that an access takes, so a case reads only values that do not depend on it. Counters are read after a ``Q`` (``Q 0`` serves as a pause where no record is awaited). Bit 0 of ``STATUS`` is read as 0 only among the first eight accesses after a core reset or the start, with no beat before them, since fewer than 512 cycles can have passed then. It is read as 1 only after a beat has been accepted since the reset.
 
-The expected file holds one record per line, 32 hex digits (``rec_data[127:0]``). A line ``S`` closes a segment, and the model writes one for each ``X core``.
+The expected file holds one record per line, 32 hex digits (``rec_data[127:0]``). A line ``S`` closes a segment, and the model writes one for each ``X core`` and ``M``.
 
 How records are checked
 -----------------------
@@ -159,10 +167,10 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - Beats before the first frame start, line starts off column 0, a misplaced frame start, and a core reset at column 200 with the stream going on from there. The framing counters.
      - Core reset in mid-line
    * - ``+case=core_reset``
-     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear.
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear. Reads met by ``rst_n`` falling at offsets -1, 0, 1 and 2 from the read address edge (``DROPPED_BEATS``), 3 (``STATUS``) and 0 (``THRESHOLD`` and, after a frame, ``RECORDS``). Each counter holds a value with many bits set.
      - Enables of the sweep and the clear, reset assertion across domains
    * - ``+case=axi_reset``
-     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start.
+     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start. Two frames whose first beat is accepted at the end of the cycle in which ``axi_rst_n`` falls, once on an ``axi_clk`` edge and once between two. Every setting of these frames differs from its reset value and changes their records, and each begins a background block at a new noise level so that its block length moves the medians.
      - Reset assertion across domains
    * - ``+case=axi``
      - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. Every coefficient written with its own value, read back after all other settings have been written, and used in a frame. ``bready`` and ``rready`` held high.
@@ -184,7 +192,30 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators. The twelve runs take about 640,000 ``clk`` cycles together and 14 to 15 s in Verilator on one thread, of which ``frames`` takes 3.2 s and ``histogram`` and ``workload`` 2.4 s each. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes. The twelve runs take about 664,000 ``clk`` cycles together and 6.7 s in Verilator on one thread, of which ``frames`` takes 1.9 s, ``histogram`` and ``workload`` 0.9 s each, ``axi_reset`` 0.44 s and ``core_reset`` 0.26 s. Sign-off gives ``rtl_simulation_s`` 5.6. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each.
+
+In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
+
+The reset meetings were seen to fail on bad inputs. Each was run alone from a scratch copy of the cases or of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - ``core_reset`` with the offset-0 read of ``DROPPED_BEATS`` allowing only the old value 0x35A
+     - The read returned 0, and the run failed at that line.
+   * - ``core_reset`` with the offset-1 read allowing only 0
+     - The read returned 0x1D3, and the run failed at that line.
+   * - A testbench that drops ``rst_n`` one cycle earlier than ``M`` asks
+     - The offset-1 read returned 0 where only 0x1D3 is allowed, and the run failed.
+   * - ``axi_reset`` with an expected file that gives the first frame of the AXI reset the reset values
+     - Record 16, the first of that frame, differed and the run failed.
+   * - A testbench that shows the frame start two cycles after ``axi_rst_n`` falls
+     - The first of the two frames was accepted at ``axi_clk`` edge 2, where the specification allows either set, and ran with the reset values. Record 16 differed and the run failed.
+
+Two moves of the reset do not fail, as the specification predicts. With ``rst_n`` one cycle later every read still returns an allowed value, because each offset's set also holds one cycle later. With the frame start shown one cycle after ``axi_rst_n`` falls, both frames are still accepted before ``axi_clk`` edge 2 and keep their settings.
 
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. The three survivors change no output, although the proof gave up on them:
 
@@ -235,6 +266,8 @@ What is not tested
 
 - Builds with another ``KERNEL_WIDTH``, because the testbench does not override parameters. Their cases exist and run once the width is changed.
 - Line numbers past 4,096 in the twelve runs. Such a frame takes about two million cycles, far beyond their time budget, so ``make test-long`` runs it apart (below). It is not part of sign-off's bench, mutants or coverage, and CI does not run it.
-- A reset that falls during an AXI access, an access lost in an AXI reset, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. The case format executes accesses and resets one after the other, so these meetings cannot be expressed. The specification gives their outcome, and the reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
+- An AXI reset during an AXI access (an access lost in the reset), a core reset in the cycle of a frame's first beat, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. Apart from ``F`` and ``M``, the commands execute one after the other, so these meetings cannot be expressed. ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge either. The specification gives the outcome of each.
+- A reset port that falls close to a clock edge. The testbench moves every input at a falling edge of ``clk``, so each synchronizer takes exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
+- An AXI reset that falls two or three cycles before a frame's first beat is accepted, where the specification allows either set of settings. An expected file names one list of records per segment, so it cannot allow both, and ``F`` drops the port only in the cycle of the accepting edge.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
 - Scan shift, which the project's own scan simulation covers.
