@@ -223,7 +223,7 @@ x-check: $(NETLIST)
 BENCH_DIR := $(BUILD)/bench
 BENCH := $(BENCH_DIR)/scatter_classifier_tb
 
-.PHONY: test-long
+.PHONY: test-long test-widths
 
 $(BENCH): $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
 	mkdir -p $(BENCH_DIR)
@@ -235,3 +235,26 @@ test-long: $(BENCH)
 	$(BENCH) +case=wrap +period_ns=8.51 > $(BENCH_DIR)/wrap.log 2>&1 || true
 	tail -3 $(BENCH_DIR)/wrap.log
 	test "$$(grep -v '^- ' $(BENCH_DIR)/wrap.log | tail -1)" = "BENCH PASS"
+
+# OTHER KERNEL WIDTHS
+# Sign-off runs the bench at the block's width of 4 and forbids a bench that overrides it, so each other width is
+# built from a copy of the top's source with its default changed.
+OTHER_WIDTHS := 5 6
+TOP_SOURCE := rtl/$(TOP).sv
+
+$(BENCH_DIR)/width%/scatter_classifier_tb: $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
+	mkdir -p $(dir $@)
+	sed 's/parameter int KERNEL_WIDTH = 4$$/parameter int KERNEL_WIDTH = $*/' $(TOP_SOURCE) > $(dir $@)$(TOP).sv
+	grep -q 'parameter int KERNEL_WIDTH = $*$$' $(dir $@)$(TOP).sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(dir $@)obj \
+	  --top-module scatter_classifier_tb $(filter-out $(TOP_SOURCE),$(RTL)) $(dir $@)$(TOP).sv \
+	  tb/models/sram_model.v tb/models/cells.v tb/scatter_classifier_tb.sv \
+	  -o $(abspath $@) > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+test-widths: $(foreach width,$(OTHER_WIDTHS),$(BENCH_DIR)/width$(width)/scatter_classifier_tb)
+	for width in $(OTHER_WIDTHS); do \
+	  log=$(BENCH_DIR)/width$$width/kernel.log; \
+	  $(BENCH_DIR)/width$$width/scatter_classifier_tb +case=kernel_w$$width > $$log 2>&1; \
+	  tail -2 $$log; \
+	  test "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" || exit 1; \
+	done

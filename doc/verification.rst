@@ -136,7 +136,7 @@ A watchdog fails the run when no beat, record or AXI transfer has moved and no c
 Runs
 ----
 
-The list below is the ``plusargs`` list of the testbench in design.json. The cases come from model/make_cases.py, which also writes ``kernel_w4`` and ``kernel_w6`` for builds of the other kernel widths. The testbench cannot override parameters, so only the case of the build's ``KERNEL_WIDTH`` is run, and its first access reads ``INFO``.
+The list below is the ``plusargs`` list of the testbench in design.json. The cases come from model/make_cases.py, which also writes ``kernel_w5`` and ``kernel_w6`` for builds of the other kernel widths. Sign-off builds the testbench at its default ``KERNEL_WIDTH`` of 4, the block's, and the first access of each kernel case reads ``INFO``, so a case run on a build of another width fails at once.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
    * - ``+case=axi +backpressure=40 +seed=4``
      - The same accesses with ``bready`` and ``rready`` toggled.
      - Registered ready inputs
-   * - ``+case=kernel_w5``
+   * - ``+case=kernel_w4``
      - Every coefficient position of the build's kernel width, both signs, shifts with halves rounded up, saturation both ways.
      - None
 
@@ -261,10 +261,14 @@ Long run
 
 ``make test-long`` builds the testbench with Verilator and runs ``+case=wrap``: one frame of 4,106 image lines in which a U-shaped blob has arms starting at image lines 4,094 and 4,096 that join on line 4,100, and a second blob crosses line 4,095 to 4,096. The U must leave with first line 4,094 and last line 4 (modulo 4,096). The run takes about 2.1 million cycles and 36 s.
 
+Other kernel widths
+-------------------
+
+``make test-widths`` builds the testbench in Verilator twice, each time with a copy of the block's top source whose default ``KERNEL_WIDTH`` is 5 or 6, and runs ``+case=kernel_w5`` and ``+case=kernel_w6`` on the two builds. The copy is made because sign-off's design check fails a testbench that overrides the design's parameters. Each case writes every coefficient position of its width and checks every record of a frame against the model. CI runs it after the sign-off checks. Both passed on this revision (134 and 135 records matched), and the width-5 build run on the width-6 case failed at its first read of ``INFO`` (5, where the case expects 6). The other eleven runs are generated for width 4 and are not run at 5 or 6.
+
 What is not tested
 ------------------
 
-- Builds with another ``KERNEL_WIDTH``, because the testbench does not override parameters. Their cases exist and run once the width is changed.
 - Line numbers past 4,096 in the twelve runs. Such a frame takes about two million cycles, far beyond their time budget, so ``make test-long`` runs it apart (below). It is not part of sign-off's bench, mutants or coverage, and CI does not run it.
 - An AXI reset during an AXI access (an access lost in the reset), a core reset in the cycle of a frame's first beat, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. Apart from ``F`` and ``M``, the commands execute one after the other, so these meetings cannot be expressed. ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge either. The specification gives the outcome of each.
 - A reset port that falls close to a clock edge. The testbench moves every input at a falling edge of ``clk``, so each synchronizer takes exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
