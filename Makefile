@@ -38,7 +38,7 @@ ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts groute route eco gds views eq early check-floorplan check-final clock-tree scan-enable \
+.PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-final clock-tree scan-enable \
         picture routed-picture ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
@@ -138,6 +138,10 @@ $(VIEWS) &: $(VIEWS_DIR)/views.sha
 eq: $(PLACED_DB)
 	$(call equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
 
+# The final netlist, with the clock trees, repair and hold cells, against the RTL
+eq-final: $(VIEWS)
+	$(call equivalence,$(VIEWS_DIR)/$(TOP).v,$(SYNTH_DIR)/stages,$(EQ_DIR)_final)
+
 early: $(PLACED_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -182,13 +186,14 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) scan-enable || status=1; \
+	$(MAKE) eq-final || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4

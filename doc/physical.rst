@@ -211,8 +211,11 @@ pd-6 it timed all 7,988 pins, with 19.116 ns of setup slack and 0.118 ns of hold
 the slow corner, so it would also meet a single core period.
 
 ``make signoff`` rebuilds every stage that is out of date, runs the sign-off command on ``build/final`` and then
-``make clock-tree``, ``scan-enable``, ``check-final``, ``scan-shift`` and ``x-check``, and fails if any of them
-failed. It took 26 minutes from a clean build folder in run pd-5, and 9 minutes on a faster machine in run pd-6. DRC runs without the kit's extra rules (``[decks] extra_rules = false``), as a release run
+``make clock-tree``, ``scan-enable``, ``eq-final``, ``check-final``, ``scan-shift`` and ``x-check``, and fails
+if any of them failed. ``make eq-final`` proves the routed netlist of the views, with its clock trees, repair
+buffers and hold cells, equal to the RTL with ``scan_en`` held low, in the same way as CI's proof of the placed
+netlist. It passed in 8 seconds on run pd-6's layout, and failed on a copy of that netlist with one
+``sg13g2_and2_1`` changed to ``sg13g2_or2_1``. It took 26 minutes from a clean build folder in run pd-5, and 9 minutes on a faster machine in run pd-6. DRC runs without the kit's extra rules (``[decks] extra_rules = false``), as a release run
 of a block this size does, and the density rules are not checked.
 
 Timing at placement
