@@ -6,3 +6,4 @@ pd-3,ECO,+0.845 (sign-off +0.836),0,+0.049 (sign-off +0.027),0,0,811302,55.4,"ti
 pd-4,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"28 checks passed; gatesim failed on the testbench, then passed once it waited for the first reset"
 pd-5,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder, own checks pass"
 pd-6,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder on a new machine in 9 minutes, outline held by the Makefile, scan shift on the routed netlist"
+pd-7,sign-off and release,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS in make signoff and in the release run, with the reset-meeting cases, scan-enable and eq-final"

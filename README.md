@@ -4,13 +4,13 @@ One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspecti
 
 ![Routed layout](runs/scatter_classifier_routed.png)
 
-The picture is drawn by `flow/picture.tcl` from the final DEF of run pd-6: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
+The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-5 to pd-7: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
-**The block is signed off.** `make signoff` on a clean build folder gave SIGNOFF PASS in run pd-6: 30 checks passed and four were not applicable (frozen, rebuilt, levels, faults). The project's own checks passed in the same run.
+**The block is signed off.** `make clean` and `make signoff` gave SIGNOFF PASS in run pd-7, and so did the release run (`signoff run --release`) that followed: 30 checks passed and four were not applicable (frozen, rebuilt, levels, faults). The project's own checks passed in the same run.
 
 ## Targets and results
 
-Every figure is from run pd-6 (the RTL of commit 607f28d), unless the row names another source. Run pd-6 repeated run pd-5 from an empty build folder and gave the same final DEF and the same figures.
+Every figure is from run pd-7 (the RTL of commit 607f28d), unless the row names another source. Runs pd-5 to pd-7 each rebuilt the layout from synthesis and gave the same final DEF and the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Open, or not checked:
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
 - At `KERNEL_WIDTH` 5 and 6 only the kernel case runs (`make test-widths`, in CI). Both were synthesized only to count cells, and neither is laid out.
-- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-6.
+- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-7.
 
 ## Use
 
@@ -60,7 +60,7 @@ make test-widths # the kernel case at KERNEL_WIDTH 5 and 6
 make scan-shift x-check clock-tree scan-enable check-final eq-final
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 9 minutes on eight threads in run pd-6.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 9 minutes on eight threads in run pd-7.
 
 ## Documents
 
