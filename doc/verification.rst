@@ -254,7 +254,39 @@ Each check was seen to fail on a bad input:
      - ``x_outputs_after_reset`` 0
      - ``PASS``
 
-The X check failed on ``rec_data`` before the record register got a reset (commit 4b96689): its 128 bits held X until the first record. The clock-tree and floorplan checks of the layout are described in the physical design document, section Checks.
+The X check failed on ``rec_data`` before the record register got a reset (commit 4b96689): its 128 bits held X until the first record. The clock-tree, scan-enable, equivalence and floorplan checks of the layout are described in the physical design document, section Checks.
+
+Planted faults in the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``faults`` check repeats these demonstrations in every whole run. Each ``[[fault]]`` of signoff/scatter_classifier.toml damages one built file in a copy of the project with a script in tests/faults/, and the own check that reads that file must pass on a clean copy and fail on the damaged one, printing the line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Check that must fail
+   * - ``cut_scan_enable``
+     - the scan enable pin of ``u_segmenter.label_delay[1][1]`` taken off its net in the final DEF
+     - ``make scan-enable`` (7,987 of 7,988 pins timed)
+   * - ``early_sram_clock``
+     - clock pin ``A_CLK`` of the ``line0`` SRAM moved onto the ``clk`` port's net in the final DEF
+     - ``make clock-tree`` (that pin far ahead of its registers)
+   * - ``turned_sram``
+     - the ``line0`` SRAM turned upside down in the final DEF
+     - ``make check-final`` (orientation)
+   * - ``scan_input_tied``
+     - the scan input of ``u_background.applied_medians[0]`` tied low in the routed netlist
+     - ``make scan-shift`` (7 chains flushed)
+   * - ``or_for_and``
+     - the first two-input AND cell of the routed netlist turned into an OR
+     - ``make eq-final`` (not equivalent)
+   * - ``bvalid_without_reset``
+     - the reset pin of the ``s_axi_bvalid`` register tied high in the synthesized netlist
+     - ``make x-check`` (``s_axi_bvalid`` unknown)
+
+All six were caught in 58 s (``signoff run --only faults`` on the layout of run pd-7).
 
 Long run
 --------

@@ -51,3 +51,40 @@ reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Inter
 # them out too for a block of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# OWN CHECKS, EACH ON A DAMAGED COPY OF WHAT IT READS
+[[fault]]
+name = "cut_scan_enable"
+build = "python3 tests/faults/cut_scan_enable.py"
+command = "make scan-enable"
+says = "SCAN_EN FAIL not every scan enable pin is timed"
+
+[[fault]]
+name = "early_sram_clock"
+build = "python3 tests/faults/early_sram_clock.py"
+command = "make clock-tree"
+says = "CLOCK FAIL u_filter.u_line0.u_macro/A_CLK is"
+
+[[fault]]
+name = "turned_sram"
+build = "python3 tests/faults/turned_sram.py"
+command = "make check-final"
+says = "CHECK FAIL u_filter.u_line0.u_macro is placed"
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/faults/scan_input_tied.py"
+command = "make scan-shift"
+says = "FIGURE scan_chains_flushed 7"
+
+[[fault]]
+name = "or_for_and"
+build = "python3 tests/faults/or_for_and.py"
+command = "make eq-final"
+says = "eq-final] Error"
+
+[[fault]]
+name = "bvalid_without_reset"
+build = "python3 tests/faults/bvalid_without_reset.py"
+command = "make x-check"
+says = "s_axi_bvalid unknown in clk cycle"
