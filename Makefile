@@ -238,7 +238,7 @@ $(BENCH): $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb
 
 test-long: $(BENCH)
 	$(BENCH) +case=wrap +period_ns=8.51 > $(BENCH_DIR)/wrap.log 2>&1 || true
-	tail -3 $(BENCH_DIR)/wrap.log
+	grep -v '^- ' $(BENCH_DIR)/wrap.log | tail -3
 	test "$$(grep -v '^- ' $(BENCH_DIR)/wrap.log | tail -1)" = "BENCH PASS"
 
 # OTHER KERNEL WIDTHS
