@@ -47,6 +47,82 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
 
+# DESIGN REVIEW FAULTS
+# Each patch puts back the failing case of one finding of the design review. The clear after reset is
+# caught only from random memory contents, so its fault is judged by gate simulation of the synthesized netlist.
+[[fault]]
+patch = "tests/faults/histogram_forward_by_bin.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "tests/faults/histogram_no_newest_forward.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "tests/faults/record_ready_registered.patch"
+fails = "bench:run/case=backpressure,backpressure=50,gaps=20,seed=1"
+
+[[fault]]
+patch = "tests/faults/axi_bready_registered.patch"
+fails = "bench:run/case=axi,backpressure=40,seed=4"
+
+[[fault]]
+patch = "tests/faults/two_entry_beat_buffer.patch"
+fails = "bench:run/case=backpressure,backpressure=50,gaps=20,seed=1"
+
+[[fault]]
+patch = "tests/faults/filter_settings_at_frame_start.patch"
+fails = "bench:run/case=frames"
+
+[[fault]]
+patch = "tests/faults/size_settings_at_frame_start.patch"
+fails = "bench:run/case=frames"
+
+[[fault]]
+patch = "tests/faults/short_record_queue.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/sweep_on_advance.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_on_advance.patch"
+build = "make synth"
+fails = "gatesim:synth/case=core_reset"
+
+[[fault]]
+name = "reset_assertion_unsynchronized_axi"
+patch = "tests/faults/reset_assertion_unsynchronized.patch"
+fails = "bench:run/case=axi_reset"
+
+[[fault]]
+name = "reset_assertion_unsynchronized_core"
+patch = "tests/faults/reset_assertion_unsynchronized.patch"
+fails = "bench:run/case=core_reset"
+
+[[fault]]
+patch = "tests/faults/run_entry_at_first_pixel.patch"
+fails = "bench:run/case=overflow"
+
+[[fault]]
+patch = "tests/faults/block_length_in_mid_block.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "tests/faults/column_count_on_dropped_beats.patch"
+fails = "bench:run/case=framing,gaps=10,seed=3"
+
+[[fault]]
+patch = "tests/faults/single_settings_snapshot.patch"
+fails = "bench:run/case=frames"
+
+# Only the long run crosses line 4096, so this fault is judged by it.
+[[fault]]
+patch = "tests/faults/merge_minimum_first_line.patch"
+command = "make test-long"
+says = "differs from the model"
+
 # The kit's extra DRC rules run on one core and take over an hour on a core of this size. A release run leaves
 # them out too for a block of over 10,000 cells.
 [decks]
