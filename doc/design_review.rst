@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan and requirements followed, also by reading alone. Each finding below was shown with a concrete failing case. The plan and the specification were fixed for every finding, and each names the testbench run (``+case=NAME``, described in *Verification*) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan and requirements followed, also by reading alone. Each finding below was shown with a concrete failing case. The plan and the specification were fixed for every finding, and each names the testbench run (``+case=NAME``, described in *Verification*) or flow run that covers it. Where the fix lies in the RTL, a planted fault puts the failing case back and the named run must catch it (*Verification*, section Planted faults).
 
 First review
 ------------
@@ -17,31 +17,31 @@ First review
    * - Histogram forwarding by bin: columns 4 and 7 of band 0 land in bins 40 and 41 of one word, and column 7's read meets column 4's write on one edge. Comparing bins also forwards band 0's bin 50 into band 1's.
      - high
      - Compare word addresses with the three writes in flight, forward the newest whole word, increment one half, write whole words. The simulation SRAM model returns an undefined word on a same-word read and write.
-     - ``histogram`` (adjacent bins three columns apart, band edges), on tb/models/sram_model.v
+     - ``histogram`` (adjacent bins three columns apart, band edges), on tb/models/sram_model.v. Faults ``histogram_forward_by_bin`` and ``histogram_no_newest_forward``.
    * - A registered copy of ``rec_ready`` sends a record twice, and a registered ``s_axi_bready`` gives two write responses.
      - high
      - ``rec_ready`` and every AXI input reach their handshake registers through the interface logic. Outputs stay registered.
-     - ``backpressure`` (random ``rec_ready``), ``axi`` (``bready`` and ``rready`` held and toggled, AW before W and W before AW)
+     - ``backpressure`` (random ``rec_ready``), ``axi`` (``bready`` and ``rready`` held and toggled, AW before W and W before AW). Faults ``record_ready_registered`` and ``axi_bready_registered``.
    * - A two-entry buffer behind the pin register loses one beat at every line-end sweep.
      - high
      - Three buffer entries behind the pin register.
-     - ``backpressure`` and ``workload`` (every record matches the model, so no column is lost), with gaps in ``pix_valid``
+     - ``backpressure`` and ``workload`` (every record matches the model, so no column is lost), with gaps in ``pix_valid``. Fault ``two_entry_beat_buffer``.
    * - Settings switched when a frame's first line reached a unit, so the last rows of frame F were filtered with F+1's coefficients.
      - medium
      - Each unit loads its working copy when the new frame's first image line reaches it.
-     - ``frames`` (settings changed between frames, blobs on a frame's last image line)
+     - ``frames`` (settings changed between frames, blobs on a frame's last image line). Faults ``filter_settings_at_frame_start`` and ``size_settings_at_frame_start``.
    * - A four-entry record queue stretches a 16-blob sweep to 19 to 22 cycles.
      - medium
      - Queue depth of at least the size estimator's stages plus three (eight entries). The sweep takes at most 16 cycles.
-     - ``workload`` (16 blobs closing on one line, ``FIGURE line_cycles`` at most 528)
+     - ``workload`` (16 blobs closing on one line, ``FIGURE line_cycles`` at most 528). Fault ``short_record_queue``.
    * - Enables tied to ``advance`` stop the sweep and the histogram clear after reset.
      - medium
      - The sweep and blob table run on ``advance`` or ``sweep_busy``. The clear has its own write enable.
-     - every run with blobs, ``core_reset`` (first medians after reset match the model), gate simulation from random memory contents (sign-off ``gatesim``)
+     - every run with blobs, ``core_reset`` (first medians after reset match the model), gate simulation from random memory contents (sign-off ``gatesim``). Faults ``sweep_on_advance`` (every run) and ``clear_on_advance`` (caught by ``gatesim`` only).
    * - An asynchronous reset assertion sampled by the other domain gives torn settings or counter reads.
      - medium
      - A two-flop synchronizer per reset port, for assertion and release.
-     - ``axi_reset`` (``axi_rst_n`` falling in the cycle that accepts a frame's first beat, on an ``axi_clk`` edge and between two) and ``core_reset`` (``rst_n`` falling from one cycle before to three cycles after the address edge of a counter read), both also with the reset alone in mid-traffic and an access in the first cycle after it
+     - ``axi_reset`` (``axi_rst_n`` falling in the cycle that accepts a frame's first beat, on an ``axi_clk`` edge and between two) and ``core_reset`` (``rst_n`` falling from one cycle before to three cycles after the address edge of a counter read), both also with the reset alone in mid-traffic and an access in the first cycle after it. Fault ``reset_assertion_unsynchronized``. A read torn by metastability cannot show in simulation.
    * - The block took the whole 3% IR-drop budget, but the chip top adds its own drop.
      - medium
      - The limit stays 3% from the block's pins. The grid is designed for 2%, and the integration notes give the top's share.
@@ -65,15 +65,15 @@ Second review
    * - With a full table, a run that reaches its blob late is dropped at its first pixel, and the blob is split.
      - high
      - A run that starts unjoined takes a run name and keeps its sums outside the table. It claims an entry only if it ends unjoined. Running out of names drops the run and is counted.
-     - ``overflow`` (a late join with the table full)
+     - ``overflow`` (a late join with the table full). Fault ``run_entry_at_first_pixel``.
    * - A block length loaded in mid-block gives a median at the wrong rank.
      - medium
      - A block takes ``BLOCK_LINES`` from the frame of its first binned line and keeps it to its end.
-     - ``histogram`` (a frame with another block length starting in mid-block)
+     - ``histogram`` (a frame with another block length starting in mid-block). Fault ``block_length_in_mid_block``.
    * - After a core reset in mid-line, dropped beats advanced the column count, misaligning every later frame.
      - medium
      - The column count stays at 0 while beats are dropped. The first frame-start beat is column 0.
-     - ``framing`` (a core reset at column 200 with the stream going on)
+     - ``framing`` (a core reset at column 200 with the stream going on). Fault ``column_count_on_dropped_beats``.
    * - Skew between the ``clk`` and ``axi_clk`` pins is not budgeted, so hold between the domains can fail after block sign-off.
      - medium
      - A maximum arrival difference between the two pins is added to the uncertainty between the clocks and stated in the integration notes as a limit the chip top checks.
@@ -81,8 +81,8 @@ Second review
    * - Line numbers past 4096 give a bounding box over the whole range on a merge.
      - low
      - Line numbers are modulo 4096, age comes from allocation order, and a merge keeps the older entry's first line and takes the current line as the last.
-     - ``make test-long`` (``+case=wrap``: a U whose arms start at lines 4,094 and 4,096 and join at 4,100), outside the twelve runs because it takes two million cycles
+     - ``make test-long`` (``+case=wrap``: a U whose arms start at lines 4,094 and 4,096 and join at 4,100), outside the twelve runs because it takes two million cycles. Fault ``merge_minimum_first_line``.
    * - Frames of eight or nine lines are processed with the next frame's settings.
      - medium
      - A second snapshot is taken when a frame's line 7 is accepted, and the units load from it.
-     - ``frames`` (eight-line and nine-line frames with changed settings)
+     - ``frames`` (eight-line and nine-line frames with changed settings). Fault ``single_settings_snapshot``.

@@ -223,6 +223,98 @@ Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules and 
 - Bit 0 of ``current_label_left`` stuck at 1 during a sweep. The column held during a sweep is always column 0 of the next line, whose up-left label is zero, so the label stays invalid.
 - The comparison with the younger entry of the last merge inverted in ``primary_now``. The primary label is used only at a run's first pixel, and a merge on the column before is possible only at column 511, after which the sweep clears the record of the last merge.
 
+Planted faults
+--------------
+
+Every finding of the design review whose fix lies in the RTL has a planted fault in tests/faults/: a patch that puts the finding's failing case back into the RTL in its smallest form. Sign-off's ``faults`` check applies each patch to a copy of the project and requires the run named for it in signoff/scatter_classifier.toml to fail there, while the same run passes on the unchanged copy. The patches touch rtl/ only. The other findings (the IR-drop share, the SRAM clock lead and the skew between the clock pins) have no RTL fix and no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 32 28
+
+   * - Fault
+     - Finding
+     - What it plants
+     - Caught by
+   * - ``histogram_forward_by_bin``
+     - Histogram forwarding by bin
+     - A write in flight is forwarded only to a read of the same bin, not of the same word.
+     - ``histogram``: record 32 differs (peak 3,020 for 2,892).
+   * - ``histogram_no_newest_forward``
+     - Histogram forwarding by bin
+     - The write of the edge before the increment is not forwarded.
+     - ``histogram``: record 32 differs.
+   * - ``record_ready_registered``
+     - Registered ready inputs
+     - ``rec_ready`` reaches the record queue through a register.
+     - ``backpressure`` at 50%: ``rec_data`` changed before the record was taken.
+   * - ``axi_bready_registered``
+     - Registered ready inputs
+     - ``s_axi_bready`` reaches the write channel through a register.
+     - ``axi`` with 40% back-pressure: ``awready`` high while a write is outstanding.
+   * - ``two_entry_beat_buffer``
+     - Two-entry buffer behind the pin register
+     - Two buffer entries, with ``pix_ready`` falling once both are in use.
+     - ``backpressure`` at 50%: record 21 differs.
+   * - ``filter_settings_at_frame_start``
+     - Settings switched too early
+     - The filter takes its coefficients and shift from the frame snapshot when the frame's first line enters it.
+     - ``frames``: record 0 differs.
+   * - ``size_settings_at_frame_start``
+     - Settings switched too early
+     - The size estimator loads K, I0 and the class limits from the registers at the frame's first beat.
+     - ``frames``: record 0 differs (diameter 2 for 5).
+   * - ``short_record_queue``
+     - Record queue depth
+     - ``QUEUE_DEPTH`` of 4.
+     - ``workload``: a line took 537 cycles.
+   * - ``sweep_on_advance``
+     - Enables tied to ``advance``
+     - The run tracker's loop is clocked by ``advance`` alone.
+     - Every run: the watchdog, with no record received.
+   * - ``clear_on_advance``
+     - Enables tied to ``advance``
+     - The histogram clear after reset waits for ``advance``.
+     - ``gatesim`` on the synthesized netlist, ``core_reset``: record 3 differs from every start.
+   * - ``reset_assertion_unsynchronized``
+     - Reset assertion across domains
+     - Both synchronizers clear at once when their port falls and synchronize only the release.
+     - ``axi_reset``: record 16 differs. ``core_reset``: the read of ``DROPPED_BEATS`` at offset 1 returned 0 for 0x1D3.
+   * - ``run_entry_at_first_pixel``
+     - Late join with a full table
+     - An unjoined run needs a free table entry at its first pixel.
+     - ``overflow``: record 16 differs.
+   * - ``block_length_in_mid_block``
+     - Block length loaded in mid-block
+     - The block length is loaded at every binned line.
+     - ``histogram``: record 156 differs.
+   * - ``column_count_on_dropped_beats``
+     - Core reset in mid-line
+     - Dropped beats advance the column count.
+     - ``framing``: record 0 differs.
+   * - ``merge_minimum_first_line``
+     - Line numbers past 4,096
+     - A merge keeps the smaller first line.
+     - ``make test-long``: first line 0 for 4,094.
+   * - ``single_settings_snapshot``
+     - Frames of eight or nine lines
+     - One snapshot of the settings, taken at the frame start.
+     - ``frames``: record 0 differs.
+
+``signoff run signoff/scatter_classifier.toml --only faults -j 6`` passed all 17 items (the reset fault is listed twice, once for each of its runs) in 280 s:
+
+.. code-block:: text
+
+   PASS  faults       17 of 17 items passed, 280 s
+
+Notes on single faults:
+
+- ``two_entry_beat_buffer`` also takes out the buffer's overflow assertion. With it in place, the assertion stopped every run before the testbench could see the lost column.
+- ``clear_on_advance`` passes every run on RTL. The simulator starts the SRAM models at zero, as a clear would leave them, and in ``core_reset`` the counts left from the interrupted block lie in the same bins as those of the next frame, which has the same noise level, so the first medians do not move. Gate simulation from three random starts and from all ones fails in each, which is the cover that the design review asked for, so this fault is judged there after synthesis of the patched copy. A frame at another noise level after the reset would let ``core_reset`` catch it on RTL as well.
+- ``frames`` catches both settings faults of the first review in its first eight-line frame, before its longer frames are reached. A scratch case with only the longer frames (9, 5 and 4 image lines, settings changed between them) caught both as well. The filter fault showed on a blob of image line 7 of the nine-line frame, one of its last two lines, and the size fault on a blob of image line 5 of the same frame, whose sweep comes after the next frame's first beat.
+- ``merge_minimum_first_line`` is judged by ``make test-long``, the only run that crosses line 4,096, which must fail and print ``differs from the model``.
+- A counter read torn by a core reset, where some bits are already reset and others not, cannot be planted. Every flop takes a reset in the same instant in simulation, and the testbench moves the reset ports at falling edges only. The fault therefore plants the order of events instead, a reset that acts at once in its own domain, and both reset runs catch it.
+
 Own checks
 ----------
 
