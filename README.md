@@ -4,13 +4,13 @@ One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspecti
 
 ![Routed layout](runs/scatter_classifier_routed.png)
 
-The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-5 to pd-7: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
+The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-5 to pd-8: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
-**The block is signed off.** `make clean` and `make signoff` gave SIGNOFF PASS in run pd-7, and so did the release run (`signoff run --release`) that followed: 30 checks passed and four were not applicable (frozen, rebuilt, levels, faults). The project's own checks passed in the same run.
+**The block is signed off.** `make clean` and `make signoff` gave SIGNOFF PASS in run pd-8: 31 checks passed, among them 23 planted faults that were all caught, and three were not applicable (frozen, rebuilt and levels, which have nothing to compare in a flat block without committed views). The project's own checks passed in the same run. The release run (`signoff run --release`) passed on the same layout in run pd-7.
 
 ## Targets and results
 
-Every figure is from run pd-7 (the RTL of commit 607f28d), unless the row names another source. Runs pd-5 to pd-7 each rebuilt the layout from synthesis and gave the same final DEF and the same figures.
+Every figure is from run pd-8 (the RTL of commit 607f28d), unless the row names another source. Runs pd-5 to pd-8 each rebuilt the layout from synthesis and gave the same final DEF and the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,7 +29,8 @@ Every figure is from run pd-7 (the RTL of commit 607f28d), unless the row names 
 | Unknown outputs after reset | none | 0 | `make x-check` |
 | Testbench | every record matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
+| Design review findings | a test or run each | 17 planted faults for the findings fixed in the RTL, all caught | sign-off `faults` |
 
 ## RTL freeze
 
@@ -42,11 +43,13 @@ Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testb
 Open, or not checked:
 
 - The sign-off DRC runs the kit's main rules, as sign-off does at a release of a block over 10,000 cells. The extra rules and the density rules are not run, and no metal fill is drawn, so the chip top's fill and density check must cover the block. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
-- The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare.
+- The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare. signoff/pending carries this as a row of its own.
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
+- The histogram clear after a core reset is caught only by gate simulation from random SRAM contents, since the RTL bench starts its SRAMs at zero. A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated.
+- The case format cannot express an AXI reset during an AXI access, a core reset at a frame start, a write and a read of one register in one cycle, or a write at the edge that accepts a frame's first beat (doc/verification.rst).
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
 - At `KERNEL_WIDTH` 5 and 6 only the kernel case runs (`make test-widths`, in CI). Both were synthesized only to count cells, and neither is laid out.
-- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-7.
+- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-8.
 
 ## Use
 
@@ -60,7 +63,7 @@ make test-widths # the kernel case at KERNEL_WIDTH 5 and 6
 make scan-shift x-check clock-tree scan-enable check-final eq-final
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 9 minutes on eight threads in run pd-7.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 13 minutes on eight threads in run pd-8.
 
 ## Documents
 
