@@ -50,3 +50,10 @@ endef
 # $(call simulator,TOP) is the four-state simulator's command for one testbench, to be followed by a file list and
 # plusargs. Specify blocks are off, so the kit's cells switch without delay.
 simulator = taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) -nospecify --top $1 -f
+
+# TOOLS PRESENT
+.PHONY: check-tools
+check-tools:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
