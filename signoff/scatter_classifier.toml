@@ -123,11 +123,6 @@ patch = "tests/faults/merge_minimum_first_line.patch"
 command = "make test-long"
 says = "differs from the model"
 
-# The kit's extra DRC rules run on one core and take over an hour on a core of this size. A release run leaves
-# them out too for a block of over 10,000 cells.
-[decks]
-extra_rules = false
-
 # OWN CHECKS, EACH ON A DAMAGED COPY OF WHAT IT READS
 [[fault]]
 name = "cut_scan_enable"
