@@ -36,4 +36,4 @@ Hand-off views
 
 - The LEF gives every pin its antenna areas (gate area on the inputs, diffusion area on the outputs), so the top's antenna repair sees the block's side of each net.
 - Hold inside the block closed at +0.027 ns at the fast corner in shift mode and +0.048 ns in functional mode (run pd-5). Flat timing at the top can read hold a few picoseconds worse than the block alone, which that margin leaves room for.
-- The block's DRC was run without the kit's extra rules and density rules, and the block has no metal fill. The top's fill and density check must cover the block's area.
+- The block's DRC passes the kit's main and extra rules. It draws no fill, and the kit's density rules fail on the block alone (run drc-1): Activ 32.4%, Metal1 25.6%, Metal2 16.8%, Metal3 19.8%, Metal4 20.2%, Metal5 12.3% and TopMetal1 10.8% against minima of 35% (25% for TopMetal1), and several 800 um windows below 25% on Metal1 to Metal5. No maximum is exceeded. The chip top's fill must bring every layer over the block up to the minima, and its density check must cover the block's area.

@@ -215,8 +215,13 @@ the slow corner, so it would also meet a single core period.
 if any of them failed. ``make eq-final`` proves the routed netlist of the views, with its clock trees, repair
 buffers and hold cells, equal to the RTL with ``scan_en`` held low, in the same way as CI's proof of the placed
 netlist. It passed in 8 seconds on run pd-6's layout, and failed on a copy of that netlist with one
-``sg13g2_and2_1`` changed to ``sg13g2_or2_1``. It took 26 minutes from a clean build folder in run pd-5, and 9 minutes on a faster machine in run pd-6. DRC runs without the kit's extra rules (``[decks] extra_rules = false``), as a release run
-of a block this size does, and the density rules are not checked.
+``sg13g2_and2_1`` changed to ``sg13g2_or2_1``.
+
+``make signoff`` took 26 minutes from a clean build folder in run pd-5, 9 minutes on a faster machine in run
+pd-6, and 13 minutes in run pd-8 with the planted faults. DRC now runs the kit's extra rules too, which passed in
+22 minutes on one core in run drc-1, so a whole run takes longer. A release run leaves them out for a block of
+this size. The density rules are not checked, since the block draws no fill (run drc-1 gives each layer's
+density).
 
 Timing at placement
 -------------------

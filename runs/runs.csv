@@ -8,3 +8,4 @@ pd-5,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build f
 pd-6,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build folder on a new machine in 9 minutes, outline held by the Makefile, scan shift on the routed netlist"
 pd-7,sign-off and release,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS in make signoff and in the release run, with the reset-meeting cases, scan-enable and eq-final"
 pd-8,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with 31 checks, faults included: 23 planted faults caught"
+drc-1,DRC,-,-,-,-,0,-,-,"extra rules clean in 22 minutes; density fails on 13 minimum rules, as a block without fill must"

@@ -24,7 +24,7 @@ Every figure is from run pd-8 (the RTL of commit 607f28d), unless the row names 
 | Clock skew | at most 0.6 ns | 0.150 ns slow, 0.090 ns fast (sign-off 0.148 ns) | `make clock-tree`, sign-off `clocks` |
 | SRAM clock pins ahead of their registers | at most 0.1 ns | 0.030 ns | `make clock-tree` |
 | Static IR drop | 3% a rail (designed for 2%) | 0.11% on each rail at 83.1 mW | sign-off `ir` |
-| DRC, LVS | clean | clean on the kit's main rules (see Status) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean, the kit's extra rules included (density: see Status) | sign-off `drc`, `lvs`, run drc-1 |
 | Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | `make scan-shift`, `make check-final` |
 | Unknown outputs after reset | none | 0 | `make x-check` |
 | Testbench | every record matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
@@ -42,7 +42,7 @@ Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testb
 
 Open, or not checked:
 
-- The sign-off DRC runs the kit's main rules, as sign-off does at a release of a block over 10,000 cells. The extra rules and the density rules are not run, and no metal fill is drawn, so the chip top's fill and density check must cover the block. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
+- The block draws no metal fill, so the kit's density rules are not part of its sign-off. They fail on the block alone, every layer below its minimum density and none over its maximum (run drc-1), and the chip top's fill must cover the block (integration notes). The kit's extra DRC rules passed on the same GDS (run drc-1) and now run in every whole sign-off run, though a release run leaves them out for a block of over 10,000 cells. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
 - The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare. signoff/pending carries this as a row of its own.
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
 - The histogram clear after a core reset is caught only by gate simulation from random SRAM contents, since the RTL bench starts its SRAMs at zero. A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated.
