@@ -182,7 +182,7 @@ AXI4-Lite registers (north)
      - out, out, out, in
      - Read data
 
-All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. The read returns the register as it stands just before that edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other, and a read of a register written in the same cycle returns the old value. Address bits 1:0 are ignored.
+All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. The read returns the register as it stands just before that edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other. A read whose address is accepted at the same edge as the last channel of a write takes its value at the edge that performs the write, and returns the old value. Address bits 1:0 are ignored.
 
 - A read of an unmapped address returns SLVERR with data 0.
 - A write to an unmapped address or to a read-only register returns SLVERR and changes nothing.
@@ -289,7 +289,7 @@ The counters wrap at 2^32. ``STATUS`` and the counters live in the core domain a
 Settings and frames
 ~~~~~~~~~~~~~~~~~~~
 
-A frame runs with the settings that stand just after the ``clk`` edge that accepts its first beat, so a write whose response has been received before that beat is presented applies to the frame. Settings are copied into a frame snapshot at the edge after that acceptance, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
+A frame runs with the settings that stand just after the ``clk`` edge that accepts its first beat, so a write whose response has been received before that beat is presented applies to the frame. A write takes effect at the edge that performs it, where ``s_axi_bvalid`` rises. Settings are copied into a frame snapshot at the edge after that acceptance, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
 
 Scan (south)
 ------------
@@ -324,13 +324,19 @@ Core reset alone (``rst_n``)
 AXI reset alone (``axi_rst_n``)
   The settings return to their reset values and every ready and valid of the AXI ports is low during reset. A transfer in flight is lost. Frames already started keep their snapshots and working copies, and the reset values are taken at the next frame start. The core is not affected.
 
-Resets that meet a frame start or a read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Resets that meet a frame start or an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Edges are counted from the fall of a reset port, and the first rising edge of a clock after the fall is its edge 1. The logic behind the port enters reset at edge 2 or 3 of its own clock, and all of its registers take their reset values at that one edge.
 
 AXI reset and a frame's first beat
   The frame takes the settings that stand just after the ``clk`` edge that accepts its first beat (Settings and frames). If that edge comes before ``axi_clk`` edge 2, the frame runs with the settings from before the reset. This holds for every AXI reset whose port falls in the cycle of the accepting edge or later. If the accepting edge is ``axi_clk`` edge 3 or later, the frame runs with the reset values and any writes made since. At ``axi_clk`` edge 2 and the ``clk`` edge after it, the frame runs with one of the two sets, whole.
+
+Core reset and a frame's first beat
+  A beat accepted at ``clk`` edge 1 or 2, or at edge 3 if the core enters reset there, is lost with the partial line and counts in no counter. A frame start accepted then begins no frame. The block waits for the next frame start, and the beats in between are dropped and counted in ``DROPPED_BEATS``.
+
+AXI reset and an access in flight
+  An access is in flight from the edge that accepts its first channel until its response has been taken. The AXI logic forgets every channel that it has accepted when it enters reset, and a response still valid then is withdrawn and never given. A write in flight may already have been performed, but every setting takes its reset value at that edge either way. A response taken at or before that edge completes its access as usual. The lost access must be presented again after the reset, as a new one. An access presented in the first cycle after ``axi_rst_n`` rises waits for its ready, which rises once the logic has left reset.
 
 Core reset and a read of ``STATUS`` or a counter
   The read takes its value at the edge at which ``s_axi_rvalid`` rises. If that is ``clk`` edge 1 or 2, or comes before the fall, the read returns the value from before the reset. If it is ``clk`` edge 4 or later, before the core leaves reset, the read returns 0. At ``clk`` edge 3 it returns one of the two. Reads of the settings registers and ``INFO`` are not affected.
@@ -340,8 +346,8 @@ In every other meeting of a reset with a read or a snapshot, each register read 
 Where requests meet
 -------------------
 
-- A write and a read of the same register in one cycle: the read returns the old value.
-- A write that takes effect at the ``clk`` edge that accepts a frame's first beat applies to that frame. One that takes effect at a later edge does not.
+- A write and a read of the same register whose read address is accepted at the edge that accepts the write's last channel: the read returns the old value. A read address accepted one ``axi_clk`` edge later returns the new value.
+- A write performed at the ``clk`` edge that accepts a frame's first beat applies to that frame. One performed at a later edge, even one ``clk`` edge later, does not.
 - A read of a counter in the cycle it changes: the value before the change.
-- A reset that meets a frame's first beat or a read of a core register: as given under Resets.
+- A reset that meets a frame's first beat, an access in flight or a read of a core register: as given under Resets.
 - Records leave in retire order. Within one line-end sweep, blobs retire in ascending table entry order.
