@@ -51,6 +51,7 @@ class CaseWriter:
         self.accesses_after_reset = 0
         self.paused = False
         self.waited = None
+        self.meeting = None
 
     def flush_zeros(self):
         if self.zero_beats:
@@ -62,11 +63,17 @@ class CaseWriter:
         self.stimulus.append(f"# {text}")
 
     def beat(self, data):
-        if self.block.frame_start_reset:
-            assert data & FRAME_FLAG and self.block.input.column == 0, f"{self.name}: AXI reset meets no frame start"
+        if self.meeting is not None:
+            assert data & FRAME_FLAG and self.block.input.column == 0, f"{self.name}: {self.meeting} meets no frame start"
+        core_reset = self.meeting == "core reset"
+        self.meeting = None
         self.block.beat(data)
         self.beats += 1
-        self.accesses_after_reset = None
+        if core_reset:
+            self.accesses_after_reset = 0
+            self.waited = 0
+        else:
+            self.accesses_after_reset = None
         self.paused = False
         if data == 0:
             self.zero_beats += 1
@@ -78,8 +85,11 @@ class CaseWriter:
         for _ in range(count):
             self.beat(0)
 
+    def no_meeting(self):
+        assert self.meeting is None, f"{self.name}: a command between a {self.meeting} and its frame start"
+
     def write(self, address, data, strobe=0xF, response=OKAY):
-        assert not self.block.frame_start_reset, f"{self.name}: an access between F and its frame start"
+        self.no_meeting()
         self.flush_zeros()
         actual = self.block.write(address, data, strobe)
         assert actual == response, f"{self.name}: write {address:02x} gives {actual}, not {response}"
@@ -91,7 +101,7 @@ class CaseWriter:
             self.accesses_after_reset += 1
 
     def read(self, address):
-        assert not self.block.frame_start_reset, f"{self.name}: an access between F and its frame start"
+        self.no_meeting()
         self.flush_zeros()
         self.check_settled(address & 0xFC)
         data, response = self.block.read(address)
@@ -115,12 +125,14 @@ class CaseWriter:
 
     def wait_records(self):
         """Waits for every record that the beats so far must have produced."""
+        self.no_meeting()
         self.flush_zeros()
         self.waited = self.block.settled()[0]
         self.stimulus.append(f"Q {self.waited}")
         self.paused = True
 
     def core_reset(self, cycles=6):
+        self.no_meeting()
         self.flush_zeros()
         self.block.core_reset()
         self.stimulus.append(f"X core {cycles}")
@@ -128,17 +140,62 @@ class CaseWriter:
         self.waited = 0
 
     def axi_reset(self, cycles=4):
+        self.no_meeting()
         self.flush_zeros()
         self.block.axi_reset()
         self.stimulus.append(f"X axi {cycles}")
 
     def axi_reset_at_frame_start(self, on_axi_edge, cycles=4):
+        self.no_meeting()
         self.flush_zeros()
         self.block.axi_reset_at_frame_start()
+        self.meeting = "AXI reset"
         self.stimulus.append(f"F {int(on_axi_edge)} {cycles}")
+
+    def core_reset_at_frame_start(self, cycles=6):
+        self.no_meeting()
+        self.flush_zeros()
+        self.block.core_reset_at_frame_start()
+        self.meeting = "core reset"
+        self.stimulus.append(f"C {cycles}")
+
+    def write_at_frame_start(self, address, data, offset, strobe=0xF):
+        self.no_meeting()
+        self.flush_zeros()
+        assert self.block.write_at_frame_start(address, data, strobe, offset) == OKAY, f"{self.name}: write at a frame start refused"
+        self.meeting = "write"
+        self.stimulus.append(f"H {address:02x} {data & 0xFFFFFFFF:08x} {strobe:x} {offset}")
+        self.count_access()
+
+    def write_across_axi_reset(self, address, data, channels, offset, strobe=0xF, cycles=4):
+        assert channels in ("both", "address", "data") and offset >= 0
+        self.no_meeting()
+        self.flush_zeros()
+        self.block.access_across_axi_reset()
+        self.stimulus.append(f"A write {address:02x} {data & 0xFFFFFFFF:08x} {strobe:x} {channels} {offset} {cycles}")
+        self.count_access()
+
+    def read_across_axi_reset(self, address, offset, cycles=4):
+        assert offset >= 0
+        self.no_meeting()
+        self.flush_zeros()
+        self.block.access_across_axi_reset()
+        self.stimulus.append(f"A read {address:02x} {offset} {cycles}")
+        self.count_access()
+
+    def write_and_read(self, address, data, offset, strobe=0xF):
+        assert (address & 0xFC) not in model.CORE_REGISTERS and offset >= 0, f"{self.name}: P reads settings only"
+        self.no_meeting()
+        self.flush_zeros()
+        response, value, read_response = self.block.write_and_read(address, data, strobe, offset)
+        self.stimulus.append(f"P {address:02x} {data & 0xFFFFFFFF:08x} {strobe:x} {response} {value:08x} {read_response} {offset}")
+        self.count_access()
+        self.count_access()
+        return value
 
     def read_across_core_reset(self, address, offset, cycles=6):
         assert offset >= -1, f"{self.name}: the testbench cannot drop rst_n before the read is presented"
+        self.no_meeting()
         self.flush_zeros()
         self.check_settled(address & 0xFC)
         values, response = self.block.read_across_core_reset(address, offset)
@@ -185,6 +242,7 @@ class CaseWriter:
         self.frame(FrameImage(0))
 
     def end(self):
+        self.no_meeting()
         self.flush_zeros()
         self.stimulus.append("E")
         records = []
@@ -474,6 +532,18 @@ def case_frames(directory):
     case.comment("frame with the settings written in mid-frame")
     case.frame(frames_image(5, 5))
 
+    # A write performed at the edge that accepts the first beat applies to that frame. One performed an edge
+    # later misses its frame, which keeps the old threshold, and applies from the frame after.
+    spot_settings(case, 600, 0x0100, 0, [2, 4, 6, 8, 10, 12, 14], kernel_a, 0)
+    case.comment("threshold written at the edge that accepts the frame's first beat")
+    case.write_at_frame_start(THRESHOLD, 1800, 0)
+    case.frame(frames_image(3, 6))
+    case.comment("threshold written one edge after the frame's first beat")
+    case.write_at_frame_start(THRESHOLD, 700, 1)
+    case.frame(frames_image(3, 7))
+    case.comment("frame with that threshold")
+    case.frame(frames_image(2, 8))
+
     # One blob of 258 full lines at the largest filter output saturates intensity, pixel count and diameter.
     # Every 5 x 5 window holds a full pixel of an even line at a column of the form 4n + 1, so most beats stay zero.
     spot_settings(case, 1000, 0xFFFF, 0, [1, 100, 1000, 2000, 3000, 4000, 4095], [[31] * width for _ in range(KERNEL_ROWS)], 0)
@@ -701,6 +771,24 @@ def case_core_reset(directory):
     case.zeros(0x55)
     case.wait_records()
     case.read(DROPPED_BEATS)
+
+    # The frame start is lost with the reset, so the rest of its frame is dropped and counted
+    case.comment("frame whose last blobs are lost in a core reset at the next frame's first beat")
+    case.frame(reset_image(6, 33, 160))
+    case.core_reset_at_frame_start()
+    for frame_line, line_beats in enumerate(reset_image(4, 34, 160).beats()):
+        for column, data in enumerate(line_beats):
+            if column == 0:
+                data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
+            case.beat(data)
+    case.wait_records()
+    case.read(DROPPED_BEATS)
+    case.read(LINES)
+
+    case.comment("next frame after the lost one")
+    case.frame(reset_image(6, 35, 160))
+    case.flush()
+    case.read_counters()
     return case.save(directory)
 
 
@@ -769,6 +857,37 @@ def case_axi_reset(directory):
     case.read_counters()
     for address in (BLOCK_LINES, FILTER_SHIFT, THRESHOLD, SIZE_K, SIZE_I0, class_limit_address(1), coef_address(2, 2)):
         case.read(address)
+
+    # The access after each reset goes out in the first cycle after it. A write channel held over the
+    # reset would keep its ready low, and the next write would get a response for the wrong register.
+    case.comment("AXI resets that meet a write or a read in flight")
+    case.write(THRESHOLD, 0x0123)
+    case.write_across_axi_reset(THRESHOLD, 0x0456, "both", 0)
+    case.read(THRESHOLD)
+    case.write(SIZE_K, 0x0333)
+    case.write_across_axi_reset(SIZE_K, 0x0444, "both", 1)
+    case.write(FILTER_SHIFT, 0x05)
+    case.read(SIZE_K)
+    case.read(FILTER_SHIFT)
+    case.write(class_limit_address(3), 0x0777)
+    case.write_across_axi_reset(class_limit_address(3), 0x0888, "address", 1)
+    case.write(THRESHOLD, 0x0321)
+    case.read(class_limit_address(3))
+    case.read(THRESHOLD)
+    case.write(coef_address(1, 1), 0x15)
+    case.write_across_axi_reset(coef_address(1, 1), 0x2A, "data", 0)
+    case.write(SIZE_I0, 0xABCD)
+    case.read(coef_address(1, 1))
+    case.read(SIZE_I0)
+    case.read_across_axi_reset(SIZE_I0, 0)
+    case.read(SIZE_I0)
+    case.write(BLOCK_LINES, 0x20)
+    case.read_across_axi_reset(BLOCK_LINES, 1)
+    case.write(SIZE_I0, 0x55)
+    case.read(BLOCK_LINES)
+    case.read(SIZE_I0)
+    case.read_across_axi_reset(RECORDS, 1)
+    case.read(RECORDS)
     return case.save(directory)
 
 
@@ -794,6 +913,19 @@ def case_axi(directory):
             data = (data & ~0x1FF) | 200
         case.write(address, data)
         case.read(address)
+
+    # Each write changes its register, so a read that takes the wrong side of the write fails
+    case.comment("a write and a read of one register, the read address accepted with the write and one edge later")
+    for address, data, strobe in [
+        (THRESHOLD, 0x00001234, 0xF),
+        (SIZE_I0, 0xCAFE0123, 0x5),
+        (coef_address(3, 1), 0x0000002A, 0xF),
+        (class_limit_address(6), 0x000009AB, 0x3),
+        (BLOCK_LINES, 0x00000081, 0xF),
+        (BLOCK_LINES, 0x000001FF, 0xF),
+    ]:
+        for offset in (0, 1):
+            case.write_and_read(address, data + offset, offset, strobe)
 
     case.comment("unmapped and read-only addresses")
     for address in unmapped:

@@ -656,6 +656,8 @@ class ScatterClassifier:
         self.registers = Registers(kernel_width)
         self.segments = [[]]
         self.frame_start_reset = False
+        self.frame_start_core_reset = False
+        self.frame_start_write = None
         self.clear_core()
 
     # CORE STATE
@@ -678,6 +680,43 @@ class ScatterClassifier:
     def axi_reset_at_frame_start(self):
         """axi_rst_n falls in the cycle whose clk edge accepts the next beat, a frame start."""
         self.frame_start_reset = True
+
+    def core_reset_at_frame_start(self):
+        """rst_n falls in the cycle whose clk edge accepts the next beat, a frame start."""
+        self.frame_start_core_reset = True
+
+    def access_across_axi_reset(self):
+        """An AXI reset meets a write or a read in flight.
+
+        The access is lost. A write may have been performed before the reset acts, but every setting then
+        takes its reset value, so the registers end as after any AXI reset.
+        """
+        self.registers.reset()
+
+    def write_and_read(self, address, data, strobe, offset):
+        """Writes a register and reads it with the read address accepted offset axi_clk edges after the write.
+
+        A write whose address and data are accepted together is performed at the next edge, the one at which
+        a read address accepted with them takes its value, so the read sees the new value only from offset 1.
+        Returns the write response and the read's data and response.
+        """
+        if offset <= 0:
+            data_read, read_response = self.read(address)
+            response = self.write(address, data, strobe)
+        else:
+            response = self.write(address, data, strobe)
+            data_read, read_response = self.read(address)
+        return response, data_read, read_response
+
+    def write_at_frame_start(self, address, data, strobe, offset):
+        """A write performed offset clk edges after the edge that accepts the next beat, a frame start.
+
+        A frame takes the settings that stand just after that edge, so the write applies to it up to offset 0.
+        """
+        if offset <= 0:
+            return self.write(address, data, strobe)
+        self.frame_start_write = (address, data, strobe)
+        return OKAY
 
     def read_across_core_reset(self, address, offset):
         """Reads while rst_n falls offset clk cycles after the address is accepted, then resets the core.
@@ -707,13 +746,24 @@ class ScatterClassifier:
 
     # SENSOR STREAM
     def beat(self, data):
+        # The beat is lost with the partial line, and the block waits for the next frame start
+        if self.frame_start_core_reset:
+            self.frame_start_core_reset = False
+            self.core_reset()
+            return
+
         self.clear_done = True
         line = self.input.beat(data, self.registers.settings)
 
-        # The frame has copied the settings before the reset reaches them
+        # The frame has copied the settings before the reset or the write reaches them
         if self.frame_start_reset:
             self.frame_start_reset = False
             self.registers.reset()
+        if self.frame_start_write is not None:
+            address, data_word, strobe = self.frame_start_write
+            self.frame_start_write = None
+            if self.registers.write(address, data_word, strobe) != OKAY:
+                raise AssertionError(f"write of {data_word:08x} to {address:02x} at a frame start is refused")
 
         if line is None:
             return
@@ -831,6 +881,18 @@ def run_stimulus(lines, kernel_width=5, trace=()):
             block.axi_reset()
         elif command == "F":
             block.axi_reset_at_frame_start()
+        elif command == "C":
+            block.core_reset_at_frame_start()
+        elif command == "A":
+            block.access_across_axi_reset()
+        elif command == "H":
+            response = block.write_at_frame_start(int(words[1], 16), int(words[2], 16), int(words[3], 16), int(words[4]))
+            if response != OKAY:
+                mismatches.append(f"line {number}: {text.strip()} gives bresp {response}")
+        elif command == "P":
+            response, data, read_response = block.write_and_read(int(words[1], 16), int(words[2], 16), int(words[3], 16), int(words[7]))
+            if (response, data, read_response) != (int(words[4]), int(words[5], 16), int(words[6])):
+                mismatches.append(f"line {number}: {text.strip()} gives bresp {response}, {data:08x} {read_response}")
         elif command == "M":
             values, response = block.read_across_core_reset(int(words[1], 16), int(words[5]))
             allowed = {int(words[2], 16), int(words[3], 16)}
@@ -841,7 +903,7 @@ def run_stimulus(lines, kernel_width=5, trace=()):
             break
         else:
             raise StimulusError(f"line {number}: unknown command {text.strip()}")
-        if "counters" in block.trace and command in ("R", "M", "Q", "X", "F", "E"):
+        if "counters" in block.trace and command in ("R", "M", "Q", "X", "F", "C", "A", "P", "E"):
             print(f"counters   line {number}: {block.counters()}")
     return block, mismatches
 

@@ -221,6 +221,42 @@ class ResetMeetings(unittest.TestCase):
         block.write(model.SIZE_K, 0x1234, 0xF)
         self.assertEqual(block.read_across_core_reset(model.SIZE_K, -1), ([0x1234], model.OKAY))
 
+    def test_frame_start_lost_in_core_reset(self):
+        block = model.ScatterClassifier(5)
+        block.core_reset_at_frame_start()
+        block.beat(beat(line=True, frame=True))
+        for _ in range(10):
+            block.beat(beat(line=True))
+        self.assertEqual(len(block.segments), 2)
+        self.assertEqual(block.read(model.DROPPED_BEATS), (10, model.OKAY))
+        self.assertEqual(block.read(model.LINES), (0, model.OKAY))
+        self.assertFalse(block.input.started)
+
+    def test_write_lost_in_axi_reset(self):
+        block = model.ScatterClassifier(5)
+        block.write(model.THRESHOLD, 0x123, 0xF)
+        block.access_across_axi_reset()
+        self.assertEqual(block.read(model.THRESHOLD), (0x7FFF, model.OKAY))
+
+    def test_write_and_read_in_one_cycle(self):
+        block = model.ScatterClassifier(5)
+        self.assertEqual(block.write_and_read(model.THRESHOLD, 0x100, 0xF, 0), (model.OKAY, 0x7FFF, model.OKAY))
+        self.assertEqual(block.write_and_read(model.THRESHOLD, 0x200, 0xF, 1), (model.OKAY, 0x200, model.OKAY))
+        self.assertEqual(block.write_and_read(model.BLOCK_LINES, 0x1FF, 0xF, 1), (model.SLVERR, 64, model.OKAY))
+
+    def test_write_at_frame_start(self):
+        # Performed at the accepting edge the write applies to the frame, one edge later to the next frame only
+        block = model.ScatterClassifier(5)
+        block.write_at_frame_start(model.THRESHOLD, 0x100, 0xF, 0)
+        block.beat(beat(line=True, frame=True))
+        self.assertEqual(block.input.frame.settings.threshold, 0x100)
+        for _ in range(model.COLUMNS - 1):
+            block.beat(beat())
+        block.write_at_frame_start(model.THRESHOLD, 0x200, 0xF, 1)
+        block.beat(beat(line=True, frame=True))
+        self.assertEqual(block.input.frame.settings.threshold, 0x100)
+        self.assertEqual(block.read(model.THRESHOLD), (0x200, model.OKAY))
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -72,13 +72,25 @@ module scatter_classifier_tb;
   bit           command_moved = 1'b0;
   bit           failed = 1'b0;
 
-  // RESET MEETINGS
+  // MEETINGS
+  bit           meeting_busy = 1'b0;          // an F, C or H that has not finished with its frame start
   bit           frame_reset_armed = 1'b0;
   bit           frame_reset_on_axi_edge = 1'b0;
   int           frame_reset_cycles = 0;
   int           frame_reset_left = 0;         // clk cycles until axi_rst_n rises
-  bit           axi_reset_busy = 1'b0;
+  bit           core_frame_reset_armed = 1'b0;
+  int           core_frame_reset_cycles = 0;
+  int           core_frame_reset_left = 0;    // clk cycles until rst_n rises
+  bit           frame_write_armed = 1'b0;
+  bit           frame_write_go = 1'b0;
+  int           frame_write_offset = 0;
+  int           frame_write_wait = -1;        // falling edges until the frame start is shown
+  logic [7:0]   frame_write_address;
+  logic [31:0]  frame_write_data;
+  logic [3:0]   frame_write_strobe;
   bit           read_address_accepted = 1'b0;
+  longint       write_accepted_cycle = 0;
+  longint       read_accepted_cycle = 0;
 
   // Inputs change only at falling clk edges and the monitor samples a quarter
   // period later, so no process races the design's rising edges.
@@ -268,7 +280,7 @@ module scatter_classifier_tb;
       frame_reset_left--;
       if (frame_reset_left == 0) begin
         axi_rst_n = 1'b1;
-        axi_reset_busy = 1'b0;
+        meeting_busy = 1'b0;
       end
     end
     if (frame_reset_armed && beat_held) begin
@@ -280,6 +292,50 @@ module scatter_classifier_tb;
         frame_reset_armed = 1'b0;
         frame_reset_left = 2 * frame_reset_cycles;
       end
+    end
+
+    // Core reset at a frame start
+    // Later beats wait for the release, so that the frame start is the only beat that meets the reset.
+    if (core_frame_reset_left > 0) begin
+      show = 1'b0;
+      core_frame_reset_left--;
+      if (core_frame_reset_left == 0) begin
+        rst_n = 1'b1;
+        close_segment();
+        meeting_busy = 1'b0;
+      end
+    end
+    if (core_frame_reset_armed && beat_held) begin
+      show = pix_ready === 1'b1;
+      if (show) begin
+        if (!beat_shown[97])
+          fail("the beat that meets the core reset carries no frame start");
+        rst_n = 1'b0;
+        core_frame_reset_armed = 1'b0;
+        core_frame_reset_left = core_frame_reset_cycles;
+      end
+    end
+
+    // Write at a frame start
+    // The write goes out in a cycle that ends at an axi_clk edge and is performed two clk edges after
+    // that edge, so the frame start is shown 3 - offset cycles after the write.
+    if (frame_write_armed && beat_held) begin
+      show = 1'b0;
+      if (frame_write_wait < 0 && axi_clk === 1'b1 && pix_ready === 1'b1 && s_axi_awready === 1'b1
+          && s_axi_wready === 1'b1) begin
+        frame_write_wait = 3 - frame_write_offset;
+        frame_write_go = 1'b1;
+      end
+      if (frame_write_wait == 0) begin
+        if (pix_ready !== 1'b1)
+          fail("pix_ready is low in the cycle in which the frame start must meet the write");
+        if (!beat_shown[97])
+          fail("the beat that meets the write carries no frame start");
+        show = 1'b1;
+        frame_write_armed = 1'b0;
+      end
+      if (frame_write_wait >= 0)
+        frame_write_wait--;
     end
 
     pix_valid = show;
@@ -316,7 +372,7 @@ module scatter_classifier_tb;
   endfunction
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input logic [1:0] expected_response);
+                           input logic [1:0] expected_response, input bit together = 1'b0);
     int order;
     int address_start;
     int data_start;
@@ -327,7 +383,7 @@ module scatter_classifier_tb;
     logic [1:0] response;
 
     // Address and data together, address first or data first
-    order = $urandom_range(2);
+    order = together ? 0 : $urandom_range(2);
     address_start = (order == 2) ? 1 + $urandom_range(2) : 0;
     data_start = (order == 1) ? 1 + $urandom_range(2) : 0;
     address_done = 1'b0;
@@ -346,6 +402,10 @@ module scatter_classifier_tb;
         address_done = 1'b1;
       if (s_axi_wvalid && s_axi_wready === 1'b1)
         data_done = 1'b1;
+      if ((s_axi_awvalid || s_axi_wvalid) && address_done && data_done)
+        write_accepted_cycle = cycle;
+      if (together && step == 0 && !(address_done && data_done))
+        fail($sformatf("write of %08h to %02h: address and data were not accepted at the first edge", data, address));
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         response = s_axi_bresp;
         response_done = 1'b1;
@@ -376,6 +436,7 @@ module scatter_classifier_tb;
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         address_done = 1'b1;
         read_address_accepted = 1'b1;
+        read_accepted_cycle = cycle;
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         data = s_axi_rdata;
@@ -396,15 +457,8 @@ module scatter_classifier_tb;
   endtask
 
   // RESETS
-  task automatic core_reset(input int cycles);
-    if (cycles < MIN_RESET_CYCLES)
-      fail("a core reset must last at least four clk cycles");
-    rst_n = 1'b0;
-    repeat (cycles)
-      @(negedge clk);
-    rst_n = 1'b1;
-
-    // Records of the closed segment that were lost in the reset are not missed
+  // Records of the closed segment that were lost in the reset are not missed
+  task automatic close_segment();
     segment++;
     segment_records = 0;
     if (segment > segment_end.size())
@@ -412,8 +466,18 @@ module scatter_classifier_tb;
                      segment_end.size()));
   endtask
 
-  task automatic wait_for_axi_reset();
-    while (axi_reset_busy)
+  task automatic core_reset(input int cycles);
+    if (cycles < MIN_RESET_CYCLES)
+      fail("a core reset must last at least four clk cycles");
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+    close_segment();
+  endtask
+
+  task automatic wait_for_meetings();
+    while (meeting_busy)
       @(negedge clk);
   endtask
 
@@ -437,8 +501,123 @@ module scatter_classifier_tb;
       fail("an AXI reset must last at least four axi_clk cycles");
     frame_reset_on_axi_edge = on_axi_edge != 0;
     frame_reset_cycles = cycles;
-    axi_reset_busy = 1'b1;
+    meeting_busy = 1'b1;
     frame_reset_armed = 1'b1;
+  endtask
+
+  task automatic core_reset_at_frame_start(input int cycles);
+    if (cycles < MIN_RESET_CYCLES)
+      fail("a core reset must last at least four clk cycles");
+    core_frame_reset_cycles = cycles;
+    meeting_busy = 1'b1;
+    core_frame_reset_armed = 1'b1;
+  endtask
+
+  // The write itself goes out from its own process, started by the beat driver
+  task automatic write_at_frame_start(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                      input int offset);
+    if (offset > 3)
+      fail("a write cannot be performed more than three clk edges after the frame start it meets");
+    frame_write_address = address;
+    frame_write_data = data;
+    frame_write_strobe = strobe;
+    frame_write_offset = offset;
+    frame_write_wait = -1;
+    meeting_busy = 1'b1;
+    frame_write_armed = 1'b1;
+  endtask
+
+  always begin : frame_writer
+    wait (frame_write_go);
+    axi_write(frame_write_address, frame_write_data, frame_write_strobe, 2'b00, 1'b1);
+    frame_write_go = 1'b0;
+    meeting_busy = 1'b0;
+  end
+
+  // The access is accepted at the next axi_clk edge. axi_rst_n falls at the falling edge before the axi_clk
+  // edge offset cycles after that one and rises n axi_clk cycles later, and the response is never taken.
+  task automatic axi_reset_after_access(input int offset, input int cycles);
+    if (cycles < MIN_RESET_CYCLES)
+      fail("an AXI reset must last at least four axi_clk cycles");
+    for (int step = 1; step <= 2 * (offset + cycles) + 1; step++) begin
+      @(negedge clk);
+      if (step == 2) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 8'($urandom);
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = $urandom;
+        s_axi_wstrb = 4'($urandom);
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 8'($urandom);
+      end
+      if (step == 2 * offset + 1)
+        axi_rst_n = 1'b0;
+    end
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic write_across_axi_reset(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                        input string channels, input int offset, input int cycles);
+    bit address_done;
+    bit data_done;
+    if (channels != "both" && channels != "address" && channels != "data")
+      fail("the channels of a write are both, address or data");
+    if (offset < 0)
+      fail("an AXI reset cannot meet a write before it has been accepted");
+    address_done = channels == "data";
+    data_done = channels == "address";
+    enter_axi_cycle();
+    forever begin
+      s_axi_awvalid = !address_done;
+      s_axi_awaddr = s_axi_awvalid ? address : 8'($urandom);
+      s_axi_wvalid = !data_done;
+      s_axi_wdata = s_axi_wvalid ? data : $urandom;
+      s_axi_wstrb = s_axi_wvalid ? strobe : 4'($urandom);
+      s_axi_bready = 1'b0;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (address_done && data_done)
+        break;
+      next_axi_cycle();
+    end
+    axi_reset_after_access(offset, cycles);
+  endtask
+
+  task automatic read_across_axi_reset(input logic [7:0] address, input int offset, input int cycles);
+    if (offset < 0)
+      fail("an AXI reset cannot meet a read before it has been accepted");
+    enter_axi_cycle();
+    forever begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = address;
+      s_axi_rready = 1'b0;
+      if (s_axi_arready === 1'b1)
+        break;
+      next_axi_cycle();
+    end
+    axi_reset_after_access(offset, cycles);
+  endtask
+
+  // Address and data of the write go out together, and the read address offset axi_clk cycles later
+  task automatic write_and_read(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input logic [1:0] expected_response, input logic [31:0] expected_data,
+                                input logic [1:0] expected_read_response, input int offset);
+    if (offset < 0)
+      fail("the read of a write and read goes out with the write or later");
+    enter_axi_cycle();
+    fork
+      axi_write(address, data, strobe, expected_response, 1'b1);
+      begin
+        repeat (offset)
+          next_axi_cycle();
+        axi_read(address, expected_data, expected_data, expected_read_response);
+      end
+    join
+    if (read_accepted_cycle - write_accepted_cycle != longint'(2 * offset))
+      fail($sformatf("the read address was accepted %0d clk cycles after the write, not %0d",
+                     read_accepted_cycle - write_accepted_cycle, 2 * offset));
   endtask
 
   // rst_n falls at the falling edge before the clk edge offset cycles after the address edge. The address
@@ -478,10 +657,10 @@ module scatter_classifier_tb;
   task automatic finish_case();
     int idle;
     int seen;
-    if (frame_reset_armed)
-      fail("an AXI reset waits for a frame start that never comes");
+    if (frame_reset_armed || core_frame_reset_armed || frame_write_armed)
+      fail("a reset or a write waits for a frame start that never comes");
     wait_for_beats();
-    wait_for_axi_reset();
+    wait_for_meetings();
 
     idle = 0;
     seen = segment_records;
@@ -521,7 +700,9 @@ module scatter_classifier_tb;
     logic [31:0] other_data;
     logic [3:0]  strobe;
     logic [1:0]  response;
+    logic [1:0]  read_response;
     string       kind;
+    string       channels;
     int          count;
     int          offset;
     int          on_axi_edge;
@@ -542,33 +723,60 @@ module scatter_classifier_tb;
         if ($sscanf(text, "W %h %h %h %h", address, data, strobe, response) != 4)
           fail("cannot read the write");
         wait_for_beats();
-        wait_for_axi_reset();
+        wait_for_meetings();
         axi_write(address, data, strobe, response);
       end
       "R": begin
         if ($sscanf(text, "R %h %h %h", address, data, response) != 3)
           fail("cannot read the read");
         wait_for_beats();
-        wait_for_axi_reset();
+        wait_for_meetings();
         axi_read(address, data, data, response);
       end
       "M": begin
         if ($sscanf(text, "M %h %h %h %h %d %d", address, data, other_data, response, offset, count) != 6)
           fail("cannot read the read across a core reset");
         wait_for_beats();
-        wait_for_axi_reset();
+        wait_for_meetings();
         read_across_core_reset(address, data, other_data, response, offset, count);
+      end
+      "P": begin
+        if ($sscanf(text, "P %h %h %h %h %h %h %d", address, data, strobe, response, other_data, read_response,
+                    offset) != 7)
+          fail("cannot read the write and read");
+        wait_for_beats();
+        wait_for_meetings();
+        write_and_read(address, data, strobe, response, other_data, read_response, offset);
+      end
+      "A": begin
+        if ($sscanf(text, "A %s", kind) != 1)
+          fail("cannot read the access across an AXI reset");
+        wait_for_beats();
+        wait_for_meetings();
+        if (kind == "write") begin
+          if ($sscanf(text, "A write %h %h %h %s %d %d", address, data, strobe, channels, offset, count) != 6)
+            fail("cannot read the write across an AXI reset");
+          write_across_axi_reset(address, data, strobe, channels, offset, count);
+        end
+        else if (kind == "read") begin
+          if ($sscanf(text, "A read %h %d %d", address, offset, count) != 3)
+            fail("cannot read the read across an AXI reset");
+          read_across_axi_reset(address, offset, count);
+        end
+        else
+          fail("unknown access across an AXI reset");
       end
       "Q": begin
         if ($sscanf(text, "Q %d", count) != 1)
           fail("cannot read the record count");
+        wait_for_meetings();
         wait_for_records(count);
       end
       "X": begin
         if ($sscanf(text, "X %s %d", kind, count) != 2)
           fail("cannot read the reset");
         wait_for_beats();
-        wait_for_axi_reset();
+        wait_for_meetings();
         if (kind == "core")
           core_reset(count);
         else if (kind == "axi")
@@ -580,8 +788,22 @@ module scatter_classifier_tb;
         if ($sscanf(text, "F %d %d", on_axi_edge, count) != 2)
           fail("cannot read the AXI reset at a frame start");
         wait_for_beats();
-        wait_for_axi_reset();
+        wait_for_meetings();
         axi_reset_at_frame_start(on_axi_edge, count);
+      end
+      "C": begin
+        if ($sscanf(text, "C %d", count) != 1)
+          fail("cannot read the core reset at a frame start");
+        wait_for_beats();
+        wait_for_meetings();
+        core_reset_at_frame_start(count);
+      end
+      "H": begin
+        if ($sscanf(text, "H %h %h %h %d", address, data, strobe, offset) != 4)
+          fail("cannot read the write at a frame start");
+        wait_for_beats();
+        wait_for_meetings();
+        write_at_frame_start(address, data, strobe, offset);
       end
       "E":
         finish_case();
@@ -791,7 +1013,9 @@ module scatter_classifier_tb;
     if (in_reset && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
       fail($sformatf("AXI ready or valid high in AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
-    if (axi_rst_n !== 1'b1) begin
+    // An access accepted after the port fell is still served until the reset acts, so only the rules that
+    // a response must come are waived while the port is low.
+    if (in_reset) begin
       write_address_taken = 1'b0;
       write_data_taken = 1'b0;
       read_taken = 1'b0;
@@ -814,7 +1038,7 @@ module scatter_classifier_tb;
       if (axi_cycle < write_taken_cycle + 2)
         fail("bvalid rose at the edge that accepted the write, not at the first edge after it");
     end
-    else if (write_address_taken && write_data_taken && axi_cycle >= write_taken_cycle + 2)
+    else if (write_address_taken && write_data_taken && axi_cycle >= write_taken_cycle + 2 && axi_rst_n === 1'b1)
       fail("bvalid did not rise at the first edge after the write was accepted");
 
     // Read channels
@@ -832,7 +1056,7 @@ module scatter_classifier_tb;
       if (axi_cycle < read_taken_cycle + 2)
         fail("rvalid rose at the edge that accepted the read address, not at the next edge");
     end
-    else if (read_taken && axi_cycle >= read_taken_cycle + 2)
+    else if (read_taken && axi_cycle >= read_taken_cycle + 2 && axi_rst_n === 1'b1)
       fail("rvalid did not rise at the edge after the read address was accepted");
 
     // Transfers at the coming edge
