@@ -727,10 +727,18 @@ def reset_image(image_lines, seed, level):
 
 def case_core_reset(directory):
     case = CaseWriter("core_reset")
+
+    # At time zero a two-state simulator sees no falling edge of rst_n, and the histogram parity, whose clock
+    # is gated in reset, keeps its start value. A reset of the running block, after a pause, sets it in every
+    # simulator.
+    case.wait_records()
+    case.core_reset()
     case.settings(block_lines=2, shift=4, threshold=600, size_k=0x0180, size_i0=100, limits=[10, 20, 30, 40, 50, 60, 70], kernel=SPOT_KERNEL)
 
+    # The interrupted block lies far below the next frame's background, in the SRAM that the first block after
+    # the reset counts into. Counts that the clear left behind would pull that block's medians down to it.
     case.comment("frame interrupted by a core reset in mid-line")
-    beats = list(reset_image(12, 31, 160).beats())
+    beats = list(reset_image(12, 31, 40).beats())
     for frame_line, line_beats in enumerate(beats):
         for column, data in enumerate(line_beats):
             if frame_line == 16 and column == 300:
@@ -761,7 +769,7 @@ def case_core_reset(directory):
     case.read_across_core_reset(THRESHOLD, 0)
 
     case.comment("new frame, medians start again from 0")
-    case.frame(reset_image(10, 32, 160))
+    case.frame(reset_image(10, 32, 300))
     case.flush()
     case.read_counters()
     case.read(THRESHOLD)

@@ -48,8 +48,9 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
 
 # DESIGN REVIEW FAULTS
-# Each patch puts back the failing case of one finding of the design review. The clear after reset is
-# caught only from random memory contents, so its fault is judged by gate simulation of the synthesized netlist.
+# Each patch puts back the failing case of one finding of the design review. The clear after reset is judged
+# twice: by the RTL bench, whose core_reset case follows the reset with a frame at a far higher background, and
+# by gate simulation of the synthesized netlist from random memory contents.
 [[fault]]
 patch = "tests/faults/histogram_forward_by_bin.patch"
 fails = "bench:run/case=histogram"
@@ -90,6 +91,11 @@ fails = "bench"
 patch = "tests/faults/clear_on_advance.patch"
 build = "make synth"
 fails = "gatesim:synth/case=core_reset"
+
+[[fault]]
+name = "clear_on_advance_bench"
+patch = "tests/faults/clear_on_advance.patch"
+fails = "bench:run/case=core_reset"
 
 [[fault]]
 name = "reset_assertion_unsynchronized_axi"
