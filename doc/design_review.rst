@@ -37,7 +37,7 @@ First review
    * - Enables tied to ``advance`` stop the sweep and the histogram clear after reset.
      - medium
      - The sweep and blob table run on ``advance`` or ``sweep_busy``. The clear has its own write enable.
-     - every run with blobs, ``core_reset`` (first medians after reset match the model), gate simulation from random memory contents (sign-off ``gatesim``). Faults ``sweep_on_advance`` (every run) and ``clear_on_advance`` (caught by ``gatesim`` only).
+     - every run with blobs, ``core_reset`` (first medians after reset match the model, with the frame after the reset far above the interrupted one's background), gate simulation from random memory contents (sign-off ``gatesim``). Faults ``sweep_on_advance`` (every run) and ``clear_on_advance`` (caught by ``core_reset`` and by ``gatesim``).
    * - An asynchronous reset assertion sampled by the other domain gives torn settings or counter reads.
      - medium
      - A two-flop synchronizer per reset port, for assertion and release.

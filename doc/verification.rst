@@ -16,7 +16,7 @@ Drivers
 
   - The beat driver sends the case's beats in order and honours ``pix_ready``. With ``+gaps`` it drops ``pix_valid`` in a random share of cycles. While ``pix_valid`` is low, ``pix_data`` carries random bits.
   - ``rec_ready`` is high in every cycle, or low in a random share of cycles with ``+backpressure``.
-  - The AXI master performs one access at a time. For each write it picks at random whether the address and data go out together, the address first or the data first, with the second channel one to three cycles later. ``s_axi_bready`` and ``s_axi_rready`` are held high throughout a run without back-pressure, and are drawn at random in every cycle with the ``+backpressure`` share otherwise. Address and data lines carry random bits while their valid is low.
+  - The AXI master performs one access at a time, except for the write and read of ``P``. For each write of ``W`` it picks at random whether the address and data go out together, the address first or the data first, with the second channel one to three cycles later. The writes of ``P`` and ``H`` send both channels together. ``s_axi_bready`` and ``s_axi_rready`` are held high throughout a run without back-pressure, and are drawn at random in every cycle with the ``+backpressure`` share otherwise. Address and data lines carry random bits while their valid is low.
 
 Knobs
   .. list-table::
@@ -74,24 +74,44 @@ Cases are kept in tests/cases/. model/make_cases.py writes each one as a stimulu
      - ``axi_rst_n`` low for n ``axi_clk`` cycles, falling in the ``clk`` cycle at whose end the next beat, a frame start, is accepted. That edge is an ``axi_clk`` edge for e = 1 and lies between two for e = 0.
    * - ``M aa dddddddd eeeeeeee r o n``
      - AXI read of address a, expecting ``rdata`` d or e and ``rresp`` r, with ``rst_n`` low for n ``clk`` cycles from the falling edge before the ``clk`` edge o cycles after the one that accepts the read address (o of -1 or more)
+   * - ``C n``
+     - ``rst_n`` low for n ``clk`` cycles, falling in the ``clk`` cycle at whose end the next beat, a frame start, is accepted
+   * - ``H aa dddddddd s o``
+     - AXI write of data d to address a with strobe s, expecting ``bresp`` 0, performed o ``clk`` edges after the edge that accepts the next beat, a frame start (o of 3 or less)
+   * - ``A write aa dddddddd s c o n``
+     - AXI write of data d to address a with strobe s, of which only the channels c go out (``both``, ``address`` or ``data``), with ``axi_rst_n`` low for n ``axi_clk`` cycles from the falling edge before the ``axi_clk`` edge o cycles after the one that accepts the last of them (o of 0 or more). ``s_axi_bready`` stays low, so the write is still in flight when the reset acts.
+   * - ``A read aa o n``
+     - The same for a read of address a, with ``s_axi_rready`` low
+   * - ``P aa dddddddd s r eeeeeeee q o``
+     - AXI write as ``W``, and a read of the same address whose address is accepted o ``axi_clk`` edges after the write's address and data (o of 0 or more), expecting ``rdata`` e and ``rresp`` q
    * - ``E``
      - End of the case
 
 The commands are executed in order, with these rules, which the model relies on:
 
 - Beats go out in order through the beat driver, with idle cycles where the run asks for gaps.
-- ``W``, ``R``, ``M``, ``X`` and ``F`` wait until every earlier beat has been accepted and any AXI reset has been released. Later commands wait until the access has completed (response taken) or the reset port has been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
-- ``F`` returns at once. The beat driver holds the next beat until ``pix_ready`` is high in a cycle of the asked ``axi_clk`` phase, then shows it and drops ``axi_rst_n`` in that cycle. That beat must carry a frame start at own column 0, and no access may come between ``F`` and the beat.
-- ``M`` presents the read address as ``R`` does. The master knows the accepting edge from ``s_axi_arready`` in the cycle in which it presents the address, and counts the fall of ``rst_n`` from it. Like ``X core``, it closes a segment when ``rst_n`` rises.
-- An access after an ``X``, ``F`` or ``M`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
+- Every command except ``B``, ``Z`` and ``Q`` waits until every earlier beat has been accepted. Every command except ``B`` and ``Z`` also waits until an earlier ``F``, ``C`` or ``H`` has finished, which is when its reset port has been released or its write response taken. ``W``, ``R``, ``M``, ``X``, ``A`` and ``P`` return once their accesses have completed (responses taken) and their reset ports have been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
+- ``F``, ``C`` and ``H`` return at once. The next beat must carry a frame start at own column 0, and no other command may come between them. For ``F`` and ``C`` the beat driver holds that beat until ``pix_ready`` is high (for ``F`` in a cycle of the asked ``axi_clk`` phase), then shows it and drops the reset port in that cycle. After a ``C`` every later beat waits until ``rst_n`` rises, so the frame start is the only beat that meets the reset.
+- For ``H`` the driver starts the write in a cycle that ends at an ``axi_clk`` edge, with ``pix_ready``, ``s_axi_awready`` and ``s_axi_wready`` high. The write is accepted at that edge and performed two ``clk`` edges later, so the driver shows the frame start 3 - o cycles after starting the write. The run fails if ``pix_ready`` is low then or the write is not accepted at once.
+- ``M`` presents the read address as ``R`` does. The master knows the accepting edge from ``s_axi_arready`` in the cycle in which it presents the address, and counts the fall of ``rst_n`` from it. Like ``X core`` and ``C``, it closes a segment when ``rst_n`` rises.
+- ``A`` presents its channels as a write or read does, and knows the accepting edge the same way. Its response is never taken.
+- ``P`` sends the write's address and data together, and the read address o ``axi_clk`` cycles later. The run fails if they are not accepted that far apart.
+- An access after an ``X``, ``F``, ``C``, ``M`` or ``A`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
 - ``Q`` returns 32 ``clk`` cycles after the n-th record, so that a counter read after it has taken the record and any line-end sweep has finished.
 - Resets shorter than four cycles of their clock are refused as a fault of the case.
 
 The model gives the two values of an ``M`` line from the specification's rule for a core reset that meets a read (*Interface of scatter_classifier*, section Resets). ``s_axi_rvalid`` rises one ``axi_clk`` cycle after the address edge, which is ``clk`` edge 3 - o counted from the fall. For o of 1 or more both values are the old one, for o = 0 they are the old value and 0, and for o = -1 both are 0. A settings register or ``INFO`` gives its old value at every offset. The read must return one of the two exactly, so a torn value fails. For ``F`` the model starts the frame with the settings from before the reset and resets them after the beat, as the same section requires for a reset that falls in the cycle of the accepting edge.
 
+The other meetings are predicted from the same description (*Interface of scatter_classifier*, sections Resets and Where requests meet):
+
+- ``C``: the frame start is accepted at ``clk`` edge 1 and lost, so the model resets the core in its place. The beats that follow are dropped and counted until the next frame start.
+- ``A``: the access is lost, and a write that was performed before the reset acts is undone by the reset values. The model therefore treats ``A`` as an AXI reset alone, and the next reads give reset values.
+- ``P``: at o = 0 the read address is accepted with the write, and the read takes its value at the edge that performs the write, so the model reads before it writes. From o = 1 it writes first.
+- ``H``: the frame takes the settings that stand just after the edge that accepts its first beat. Up to o = 0 the model writes before the beat, and from o = 1 after it, so the write applies from the next frame.
+
 The testbench does not fix the number of cycles that an access takes, so a case reads only values that do not depend on it. Counters are read after a ``Q`` (``Q 0`` serves as a pause where no record is awaited). Bit 0 of ``STATUS`` is read as 0 only among the first eight accesses after a core reset or the start, with no beat before them, since fewer than 512 cycles can have passed then. It is read as 1 only after a beat has been accepted since the reset.
 
-The expected file holds one record per line, 32 hex digits (``rec_data[127:0]``). A line ``S`` closes a segment, and the model writes one for each ``X core`` and ``M``.
+The expected file holds one record per line, 32 hex digits (``rec_data[127:0]``). A line ``S`` closes a segment, and the model writes one for each ``X core``, ``C`` and ``M``.
 
 How records are checked
 -----------------------
@@ -119,7 +139,7 @@ The rules below are checked in every cycle of every run, on the values that the 
    * - Line rate
      - Between two accepted beats at own column 0, with ``pix_valid`` and ``rec_ready`` high in every cycle between them, at most 528 cycles.
    * - AXI readies and valids
-     - All low in AXI reset.
+     - All low in AXI reset. An access accepted after ``axi_rst_n`` has fallen stays outstanding until the reset acts, and no response is required to rise while the port is low.
    * - ``s_axi_awready``, ``s_axi_wready``
      - Low from the acceptance of their channel until the write response has been taken.
    * - ``s_axi_bvalid``, ``s_axi_bresp``
@@ -158,7 +178,7 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - Columns three apart in adjacent bins of one histogram word, bins at band edges, long runs of one bin, several blocks of 2 lines and other lengths, medians seen in later records, and a block length changed by a frame in mid-block. A block of 64 lines whose columns cycle through three histogram words, so that counts above 1,024 are taken from the oldest write in flight and decide the median.
      - Histogram forwarding by word, block length loaded in mid-block
    * - ``+case=frames``
-     - Coefficients, shift, threshold, K, I0 and class limits changed between frames, blobs on a frame's last image line, frames of eight and nine lines with changed settings.
+     - Coefficients, shift, threshold, K, I0 and class limits changed between frames, blobs on a frame's last image line, frames of eight and nine lines with changed settings. A threshold write performed at the edge that accepts a frame's first beat, which that frame takes, and one performed a ``clk`` edge later, which only the frame after it takes (``H`` at offsets 0 and 1).
      - Settings switched too early, frames of eight or nine lines
    * - ``+case=overflow``
      - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. Every run name bound to a blob that a later merge moves, every table entry merged as the younger one and read again, a chain of two merges on one run, a dropped run that reaches column 511 while entries are free, joins to the up-left pixel of a named run, a diagonal join at columns 509 and 510, and separate runs at columns 0 and 511 of one line. ``DROPPED_RUNS`` and the overflow flag.
@@ -167,13 +187,13 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - Beats before the first frame start, line starts off column 0, a misplaced frame start, and a core reset at column 200 with the stream going on from there. The framing counters.
      - Core reset in mid-line
    * - ``+case=core_reset``
-     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear. Reads met by ``rst_n`` falling at offsets -1, 0, 1 and 2 from the read address edge (``DROPPED_BEATS``), 3 (``STATUS``) and 0 (``THRESHOLD`` and, after a frame, ``RECORDS``). Each counter holds a value with many bits set.
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear. The interrupted frame has a background level of 40 and the frame after the reset 300, so counts that the clear left in the SRAM would pull the first medians down. Reads met by ``rst_n`` falling at offsets -1, 0, 1 and 2 from the read address edge (``DROPPED_BEATS``), 3 (``STATUS``) and 0 (``THRESHOLD`` and, after a frame, ``RECORDS``). Each counter holds a value with many bits set. ``rst_n`` falling in the cycle that accepts a frame's first beat, after a frame with blobs still open (``C``), then the lost frame's 5,631 beats dropped and counted, and a frame after it.
      - Enables of the sweep and the clear, reset assertion across domains
    * - ``+case=axi_reset``
-     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start. Two frames whose first beat is accepted at the end of the cycle in which ``axi_rst_n`` falls, once on an ``axi_clk`` edge and once between two. Every setting of these frames differs from its reset value and changes their records, and each begins a background block at a new noise level so that its block length moves the medians.
+     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start. Two frames whose first beat is accepted at the end of the cycle in which ``axi_rst_n`` falls, once on an ``axi_clk`` edge and once between two. Every setting of these frames differs from its reset value and changes their records, and each begins a background block at a new noise level so that its block length moves the medians. Four writes (address and data, address only, data only) and three reads in flight when ``axi_rst_n`` falls at the accepting edge or one ``axi_clk`` cycle later (``A``), each followed by an access in the first cycle after the reset and a read that shows the reset value.
      - Reset assertion across domains
    * - ``+case=axi``
-     - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. Every coefficient written with its own value, read back after all other settings have been written, and used in a frame. ``bready`` and ``rready`` held high.
+     - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. Every coefficient written with its own value, read back after all other settings have been written, and used in a frame. A write and a read of one register with the read address accepted at the write's edge, which returns the old value, and one edge later, which returns the new (``P`` on six registers, with strobes and a refused write). ``bready`` and ``rready`` held high.
      - Registered ready inputs
    * - ``+case=axi +backpressure=40 +seed=4``
      - The same accesses with ``bready`` and ``rready`` toggled.
@@ -192,9 +212,16 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes. The twelve runs take about 664,000 ``clk`` cycles together and 6.7 s in Verilator on one thread, of which ``frames`` takes 1.9 s, ``histogram`` and ``workload`` 0.9 s each, ``axi_reset`` 0.44 s and ``core_reset`` 0.26 s. Sign-off gives ``rtl_simulation_s`` 5.6. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes. The twelve runs take about 705,000 ``clk`` cycles together and 6.7 s in Verilator on one thread, of which ``frames`` takes 1.7 s, ``workload`` 0.9 s, ``histogram`` 0.8 s, and ``axi_reset`` and ``core_reset`` 0.44 s each. Sign-off gave ``rtl_simulation_s`` 6.7 and 9.3 in two runs on a loaded machine. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
 
 In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
+
+The meetings added later were confirmed in the same way, with a copy that also printed the synchronized resets, ``THRESHOLD``, the threshold of the frame snapshot and the input stage's counters:
+
+- ``H`` at offset 0: the frame start was accepted at the ``axi_clk`` edge at which the write was performed and ``s_axi_bvalid`` rose, and the snapshot at the next ``clk`` edge held the new threshold (1,800). At offset 1 the frame start was accepted one ``clk`` edge before the write, and the snapshot kept 1,800 rather than 700.
+- ``P`` at offset 0: address, data and read address were accepted at one edge, and ``s_axi_bvalid`` and ``s_axi_rvalid`` rose together at the next ``axi_clk`` edge, the read with the old value. At offset 1 the read address was accepted at the edge that performed the write and returned the new value.
+- ``A``: with both channels at offset 0 the synchronized AXI reset fell at ``axi_clk`` edge 2, the edge that performed the write, and ``s_axi_bvalid`` never rose. At offset 1 ``s_axi_bvalid`` was high for one ``axi_clk`` cycle and fell in reset without being taken. The reads behaved alike, and every write after a reset was accepted once its ready rose and answered with OKAY.
+- ``C``: the frame start was accepted at ``clk`` edge 1, the synchronized core reset fell at edge 2, and the input stage was back at its reset state, unstarted and with every counter 0.
 
 The reset meetings were seen to fail on bad inputs. Each was run alone from a scratch copy of the cases or of the testbench.
 
@@ -214,6 +241,31 @@ The reset meetings were seen to fail on bad inputs. Each was run alone from a sc
      - Record 16, the first of that frame, differed and the run failed.
    * - A testbench that shows the frame start two cycles after ``axi_rst_n`` falls
      - The first of the two frames was accepted at ``axi_clk`` edge 2, where the specification allows either set, and ran with the reset values. Record 16 differed and the run failed.
+
+The meetings added later were seen to fail on bad inputs in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - ``core_reset`` with the read of ``DROPPED_BEATS`` after ``C`` expecting the lost frame start to be counted (0x1600)
+     - The read returned 0x15FF, and the run failed at that line.
+   * - A testbench that shows the ``C`` frame start two cycles after ``rst_n`` falls
+     - ``pix_ready`` was already low, the beat was accepted after the clear and began a frame, and the read of ``DROPPED_BEATS`` returned 0 for 0x15FF.
+   * - ``axi_reset`` with the read after the first ``A`` expecting the lost write's value 0x456
+     - The read returned the reset value 0x7FFF, and the run failed at that line.
+   * - ``axi`` with the first ``P`` moved to offset 1 and its old value kept
+     - The read returned the new value 0x1234 where 0x1B4A was expected, and the run failed.
+   * - ``axi`` with the first ``P`` expecting the new value at offset 0
+     - The read returned the old value 0x1B4A, and the run failed.
+   * - ``frames`` with the ``H`` at offset 0 moved to offset 1
+     - The frame ran with the old threshold. Its third record, 48, differed (intensity 4,509 for 20,978) and the run failed.
+   * - ``frames`` with the ``H`` at offset 1 moved to offset 0
+     - The frame took the new threshold. Its first record, 58, differed (intensity 1,571 for 3,278) and the run failed.
+
+Some moves do not fail, as the specification predicts. With ``rst_n`` falling one or two cycles after the ``C`` frame start, or with the frame start shown one cycle after the fall, the beat is still accepted before the core enters reset and is lost, so the run passes.
 
 Two moves of the reset do not fail, as the specification predicts. With ``rst_n`` one cycle later every read still returns an allowed value, because each offset's set also holds one cycle later. With the frame start shown one cycle after ``axi_rst_n`` falls, both frames are still accepted before ``axi_clk`` edge 2 and keep their settings.
 
@@ -275,7 +327,7 @@ Every finding of the design review whose fix lies in the RTL has a planted fault
    * - ``clear_on_advance``
      - Enables tied to ``advance``
      - The histogram clear after reset waits for ``advance``.
-     - ``gatesim`` on the synthesized netlist, ``core_reset``: record 3 differs from every start.
+     - ``core_reset``: record 10 differs (diameter 6 for 5, 16 pixels for 7). ``gatesim`` on the synthesized netlist, ``core_reset``: record 3 differs from every start.
    * - ``reset_assertion_unsynchronized``
      - Reset assertion across domains
      - Both synchronizers clear at once when their port falls and synchronize only the release.
@@ -301,16 +353,17 @@ Every finding of the design review whose fix lies in the RTL has a planted fault
      - One snapshot of the settings, taken at the frame start.
      - ``frames``: record 0 differs.
 
-``signoff run signoff/scatter_classifier.toml --only faults -j 6`` passed all 17 items (the reset fault is listed twice, once for each of its runs) in 280 s:
+``signoff run signoff/scatter_classifier.toml --only faults -j 6`` passed all 24 items on this revision, in 555 s and in a second run 688 s. They are the 18 entries of the design review faults, where the reset fault and the clear fault are listed twice, once for each of their runs, and the 6 of the own checks:
 
 .. code-block:: text
 
-   PASS  faults       17 of 17 items passed, 280 s
+   PASS  faults       24 of 24 items passed, 688 s
 
 Notes on single faults:
 
 - ``two_entry_beat_buffer`` also takes out the buffer's overflow assertion. With it in place, the assertion stopped every run before the testbench could see the lost column.
-- ``clear_on_advance`` passes every run on RTL. The simulator starts the SRAM models at zero, as a clear would leave them, and in ``core_reset`` the counts left from the interrupted block lie in the same bins as those of the next frame, which has the same noise level, so the first medians do not move. Gate simulation from three random starts and from all ones fails in each, which is the cover that the design review asked for, so this fault is judged there after synthesis of the patched copy. A frame at another noise level after the reset would let ``core_reset`` catch it on RTL as well.
+- ``clear_on_advance`` is judged on RTL by ``core_reset`` and on the synthesized netlist by gate simulation from three random starts and from all ones, which is the cover that the design review asked for. The RTL simulator starts the SRAM models at zero, as a clear would leave them, so on RTL only counts that the case itself leaves behind can show the missing clear. The interrupted frame of ``core_reset`` lies at a background of 40 and the frame after the reset at 300. The interrupted block stays in the SRAM that the first block after the reset counts into, and its counts pull that block's medians down to about 40. The pixels of the block that subtracts them then lie about 260 higher, a blob grows, and record 10, the second after the reset, differs. A frame after the reset below the interrupted one would not have caught the fault, because a median is the first bin at which half the block's counts are reached and counts above it do not move it.
+- Before that change the fault passed on RTL for a second reason. At time zero Verilator sees no falling edge of ``rst_n``, so the histogram parity, whose clock is gated in reset, kept its start value of 0 instead of 1. The interrupted block then lay in the other SRAM, which the scan at the first block after the reset reads with a block length of 0 and clears without using its medians. ``core_reset`` therefore begins with a pause and a core reset, which sets the parity in every simulator. The other cases do not depend on the parity, since the clear after every reset leaves both SRAMs empty.
 - ``frames`` catches both settings faults of the first review in its first eight-line frame, before its longer frames are reached. A scratch case with only the longer frames (9, 5 and 4 image lines, settings changed between them) caught both as well. The filter fault showed on a blob of image line 7 of the nine-line frame, one of its last two lines, and the size fault on a blob of image line 5 of the same frame, whose sweep comes after the next frame's first beat.
 - ``merge_minimum_first_line`` is judged by ``make test-long``, the only run that crosses line 4,096, which must fail and print ``differs from the model``.
 - A counter read torn by a core reset, where some bits are already reset and others not, cannot be planted. Every flop takes a reset in the same instant in simulation, and the testbench moves the reset ports at falling edges only. The fault therefore plants the order of events instead, a reset that acts at once in its own domain, and both reset runs catch it.
@@ -394,7 +447,9 @@ What is not tested
 ------------------
 
 - Line numbers past 4,096 in the twelve runs. Such a frame takes about two million cycles, far beyond their time budget, so ``make test-long`` runs it apart (below). It is not part of sign-off's bench, mutants or coverage, and CI does not run it.
-- An AXI reset during an AXI access (an access lost in the reset), a core reset in the cycle of a frame's first beat, a write and a read of one register in the same cycle, and a setting written at the edge that accepts a frame's first beat. Apart from ``F`` and ``M``, the commands execute one after the other, so these meetings cannot be expressed. ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge either. The specification gives the outcome of each.
+- An AXI reset that meets a response while it is being taken. ``A`` holds the response's ready low and drops the port at the accepting edge or one cycle later, where the interface gives a single outcome, so a response taken at the edge where the logic enters reset is not tried.
+- A beat other than the frame start accepted while the core enters reset. After ``C`` the beats wait until ``rst_n`` rises, because the number of beats lost at ``clk`` edges 2 and 3 depends on which of the two edges the reset acts at.
+- ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge. ``H`` is run at offsets 0 and 1 with ``THRESHOLD`` only, and ``P`` with the read at or after the write.
 - A reset port that falls close to a clock edge. The testbench moves every input at a falling edge of ``clk``, so each synchronizer takes exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
 - An AXI reset that falls two or three cycles before a frame's first beat is accepted, where the specification allows either set of settings. An expected file names one list of records per segment, so it cannot allow both, and ``F`` drops the port only in the cycle of the accepting edge.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.

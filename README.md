@@ -45,8 +45,7 @@ Open, or not checked:
 - The sign-off DRC runs the kit's main rules, as sign-off does at a release of a block over 10,000 cells. The extra rules and the density rules are not run, and no metal fill is drawn, so the chip top's fill and density check must cover the block. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
 - The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare. signoff/pending carries this as a row of its own.
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
-- The histogram clear after a core reset is caught only by gate simulation from random SRAM contents, since the RTL bench starts its SRAMs at zero. A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated.
-- The case format cannot express an AXI reset during an AXI access, a core reset at a frame start, a write and a read of one register in one cycle, or a write at the edge that accepts a frame's first beat (doc/verification.rst).
+- A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated. The meetings of requests and resets that the testbench leaves out are listed in *Verification*, section What is not tested.
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
 - At `KERNEL_WIDTH` 5 and 6 only the kernel case runs (`make test-widths`, in CI). Both were synthesized only to count cells, and neither is laid out.
 - `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-8.
