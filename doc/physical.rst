@@ -218,8 +218,8 @@ netlist. It passed in 8 seconds on run pd-6's layout, and failed on a copy of th
 ``sg13g2_and2_1`` changed to ``sg13g2_or2_1``.
 
 ``make signoff`` took 26 minutes from a clean build folder in run pd-5, 9 minutes on a faster machine in run
-pd-6, and 13 minutes in run pd-8 with the planted faults. DRC now runs the kit's extra rules too, which passed in
-22 minutes on one core in run drc-1, so a whole run takes longer. A release run leaves them out for a block of
+pd-6, 13 minutes in run pd-8 with the planted faults, and 33 minutes in run pd-9, where DRC ran the kit's extra
+rules too (26 minutes on one core). A release run leaves them out for a block of
 this size. The density rules are not checked, since the block draws no fill (run drc-1 gives each layer's
 density).
 

@@ -9,3 +9,4 @@ pd-6,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS from a clean build f
 pd-7,sign-off and release,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS in make signoff and in the release run, with the reset-meeting cases, scan-enable and eq-final"
 pd-8,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with 31 checks, faults included: 23 planted faults caught"
 drc-1,DRC,-,-,-,-,0,-,-,"extra rules clean in 22 minutes; density fails on 13 minimum rules, as a block without fill must"
+pd-9,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with the extra DRC rules and 24 planted faults, in 33 minutes"

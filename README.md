@@ -4,13 +4,13 @@ One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspecti
 
 ![Routed layout](runs/scatter_classifier_routed.png)
 
-The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-5 to pd-8: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
+The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-5 to pd-9: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
-**The block is signed off.** `make clean` and `make signoff` gave SIGNOFF PASS in run pd-8: 31 checks passed, among them 23 planted faults that were all caught, and three were not applicable (frozen, rebuilt and levels, which have nothing to compare in a flat block without committed views). The project's own checks passed in the same run. The release run (`signoff run --release`) passed on the same layout in run pd-7.
+**The block is signed off.** `make clean` and `make signoff` gave SIGNOFF PASS in run pd-9: 31 checks passed, among them the kit's extra DRC rules and 24 planted faults that were all caught, and three were not applicable (frozen, rebuilt and levels, which have nothing to compare in a flat block without committed views). The project's own checks passed in the same run. The release run (`signoff run --release`) passed on the same layout in run pd-7.
 
 ## Targets and results
 
-Every figure is from run pd-8 (the RTL of commit 607f28d), unless the row names another source. Runs pd-5 to pd-8 each rebuilt the layout from synthesis and gave the same final DEF and the same figures.
+Every figure is from run pd-9 (the RTL of commit 607f28d), unless the row names another source. Runs pd-5 to pd-9 each rebuilt the layout from synthesis and gave the same final DEF and the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Every figure is from run pd-8 (the RTL of commit 607f28d), unless the row names 
 | Testbench | every record matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
-| Design review findings | a test or run each | 17 planted faults for the findings fixed in the RTL, all caught | sign-off `faults` |
+| Design review findings | a test or run each | 18 planted faults for the findings fixed in the RTL, all caught | sign-off `faults` |
 
 ## RTL freeze
 
@@ -48,7 +48,7 @@ Open, or not checked:
 - A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated. The meetings of requests and resets that the testbench leaves out are listed in *Verification*, section What is not tested.
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
 - At `KERNEL_WIDTH` 5 and 6 only the kernel case runs (`make test-widths`, in CI). Both were synthesized only to count cells, and neither is laid out.
-- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-8.
+- `scan_en` reaches its 7,935 scan flops and 53 clock gates through repair's buffer chains, up to 25 cells deep (3.6 ns at the slow corner). Sign-off holds it constant in both modes, so only `make scan-enable` times it, at the shift period with the tester's 16 ns budget: 19.116 ns of setup slack and 0.118 ns of hold slack in run pd-9.
 
 ## Use
 
@@ -62,7 +62,7 @@ make test-widths # the kernel case at KERNEL_WIDTH 5 and 6
 make scan-shift x-check clock-tree scan-enable check-final eq-final
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 13 minutes on eight threads in run pd-8.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 33 minutes on eight threads in run pd-9, most of it in the kit's extra DRC rules.
 
 ## Documents
 
