@@ -71,3 +71,14 @@ load_ff = 50
 [[goal]]
 figure = "bench_line_cycles"
 max = 528
+
+# Outline frozen with the RTL: 53% starting utilization, 1.5:1 rectangle (2364.39 x 1576.26 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3726900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -43,7 +43,7 @@ Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testb
 Open, or not checked:
 
 - The block draws no metal fill, so the kit's density rules are not part of its sign-off. They fail on the block alone, every layer below its minimum density and none over its maximum (run drc-1), and the chip top's fill must cover the block (integration notes). The kit's extra DRC rules passed on the same GDS (run drc-1) and now run in every whole sign-off run, though a release run leaves them out for a block of over 10,000 cells. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
-- The locked limits give a planned size of 62,000 cells, twice the specification's estimate of 31,000. The sign-off size check therefore holds the netlist to a looser bound than the specification, and the synthesis figure above is the one to compare. signoff/pending carries this as a row of its own.
+- The limits cap the synthesized netlist at 62,000 cells. That is the plan's ceiling, set at twice the specification's estimate because synthesis settings alone move the count by up to half. The estimate of about 31,000 cells is compared with the synthesized count in the targets table above.
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
 - A torn counter read cannot be planted in simulation, and the bench moves reset ports only at falling clock edges, so the synchronizers always take two edges and their three-edge case is not simulated. The meetings of requests and resets that the testbench leaves out are listed in *Verification*, section What is not tested.
 - Three mutants survive, each judged unable to change an output (doc/verification.rst, Results).
