@@ -18,7 +18,7 @@ endef
 define layout
 FLOW_INPUT=$2 OUT_DIR=$(FLOW_DIR) $(PIN) laypnr -exit $1 > $3 2>&1 || { tail -30 $3; exit 1; }
 ! grep -E '\[WARNING STA-[0-9]+\].* not found' $3 || { echo "$1: a constraint names nothing"; exit 1; }
-grep -E '^(FLOORPLAN|SCAN|PLACE|REPORT|CTS|GROUTE|ROUTE|ECO) ' $3 || true
+grep -E '^(FLOORPLAN|SCAN|SCAN_TREE|PLACE|REPORT|CTS|GROUTE|ROUTE|ECO) ' $3 || true
 endef
 
 # VIEWS
