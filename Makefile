@@ -20,9 +20,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/$(TOP).floorplan.odb
-PLACED_DB := $(FLOW_DIR)/$(TOP).placed.odb
-PLACED_DEF := $(FLOW_DIR)/$(TOP).placed.def
-PLACED_NETLIST := $(FLOW_DIR)/$(TOP).placed.v
+SPREAD_DB := $(FLOW_DIR)/$(TOP).placed.odb
+PLACED_DB := $(FLOW_DIR)/$(TOP).scan_enable.odb
+PLACED_DEF := $(FLOW_DIR)/$(TOP).scan_enable.def
+PLACED_NETLIST := $(FLOW_DIR)/$(TOP).scan_enable.v
 REPORT := $(FLOW_DIR)/reports/timing.txt
 PICTURE := runs/$(TOP)_placed.png
 CTS_DB := $(FLOW_DIR)/$(TOP).cts.odb
@@ -68,47 +69,54 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # FLOORPLAN
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl constraints/func.sdc,OUTLINE=$(OUTLINE))
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl constraints/func.sdc,OUTLINE=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(NETLIST),$(FLOW_DIR)/floorplan.log)
 
 # PLACEMENT
 $(FLOW_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,)
 
-$(PLACED_DB): $(FLOW_DIR)/place.sha
+$(SPREAD_DB): $(FLOW_DIR)/place.sha
 	$(call layout,flow/place.tcl,$(FLOORPLAN_DB),$(FLOW_DIR)/place.log)
 
+# SCAN ENABLE TREE
+$(FLOW_DIR)/scan_enable.sha: $(SPREAD_DB) FORCE
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/scan_enable.tcl constraints/func.sdc,)
+
+$(PLACED_DB): $(FLOW_DIR)/scan_enable.sha
+	$(call layout,flow/scan_enable.tcl,$(SPREAD_DB),$(FLOW_DIR)/scan_enable.log)
+
 $(FLOW_DIR)/report.sha: $(PLACED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc,)
 
 $(REPORT): $(FLOW_DIR)/report.sha
 	$(call layout,flow/report.tcl,$(PLACED_DB),$(FLOW_DIR)/report.log)
 
 # CLOCK TREES
 $(FLOW_DIR)/cts.sha: $(PLACED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/cts.tcl constraints/func.sdc,)
 
 $(CTS_DB): $(FLOW_DIR)/cts.sha
 	$(call layout,flow/cts.tcl,$(PLACED_DB),$(FLOW_DIR)/cts.log)
 
 # ROUTING
 $(FLOW_DIR)/groute.sha: $(CTS_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/global_route.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/global_route.tcl constraints/func.sdc,)
 
 $(GROUTE_DB): $(FLOW_DIR)/groute.sha
 	$(call layout,flow/global_route.tcl,$(CTS_DB),$(FLOW_DIR)/groute.log)
 
 $(FLOW_DIR)/route.sha: $(GROUTE_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/route.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/route.tcl constraints/func.sdc,)
 
 $(ROUTED_DB): $(FLOW_DIR)/route.sha
 	$(call layout,flow/route.tcl,$(GROUTE_DB),$(FLOW_DIR)/route.log)
 
 # ECO
 $(FLOW_DIR)/eco.sha: $(ROUTED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl flow/eco.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/eco.tcl constraints/func.sdc,)
 
 $(ECO_DB): $(FLOW_DIR)/eco.sha
 	$(call layout,flow/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/eco.log)

@@ -65,7 +65,7 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 set_dont_touch $trunk_buffers
-set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
+keep_net_layers $trunk_layers [get_nets $trunk_nets]
 detailed_placement
 
 # TREES
@@ -138,11 +138,15 @@ detailed_placement
 # HOLD REPAIR
 # Hold into the SRAM inputs is repaired with 0.1 ns in hand, because it is 1 ns and more at the slow corner and
 # varies with the SRAM's internal timing. The extra uncertainty on their clock pins holds that margin here alone.
+# Delay cells alone pad hold, since repair otherwise strings pairs of small buffers where one delay cell of the
+# same area does.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use {sg13g2_buf_*}
 set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 set_clock_uncertainty -hold 0.05 $sram_clock_pins
+unset_dont_use {sg13g2_buf_*}
 set_dont_use {sg13g2_dlygate*}
 
 # CHECKS

@@ -27,19 +27,41 @@ report_figures before
 # Setup and hold are repaired on extracted wires, and each round is routed and extracted again. Hold keeps
 # 20 ps in hand, setup 50 ps, for the difference between this extraction and sign-off's.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.02 -extract_args [list -ext_model_file $rules] \
-  -route_args {-bottom_routing_layer Metal1 -top_routing_layer TopMetal1}
+repair_on_routes 0.05 0.02 $rules
 set_dont_use {sg13g2_dlygate*}
 
 # LAST MARKERS
-# Rings of wire left by the router count as faults in the wiring check, so they are opened here.
-finish_route
+# Rings of wire left by the router count as faults in the wiring check, so they are opened here. The SRAM tie
+# nets are kept whole until this point, which would keep their rings too.
+unset_dont_touch [get_nets *_sg13g2_tie*_net]
+open_wire_rings
+
+# Rings that cannot be opened in place are routed again, net by net, at most three times.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set rings [ring_nets]
+  if {![llength $rings]} {
+    break
+  }
+  puts "ECO round $round routes [llength $rings] nets with rings again: [join $rings {, }]"
+  global_route -start_incremental
+  foreach name $rings {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
+  open_wire_rings
+}
 global_connect
 check_placement -verbose
 
 # CHECKS
 set faults 0
-set wiring [check_wiring -verbose]
+set wiring [wiring_faults -verbose]
 set antennas [check_antennas -report_file $reports/antenna_final.txt]
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 set markers 0

@@ -129,6 +129,63 @@ foreach inst $macros {
 # KEEP-OUTS
 cut_rows -halo_width_x $halo_sides -halo_width_y $halo_pins
 
+# SRAM TIE-OFFS
+# Synthesis ties some 2,000 unused SRAM inputs to two tie cells, and repair would give each pin its own. Here each
+# SRAM gets one tie for each eight pins of a value (the library's fanout limit), taken in order along its edge,
+# placed in the first row outside the halo. Those nets are kept whole through repair.
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] $master
+      }
+    }
+  }
+}
+set sram_ties {}
+foreach inst $macros {
+  set pin_edge_y [expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMin] : [[$inst getBBox] yMax]}]
+  set tie_y [expr {[$inst getOrient] eq "R0" ? $pin_edge_y - round(($halo_pins + $row_height) * $dbu)
+                                             : $pin_edge_y + round($halo_pins * $dbu)}]
+  foreach master {sg13g2_tielo sg13g2_tiehi} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $tie_nets [$net getName]] && [dict get $tie_nets [$net getName]] eq $master} {
+        lappend loads [list $iterm [[$iterm getBBox] xCenter]]
+      }
+    }
+    # Neighbouring pins go to different ties, since the router closed a ring of wire between two adjacent pins
+    # of one net that it could not open again.
+    set loads [lsort -integer -index 1 $loads]
+    set loads [concat [lmap {even odd} $loads { set even }] [lmap {even odd} $loads { set odd }]]
+    set loads [lsearch -all -inline -not -exact $loads {}]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set name "[$inst getName]_${master}_[expr {$first / 8}]"
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set mean_x [expr {round(([lindex $group 0 1] + [lindex $group end 1]) / 2.0)}]
+      $tie setLocation $mean_x $tie_y
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend sram_ties $net
+    }
+  }
+}
+foreach net [dict keys $tie_nets] {
+  drop_dangling [$block findNet $net]
+}
+set_dont_touch [lmap net $sram_ties { $net getName }]
+puts "FLOORPLAN [llength $sram_ties] tie cells for the SRAMs' unused inputs"
+
 # PINS
 set third [expr {$die_height / 3}]
 set east_start [expr {$east_region + $halo_sides}]

@@ -6,6 +6,17 @@ set_propagated_clock [all_clocks]
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
+# SRAM INPUTS
+# The SRAM input pins reach their gates on Metal3, but sign-off's antenna check counts the Metal2 under them
+# against the gate as well. One address net with 245 um of Metal2 broke the rule, so nets into SRAM inputs keep
+# to Metal3 and above, but for the way into their pins.
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram" *] -filter "direction == input"]
+set sram_nets [get_nets -of_objects [lmap pin $sram_inputs {
+  expr {[string match *_CLK [get_property $pin name]] ? [continue] : $pin}
+}]]
+keep_net_layers Metal3-TopMetal1 $sram_nets
+puts "GROUTE [llength $sram_nets] nets into SRAM inputs kept off Metal2"
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -13,15 +24,18 @@ puts [format "GROUTE before repair: setup WNS slow %.3f ns, hold WNS fast %.3f n
   [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
 # REPAIR
-# Hold keeps a margin of 20 ps here, since the routed wires differ a little from their estimate.
-unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Hold keeps a margin of 20 ps here, since the routed wires differ a little from their estimate, and is padded
+# with delay cells alone, as after the clock trees.
 global_route -start_incremental
 repair_design
 repair_timing -setup
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use {sg13g2_buf_*}
 repair_timing -hold -hold_margin 0.02
+unset_dont_use {sg13g2_buf_*}
+set_dont_use {sg13g2_dlygate*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-set_dont_use {sg13g2_dlygate*}
 
 # ANTENNAS
 unset_dont_use sg13g2_antennanp

@@ -6,8 +6,19 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 buffer_ports -buffer_cell sg13g2_buf_4
 
+# SCAN ENABLE
+# The scan enable gets a tree of its own in the next stage, so repair leaves its net alone here.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "scan_en reaches [llength $port_loads] pins, not its port buffer alone"
+}
+set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+set_dont_touch [$scan_enable_net getName]
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.65
+# Timing weights the nets, but the placer's own repair passes are not kept: run while the cells are still
+# spread, they buffered 5,460 nets that the finished placement leaves short.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 
 # SCAN CHAINS
 stitch_scan_chains 8 $::env(OUT_DIR)/scan_chains.txt

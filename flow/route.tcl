@@ -13,7 +13,7 @@ if {[file exists $reports/route_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [read [open $reports/route_drc.rpt]]]
 }
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
-set opens [check_wiring]
+set opens [wiring_faults]
 
 # TIMING
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -3,6 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set_thread_count $::env(THREADS)
+source tools/hooks.tcl
 
 # CORNERS
 define_corners slow fast
@@ -23,15 +24,20 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
 }
 
 # CONSTRAINTS
-# The layout is timed with the scan enable free, so that repair buffers it and the shift paths get hold repair
-# along with the functional ones. The sign-off modes hold it low in functional operation and high in shift.
-# It switches only between shift and capture, where the 40 ns test cycle leaves 24 ns after the tester's 16 ns,
-# so its paths get three core periods here, 21.3 ns after the port budget.
+# The layout is timed with the scan enable free, so that the shift paths get hold repair along with the
+# functional ones. The sign-off modes hold it low in functional operation and high in shift. It switches only
+# between shift and capture, where the 40 ns test cycle leaves 24 ns after the tester's 16 ns, so its paths get
+# three core periods here, 21.3 ns after the port budget.
+# Shift mode times the reset ports against the tester's clock with no hold exception, so their hold into the
+# first synchronizer stage is repaired here as well.
 proc read_constraints {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_multicycle_path 3 -setup -end -from [get_ports scan_en]
   set_multicycle_path 2 -hold -end -from [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
 }
 read_constraints
 
