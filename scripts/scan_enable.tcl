@@ -29,6 +29,76 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # Every scan enable pin of a scan flop or clock gate must be reached from the port.
 set enable_pins [get_pins -quiet */SCE]
 set faults 0
+
+# TREE
+# The tree is walked from the port through buffers. Every SCE pin must lie at the same depth, and no net of the
+# tree may drive more than the library's eight loads.
+set block [ord::get_db_block]
+set depths [dict create]
+set buffers 0
+set widest 0
+set level [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        dict incr depths $depth
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level $next
+  incr depth
+}
+set reached [tcl::mathop::+ 0 {*}[dict values $depths]]
+set shallowest [tcl::mathfunc::min 0 {*}[dict keys $depths]]
+set deepest [tcl::mathfunc::max 0 {*}[dict keys $depths]]
+if {[dict size $depths]} {
+  set shallowest [tcl::mathfunc::min {*}[dict keys $depths]]
+}
+puts [format "SCAN_EN tree of %d buffers, %d SCE pins at depth %d to %d, widest net %d loads" \
+  $buffers $reached $shallowest $deepest $widest]
+if {$reached != [llength $enable_pins] || $shallowest != $deepest || $widest > 8} {
+  puts "SCAN_EN FAIL the scan enable is no balanced tree of at most eight loads a net"
+  incr faults
+}
+
+# INSERTION
+# Arrivals with no input delay at the port are the tree's own delay.
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+foreach corner {slow fast} {
+  set earliest 1e9
+  set latest 0.0
+  set worst ""
+  foreach pin $enable_pins {
+    with_output_to_variable text [list report_arrival -scene $corner $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+      puts "SCAN_EN FAIL no arrival from scan_en at [get_full_name $pin]"
+      incr faults
+      continue
+    }
+    set earliest [expr {min($earliest, $rise_early, $fall_early)}]
+    if {max($rise_late, $fall_late) > $latest} {
+      set latest [expr {max($rise_late, $fall_late)}]
+      set worst [get_full_name $pin]
+    }
+  }
+  set insertion($corner) [list $earliest $latest $worst]
+  puts [format "SCAN_EN insertion at the %s corner %.3f to %.3f ns, latest at %s" $corner $earliest $latest $worst]
+}
+set_input_delay {*}$core -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 proc worst {delay scene} {
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -scene $scene \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -61,6 +131,12 @@ set file [open $::env(FIGURE) w]
 puts $file [format "FIGURE scan_enable_setup_slack_ns %.3f" $setup]
 puts $file [format "FIGURE scan_enable_hold_slack_ns %.3f" $hold]
 puts $file [format "FIGURE scan_enable_pins_timed %d" [expr {min($setup_endpoints, $hold_endpoints)}]]
+puts $file [format "FIGURE scan_enable_buffers %d" $buffers]
+puts $file [format "FIGURE scan_enable_depth %d" $deepest]
+foreach corner {slow fast} {
+  puts $file [format "FIGURE scan_enable_insertion_%s_ns %.3f" $corner [lindex $insertion($corner) 1]]
+}
+puts $file "FIGURE scan_enable_latest_pin [lindex $insertion(slow) 2]"
 puts $file [expr {$faults ? "FAIL" : "PASS"}]
 close $file
 puts [expr {$faults ? "SCAN_EN FAILED with $faults faults" : "SCAN_EN PASSED"}]
