@@ -53,7 +53,11 @@ while {[llength $level]} {
         dict incr depths $depth
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         incr buffers
-        lappend next [[$inst findITerm X] getNet]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
       }
     }
     set widest [expr {max($widest, $loads)}]
