@@ -33,7 +33,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef .sdc)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow.sdc _fast.sdc)
 ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk

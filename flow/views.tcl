@@ -33,7 +33,6 @@ if {$corner eq "all"} {
   write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views/$top.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/$top.spef
-  write_sdc -map_hpins $views/$top.sdc
 } else {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -41,4 +40,42 @@ if {$corner eq "all"} {
 
   # TIMING VIEW
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+
+  # HAND-OFF CONSTRAINTS
+  # The port budgets count from the register nearest the mean clock arrival, whose late arrival the timer adds
+  # to a maximum delay and whose early arrival to a minimum one. The hand-off SDC carries those sums as plain
+  # numbers against the clock pins, so that it stands without the sign-off helper. The register is chosen again
+  # here because read_sdc chose it before the parasitics were read.
+  foreach clock {clk axi_clk} {
+    set pin [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      error "no rising edge of $clock reaches [get_full_name $pin]"
+    }
+    set arrival($clock,-min) $early
+    set arrival($clock,-max) $late
+    puts [format "VIEWS %s corner: %s budgets count from %.4f ns (min) and %.4f ns (max)" $corner $clock $early $late]
+  }
+
+  write_sdc -no_timestamp $views/${top}_$corner.sdc.written
+  set written [open $views/${top}_$corner.sdc.written]
+  set file [open $views/${top}_$corner.sdc w]
+  while {[gets $written line] >= 0} {
+    if {[regexp {^(# generated-by|# libraries|current_design)} $line]} {
+      continue
+    }
+    if {[string match *-reference_pin* $line]} {
+      set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
+      if {![regexp $pattern $line -> direction delay clock side before after]} {
+        error "can't restate $line"
+      }
+      set shift [expr {$direction eq "input" ? $arrival($clock,$side) : -$arrival($clock,$side)}]
+      set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s %s%s" $direction [expr {$delay + $shift}] \
+        $clock $side $before $after]
+    }
+    puts $file $line
+  }
+  close $written
+  close $file
+  file delete $views/${top}_$corner.sdc.written
 }
