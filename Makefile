@@ -190,6 +190,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 clean:
@@ -214,7 +215,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_CPUS ?= 8-11
 CHECK_THREADS ?= 4
 
-.PHONY: scan-shift x-check
+.PHONY: scan-shift x-check check-views
 
 # The routed netlist, with its hold cells and the inverter pairs that repair put into the chains
 scan-shift: $(VIEWS)
@@ -222,6 +223,21 @@ scan-shift: $(VIEWS)
 
 x-check: $(NETLIST)
 	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)
+
+# The Liberty views against the routed block under the hand-off SDC, one corner and one view a session, and the
+# LEF abstract against the final DEF
+check-views: $(FINAL_DEF) $(VIEWS)
+	mkdir -p $(CHECKS_DIR)/views && rm -f $(CHECKS_DIR)/views.txt $(CHECKS_DIR)/views/*.txt
+	for corner in slow fast; do \
+	  for source in model layout; do \
+	    log=$(CHECKS_DIR)/views/$${source}_$$corner.log; \
+	    VIEWS_SOURCE=$$source VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views \
+	      VIEWS_FIGURES=$(CHECKS_DIR)/views/$${source}_$$corner.txt FINAL_DEF=$(FINAL_DEF) \
+	      $(PIN) openroad -no_init -exit scripts/view_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	done
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views FINAL_DEF=$(FINAL_DEF) FIGURE=$(CHECKS_DIR)/views.txt \
+	  $(PIN) openroad -no_init -exit scripts/check_views.tcl
 
 # LONG RUN
 # A frame of over 4096 image lines takes two million cycles, too long for the testbench's twelve runs.
