@@ -165,3 +165,9 @@ name = "bvalid_without_reset"
 build = "python3 tests/faults/bvalid_without_reset.py"
 command = "make x-check"
 says = "s_axi_bvalid unknown in clk cycle"
+
+[[fault]]
+name = "fast_view_slow_delays"
+build = "python3 tests/faults/fast_view_slow_delays.py"
+command = "make check-views"
+says = "VIEWS FAIL fast corner: pix_ready max is"
