@@ -12,7 +12,7 @@ proc fault {text} {
 
 # TOLERANCE
 # A model that promises more than the layout gives may differ by 5 ps at most, one that promises less by 40 ps.
-# The derivation is in the integration notes (Hand-off views).
+# The derivation is in the integration notes (Views check).
 set optimistic_limit 0.005
 set pessimistic_limit 0.040
 set supply_layer TopMetal1
