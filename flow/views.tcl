@@ -19,7 +19,8 @@ read_db $::env(FLOW_INPUT)
 # that no arc carries the delay of a buffer that is not there.
 set ::clock_tree_built 1
 set text [read [open constraints/func.sdc]]
-set sdc $views/func_views.sdc
+# Kept beside the database, since it sources the sign-off helper and is no hand-off view
+set sdc [file dirname $::env(FLOW_INPUT)]/func_views.sdc
 set file [open $sdc w]
 puts -nonewline $file [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $file
