@@ -202,7 +202,8 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4

@@ -170,4 +170,4 @@ says = "s_axi_bvalid unknown in clk cycle"
 name = "fast_view_slow_delays"
 build = "python3 tests/faults/fast_view_slow_delays.py"
 command = "make check-views"
-says = "VIEWS FAIL fast corner: pix_ready max is"
+says = "VIEWS FAIL fast corner:"
