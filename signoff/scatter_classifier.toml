@@ -7,6 +7,10 @@ synth = "build/synth/scatter_classifier.v"
 def = "build/final/scatter_classifier.def"
 gds = "build/final/scatter_classifier.gds"
 
+# Power and IR drop are judged at the slow corner, the corner of the timing sign-off, on the sustained workload
+[power]
+corner = "slow_1p08V_125C"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/sram_model.v"]
