@@ -1,15 +1,16 @@
 name,figure,value
 scatter_classifier,bench_line_cycles,528
-scatter_classifier,cell_area_um2,811302
+scatter_classifier,cell_area_um2,798450
 scatter_classifier,core_area_um2,3.64134e+06
 scatter_classifier,die_area_um2,3.72689e+06
+scatter_classifier,die_aspect_ratio,1.5
 scatter_classifier,excepted_endpoints,8
 scatter_classifier,exceptions,8
-scatter_classifier,hold_slack_ns,0.027455
+scatter_classifier,hold_slack_ns,0.026734
 scatter_classifier,max_delays_ns,4.25
 scatter_classifier,period_ns,8.51
-scatter_classifier,power_mw,83.0992
-scatter_classifier,setup_slack_ns,0.836406
+scatter_classifier,power_mw,68.1796
+scatter_classifier,setup_slack_ns,0.783044
 scatter_classifier,synth_cells,32454
 scatter_classifier,timed_endpoints,36200
-scatter_classifier,wire_length_um,2.37714e+06
+scatter_classifier,wire_length_um,2.26596e+06
