@@ -7,7 +7,8 @@ module scatter_classifier_tb;
   localparam int CLEAR_CYCLES = 512;
   localparam int READY_DEADLINE = 540;      // clk cycles from rst_n release to pix_ready high
   localparam int RESET_ACTS = 4;            // edges after a reset port falls by which the logic is in reset
-  localparam int RESET_HOLDS = 2;           // edges after a reset port rises during which the logic stays in reset
+  localparam int RESET_LEAVES = 2;          // edges after a reset port rises at which the logic leaves reset, early
+  localparam int RESET_LEAVES_LATE = 3;     // and late
   localparam int MIN_RESET_CYCLES = 4;
   localparam int BEAT_QUEUE_LIMIT = 64;
   localparam int SETTLE_CYCLES = 32;
@@ -91,6 +92,19 @@ module scatter_classifier_tb;
   bit           read_address_accepted = 1'b0;
   longint       write_accepted_cycle = 0;
   longint       read_accepted_cycle = 0;
+  bit           prompt_read_go = 1'b0;
+  logic [7:0]   prompt_read_address;
+  logic [31:0]  prompt_read_data;
+  logic [1:0]   prompt_read_response;
+
+  // EDGE TIMES
+  realtime      clk_rise_time = 0.0;
+  realtime      clk_fall_time = 0.0;
+  realtime      axi_rise_time = 0.0;
+  realtime      core_release_time = 0.0;
+  realtime      axi_release_time = 0.0;
+  string        core_release_note = "";     // printed with the outcome of a release beside an edge
+  string        axi_release_note = "";
 
   // Inputs change only at falling clk edges and the monitor samples a quarter
   // period later, so no process races the design's rising edges.
@@ -105,12 +119,22 @@ module scatter_classifier_tb;
     configured = 1'b1;
     forever begin
       #(period_ns / 2.0);
+      clk_rise_time = $realtime;
+      if (axi_clk === 1'b0)
+        axi_rise_time = $realtime;
       clk = 1'b1;
       axi_clk = ~axi_clk;
       #(period_ns / 2.0);
+      clk_fall_time = $realtime;
       clk = 1'b0;
     end
   end
+
+  always @(posedge rst_n)
+    core_release_time = $realtime;
+
+  always @(posedge axi_rst_n)
+    axi_release_time = $realtime;
 
   // FAILURE
   task automatic fail(input string message);
@@ -362,8 +386,9 @@ module scatter_classifier_tb;
     while (axi_clk !== 1'b1);
   endtask
 
+  // After a release beside a clk edge the master waits for the next falling edge
   task automatic enter_axi_cycle();
-    if (axi_clk !== 1'b1)
+    if (axi_clk !== 1'b1 || $realtime != clk_fall_time)
       next_axi_cycle();
   endtask
 
@@ -466,12 +491,38 @@ module scatter_classifier_tb;
                      segment_end.size()));
   endtask
 
-  task automatic core_reset(input int cycles);
+  // The monitor samples a quarter period ahead of every rising edge, and a release beside an edge must lie
+  // between that sample and the edge, or between the edge and the next falling edge.
+  function automatic string release_note(input string port, input string clock, input int release_ps);
+    string side;
+    if (release_ps == 0 || release_ps >= period_ns * 250.0 || -release_ps >= period_ns * 250.0)
+      return "";
+    side = "after";
+    if (release_ps < 0)
+      side = "before";
+    return $sformatf("%s rose %0.3f ns %s a rising edge of %s", port, (release_ps < 0 ? -release_ps : release_ps) / 1000.0,
+                     side, clock);
+  endfunction
+
+  task automatic core_reset(input int cycles, input int release_ps = 0);
+    string note;
     if (cycles < MIN_RESET_CYCLES)
       fail("a core reset must last at least four clk cycles");
+    note = release_note("rst_n", "clk", release_ps);
+    if (release_ps != 0 && note == "")
+      fail("a release beside an edge must lie within a quarter clk period of it");
     rst_n = 1'b0;
     repeat (cycles)
       @(negedge clk);
+
+    // Release beside a clk edge
+    if (release_ps < 0)
+      #(period_ns / 2.0 + release_ps / 1000.0);
+    if (release_ps > 0) begin
+      @(posedge clk);
+      #(release_ps / 1000.0);
+    end
+    core_release_note = note;
     rst_n = 1'b1;
     close_segment();
   endtask
@@ -481,9 +532,13 @@ module scatter_classifier_tb;
       @(negedge clk);
   endtask
 
-  task automatic axi_reset(input int cycles);
+  task automatic axi_reset(input int cycles, input int release_ps = 0);
+    string note;
     if (cycles < MIN_RESET_CYCLES)
       fail("an AXI reset must last at least four axi_clk cycles");
+    note = release_note("axi_rst_n", "axi_clk", release_ps);
+    if (release_ps != 0 && note == "")
+      fail("a release beside an edge must lie within a quarter clk period of it");
     enter_axi_cycle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -491,6 +546,15 @@ module scatter_classifier_tb;
     axi_rst_n = 1'b0;
     repeat (cycles)
       next_axi_cycle();
+
+    // Release beside an axi_clk edge, which comes one and a half clk cycles after this falling edge
+    if (release_ps < 0)
+      #(1.5 * period_ns + release_ps / 1000.0);
+    if (release_ps > 0) begin
+      @(posedge axi_clk);
+      #(release_ps / 1000.0);
+    end
+    axi_release_note = note;
     axi_rst_n = 1'b1;
   endtask
 
@@ -531,6 +595,22 @@ module scatter_classifier_tb;
     wait (frame_write_go);
     axi_write(frame_write_address, frame_write_data, frame_write_strobe, 2'b00, 1'b1);
     frame_write_go = 1'b0;
+    meeting_busy = 1'b0;
+  end
+
+  // A read that goes out beside the beats, so that a beat and an access can both follow a reset at once
+  task automatic prompt_read(input logic [7:0] address, input logic [31:0] data, input logic [1:0] response);
+    prompt_read_address = address;
+    prompt_read_data = data;
+    prompt_read_response = response;
+    meeting_busy = 1'b1;
+    prompt_read_go = 1'b1;
+  endtask
+
+  always begin : prompt_reader
+    wait (prompt_read_go);
+    axi_read(prompt_read_address, prompt_read_data, prompt_read_data, prompt_read_response);
+    prompt_read_go = 1'b0;
     meeting_busy = 1'b0;
   end
 
@@ -772,15 +852,24 @@ module scatter_classifier_tb;
         wait_for_meetings();
         wait_for_records(count);
       end
+      "N": begin
+        if ($sscanf(text, "N %h %h %h", address, data, response) != 3)
+          fail("cannot read the read beside the beats");
+        wait_for_meetings();
+        prompt_read(address, data, response);
+      end
       "X": begin
-        if ($sscanf(text, "X %s %d", kind, count) != 2)
-          fail("cannot read the reset");
+        if ($sscanf(text, "X %s %d %d", kind, count, offset) != 3) begin
+          offset = 0;
+          if ($sscanf(text, "X %s %d", kind, count) != 2)
+            fail("cannot read the reset");
+        end
         wait_for_beats();
         wait_for_meetings();
         if (kind == "core")
-          core_reset(count);
+          core_reset(count, offset);
         else if (kind == "axi")
-          axi_reset(count);
+          axi_reset(count, offset);
         else
           fail("unknown reset");
       end
@@ -847,13 +936,14 @@ module scatter_classifier_tb;
   // MONITOR
   longint cycle = 0;
   int     core_low = 0;                     // samples since rst_n fell
-  int     core_high = 0;                    // samples since rst_n rose
+  int     core_high = 0;                    // clk edges since rst_n rose, counting the coming one
   bit     core_ready_seen = 1'b0;
   bit     core_known = 1'b0;
   int     axi_cycle = 0;
   int     axi_low = 0;
   int     axi_high = 0;
   bit     axi_known = 1'b0;
+  bit     axi_readies_seen = 1'b0;
 
   bit     frame_seen = 1'b0;
   int     column = 0;
@@ -885,17 +975,21 @@ module scatter_classifier_tb;
     bit in_reset;
     bit clearing;
 
+    // A release between the last sample and the last edge makes that edge the first
     if (rst_n === 1'b0) begin
       core_low++;
       core_high = 0;
       core_ready_seen = 1'b0;
     end
     else begin
-      core_high++;
+      core_high = (core_high == 0 && core_release_time < clk_rise_time) ? 2 : core_high + 1;
       core_low = 0;
     end
-    in_reset = (rst_n === 1'b0) ? core_low >= RESET_ACTS : core_high <= RESET_HOLDS;
-    clearing = (rst_n === 1'b0) ? core_low >= RESET_ACTS : core_high <= CLEAR_CYCLES;
+
+    // Registers keep their reset values up to the edge at which the logic leaves reset, which shows at the next.
+    // The clear then takes 512 edges, and pix_ready can rise at the edge after its last.
+    in_reset = (rst_n === 1'b0) ? core_low >= RESET_ACTS : core_high <= RESET_LEAVES + 1;
+    clearing = (rst_n === 1'b0) ? core_low >= RESET_ACTS : core_high <= RESET_LEAVES + CLEAR_CYCLES + 1;
     if (rst_n === 1'b0 && core_low >= RESET_ACTS)
       core_known = 1'b1;
 
@@ -911,10 +1005,14 @@ module scatter_classifier_tb;
 
     // Core reset and histogram clear
     if (clearing && pix_ready !== 1'b0)
-      fail($sformatf("pix_ready is high %0d cycles after rst_n rose, before the %0d-cycle histogram clear can have ended",
+      fail($sformatf("pix_ready is high at clk edge %0d after rst_n rose, before the %0d-cycle histogram clear can have ended",
                      core_high, CLEAR_CYCLES));
     if (in_reset && rec_valid !== 1'b0)
       fail("rec_valid is high while the core is in reset");
+    if (rst_n === 1'b1 && pix_ready === 1'b1 && !core_ready_seen && core_release_note != "") begin
+      $display("%s: pix_ready high at clk edge %0d after the release", core_release_note, core_high);
+      core_release_note = "";
+    end
     if (rst_n === 1'b1 && pix_ready === 1'b1)
       core_ready_seen = 1'b1;
     if (rst_n === 1'b1 && core_high == READY_DEADLINE && !core_ready_seen)
@@ -983,12 +1081,13 @@ module scatter_classifier_tb;
     if (axi_rst_n === 1'b0) begin
       axi_low++;
       axi_high = 0;
+      axi_readies_seen = 1'b0;
     end
     else begin
-      axi_high++;
+      axi_high = (axi_high == 0 && axi_release_time < axi_rise_time) ? 2 : axi_high + 1;
       axi_low = 0;
     end
-    in_reset = (axi_rst_n === 1'b0) ? axi_low >= RESET_ACTS : axi_high <= RESET_HOLDS;
+    in_reset = (axi_rst_n === 1'b0) ? axi_low >= RESET_ACTS : axi_high <= RESET_LEAVES + 1;
     if (axi_rst_n === 1'b0 && axi_low >= RESET_ACTS)
       axi_known = 1'b1;
 
@@ -1013,6 +1112,24 @@ module scatter_classifier_tb;
     if (in_reset && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
       fail($sformatf("AXI ready or valid high in AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+
+    // The three readies rise together at the first edge after the logic leaves reset, which is edge 2 or 3
+    if (axi_rst_n === 1'b1 && !axi_readies_seen) begin
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          fail($sformatf("the AXI readies rose apart after axi_rst_n rose: awready %b wready %b arready %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready));
+        if (axi_release_note != "")
+          $display("%s: AXI readies high at axi_clk edge %0d after the release, so the logic left reset at edge %0d",
+                   axi_release_note, axi_high, axi_high - 2);
+        axi_release_note = "";
+        axi_readies_seen = 1'b1;
+      end
+      else if (axi_high >= RESET_LEAVES_LATE + 2)
+        fail($sformatf("the AXI readies are still low at axi_clk edge %0d after axi_rst_n rose, though the logic leaves reset at edge %0d or %0d",
+                       axi_high, RESET_LEAVES, RESET_LEAVES_LATE));
+    end
+
     // An access accepted after the port fell is still served until the reset acts, so only the rules that
     // a response must come are waived while the port is low.
     if (in_reset) begin
