@@ -109,6 +109,16 @@ class CaseWriter:
         self.count_access()
         return data
 
+    def prompt_read(self, address):
+        """A read that goes out at once, beside the beats that follow it."""
+        self.no_meeting()
+        self.flush_zeros()
+        self.check_settled(address & 0xFC)
+        data, response = self.block.read(address)
+        self.stimulus.append(f"N {address:02x} {data:08x} {response}")
+        self.count_access()
+        return data
+
     def check_settled(self, address):
         """Refuses reads whose value would depend on the block's timing."""
         fresh = self.accesses_after_reset is not None
@@ -131,19 +141,19 @@ class CaseWriter:
         self.stimulus.append(f"Q {self.waited}")
         self.paused = True
 
-    def core_reset(self, cycles=6):
+    def core_reset(self, cycles=6, release_ps=0):
         self.no_meeting()
         self.flush_zeros()
         self.block.core_reset()
-        self.stimulus.append(f"X core {cycles}")
+        self.stimulus.append(f"X core {cycles}" + (f" {release_ps}" if release_ps else ""))
         self.accesses_after_reset = 0
         self.waited = 0
 
-    def axi_reset(self, cycles=4):
+    def axi_reset(self, cycles=4, release_ps=0):
         self.no_meeting()
         self.flush_zeros()
         self.block.axi_reset()
-        self.stimulus.append(f"X axi {cycles}")
+        self.stimulus.append(f"X axi {cycles}" + (f" {release_ps}" if release_ps else ""))
 
     def axi_reset_at_frame_start(self, on_axi_edge, cycles=4):
         self.no_meeting()
@@ -797,6 +807,28 @@ def case_core_reset(directory):
     case.frame(reset_image(6, 35, 160))
     case.flush()
     case.read_counters()
+
+    # Releases on both sides of a clk edge in mid-frame, with records in flight. The read and the next frame's
+    # first beat go out in the first axi_clk and clk cycles after the release, and wait for the logic to leave reset.
+    # The frame after the first release is closed by the second frame's start, and its records are awaited there.
+    for release_ps, cycles, seed, level in ((-300, 6, 36, 220), (300, 7, 38, 120)):
+        side = "before" if release_ps < 0 else "after"
+        case.comment(f"core reset in mid-frame, released {abs(release_ps)} ps {side} a clk edge")
+        for frame_line, line_beats in enumerate(reset_image(8, seed, level).beats()):
+            if frame_line == FILL_LINES + 1:
+                case.wait_records()
+            if frame_line == FILL_LINES + 3:
+                break
+            for column, data in enumerate(line_beats):
+                if column == 0:
+                    data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
+                case.beat(data)
+        case.zeros(190)
+        case.core_reset(cycles, release_ps)
+        case.prompt_read(LINES)
+        case.frame(reset_image(4, seed + 1, level))
+    case.flush()
+    case.read_counters()
     return case.save(directory)
 
 
@@ -816,6 +848,16 @@ def case_axi_reset(directory):
                 case.write(THRESHOLD, 700)
                 case.write(coef_address(2, 2), 1)
                 case.write(SIZE_K, 0x0300)
+
+            # Releases on both sides of an axi_clk edge, each with an access in the first axi_clk cycle after it
+            if frame_line == 3 and column == 100:
+                case.axi_reset(release_ps=-300)
+                case.write(THRESHOLD, 0x02BC)
+                case.read(THRESHOLD)
+            if frame_line == 6 and column == 400:
+                case.axi_reset(release_ps=300)
+                case.read(SIZE_I0)
+                case.write(SIZE_I0, 0x0123)
             if column == 0:
                 data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
             case.beat(data)

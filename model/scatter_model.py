@@ -868,7 +868,7 @@ def run_stimulus(lines, kernel_width=5, trace=()):
             response = block.write(int(words[1], 16), int(words[2], 16), int(words[3], 16))
             if response != int(words[4]):
                 mismatches.append(f"line {number}: {text.strip()} gives bresp {response}")
-        elif command == "R":
+        elif command in ("R", "N"):
             data, response = block.read(int(words[1], 16))
             if (data, response) != (int(words[2], 16), int(words[3])):
                 mismatches.append(f"line {number}: {text.strip()} gives {data:08x} {response}")
@@ -903,7 +903,7 @@ def run_stimulus(lines, kernel_width=5, trace=()):
             break
         else:
             raise StimulusError(f"line {number}: unknown command {text.strip()}")
-        if "counters" in block.trace and command in ("R", "M", "Q", "X", "F", "C", "A", "P", "E"):
+        if "counters" in block.trace and command in ("R", "N", "M", "Q", "X", "F", "C", "A", "P", "E"):
             print(f"counters   line {number}: {block.counters()}")
     return block, mismatches
 
