@@ -656,6 +656,18 @@ def case_overflow(directory):
     case.comment("every entry merged as the younger one and read again")
     case.frame(image)
 
+    # Labels at column 511 and the column held during a sweep. A blob ends every line at column 511, with single
+    # pixels under it at 510 and 511. The arms of a U at columns 505 and 511 merge at column 510, where the run
+    # reads the up-right label of the younger arm, and the run goes on to 511. Each next line starts with a run at
+    # column 0 under labelled pixels at columns 0 and 1, so the sweep holds a labelled column 0.
+    image = FrameImage(12)
+    paint(image, rectangle(range(0, 3), range(500, 512)) + [(3, 511), (4, 510)])
+    paint(image, rectangle(range(6, 9), [505, 511]) + rectangle([9], range(505, 512)) + rectangle([10], [511]))
+    paint(image, rectangle(range(0, 12), [0, 1]) + rectangle([5, 9, 11], range(508, 512)))
+    paint(image, rectangle([2], range(440, 448)) + rectangle([3], range(447, 455)) + rectangle([4], range(454, 512)))
+    case.comment("labels at column 511, a merge on column 510 and the column held by the sweep")
+    case.frame(image)
+
     case.flush()
     case.read_counters()
     return case.save(directory)
