@@ -764,6 +764,7 @@ module scatter_classifier_tb;
                      segment_end.size()));
 
     $display("%0d beats accepted, %0d records matched", beats_accepted, total_records);
+    $display("%0d cycles, of which %0d held a beat back and %0d a record", cycle, beats_held_back, records_held_back);
     if (lines_measured > 0)
       $display("FIGURE line_cycles %0d", line_cycles_max);
     $display("BENCH PASS");
@@ -970,6 +971,8 @@ module scatter_classifier_tb;
   logic [1:0] last_rresp;
 
   int     idle_cycles = 0;
+  longint beats_held_back = 0;              // cycles with a beat shown and pix_ready low, clear excluded
+  longint records_held_back = 0;            // cycles with a record shown and rec_ready low
 
   task automatic check_core_sample();
     bit in_reset;
@@ -1017,6 +1020,12 @@ module scatter_classifier_tb;
       core_ready_seen = 1'b1;
     if (rst_n === 1'b1 && core_high == READY_DEADLINE && !core_ready_seen)
       fail($sformatf("pix_ready has not risen %0d cycles after rst_n rose", READY_DEADLINE));
+
+    // Back-pressure seen at the ports
+    if (rst_n === 1'b1 && !clearing && pix_valid === 1'b1 && pix_ready !== 1'b1)
+      beats_held_back++;
+    if (core_known && rec_valid === 1'b1 && rec_ready !== 1'b1)
+      records_held_back++;
 
     // Record stream
     if (last_rec_valid === 1'b1 && last_rec_ready !== 1'b1 && last_rst_n === 1'b1 && rst_n === 1'b1) begin
