@@ -42,7 +42,7 @@ Knobs
        - ``clk`` period in ns. Sign-off appends it to every run.
 
 Verdict
-  A run ends with the line ``BENCH PASS``, or with ``$error`` followed by ``BENCH FAIL`` at the first error. A failure prints the time, the stimulus line being executed and the values involved. A record that differs is printed in hex and field by field, with its index in the expected list and in its segment.
+  A run ends with the line ``BENCH PASS``, or with ``$error`` followed by ``BENCH FAIL`` at the first error. Before the verdict a passing run prints the beats accepted, the records matched, its length in ``clk`` cycles and the cycles in which a beat or a record was shown but not taken (a beat during the histogram clear is not counted). A failure prints the time, the stimulus line being executed and the values involved. A record that differs is printed in hex and field by field, with its index in the expected list and in its segment.
 
 Case files
 ----------
@@ -64,12 +64,14 @@ Cases are kept in tests/cases/. model/make_cases.py writes each one as a stimulu
      - AXI write of data d to address a with strobe s, expecting ``bresp`` r (0 or 2)
    * - ``R aa dddddddd r``
      - AXI read of address a, expecting ``rdata`` d and ``rresp`` r
+   * - ``N aa dddddddd r``
+     - AXI read as ``R``, presented beside the beats that follow it
    * - ``Q n``
      - Wait until n records have been received since the last core reset
-   * - ``X core n``
-     - ``rst_n`` low for n ``clk`` cycles, then released
-   * - ``X axi n``
-     - ``axi_rst_n`` low for n ``axi_clk`` cycles, then released
+   * - ``X core n [e]``
+     - ``rst_n`` low for n ``clk`` cycles, then released at a falling edge of ``clk``, or e ps from a rising edge of ``clk`` (after it for positive e, before it for negative e)
+   * - ``X axi n [e]``
+     - ``axi_rst_n`` low for n ``axi_clk`` cycles, then released at a falling edge of ``clk``, or e ps from a rising edge of ``axi_clk``
    * - ``F e n``
      - ``axi_rst_n`` low for n ``axi_clk`` cycles, falling in the ``clk`` cycle at whose end the next beat, a frame start, is accepted. That edge is an ``axi_clk`` edge for e = 1 and lies between two for e = 0.
    * - ``M aa dddddddd eeeeeeee r o n``
@@ -90,13 +92,14 @@ Cases are kept in tests/cases/. model/make_cases.py writes each one as a stimulu
 The commands are executed in order, with these rules, which the model relies on:
 
 - Beats go out in order through the beat driver, with idle cycles where the run asks for gaps.
-- Every command except ``B``, ``Z`` and ``Q`` waits until every earlier beat has been accepted. Every command except ``B`` and ``Z`` also waits until an earlier ``F``, ``C`` or ``H`` has finished, which is when its reset port has been released or its write response taken. ``W``, ``R``, ``M``, ``X``, ``A`` and ``P`` return once their accesses have completed (responses taken) and their reset ports have been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
+- Every command except ``B``, ``Z``, ``N`` and ``Q`` waits until every earlier beat has been accepted. Every command except ``B`` and ``Z`` also waits until an earlier ``F``, ``C``, ``H`` or ``N`` has finished, which is when its reset port has been released or its response taken. ``W``, ``R``, ``M``, ``X``, ``A`` and ``P`` return once their accesses have completed (responses taken) and their reset ports have been released. Beats after a core reset wait for ``pix_ready``, which rises by itself after the histogram clear.
+- ``N`` returns at once, so the beats after it go out while its read is in flight.
 - ``F``, ``C`` and ``H`` return at once. The next beat must carry a frame start at own column 0, and no other command may come between them. For ``F`` and ``C`` the beat driver holds that beat until ``pix_ready`` is high (for ``F`` in a cycle of the asked ``axi_clk`` phase), then shows it and drops the reset port in that cycle. After a ``C`` every later beat waits until ``rst_n`` rises, so the frame start is the only beat that meets the reset.
 - For ``H`` the driver starts the write in a cycle that ends at an ``axi_clk`` edge, with ``pix_ready``, ``s_axi_awready`` and ``s_axi_wready`` high. The write is accepted at that edge and performed two ``clk`` edges later, so the driver shows the frame start 3 - o cycles after starting the write. The run fails if ``pix_ready`` is low then or the write is not accepted at once.
 - ``M`` presents the read address as ``R`` does. The master knows the accepting edge from ``s_axi_arready`` in the cycle in which it presents the address, and counts the fall of ``rst_n`` from it. Like ``X core`` and ``C``, it closes a segment when ``rst_n`` rises.
 - ``A`` presents its channels as a write or read does, and knows the accepting edge the same way. Its response is never taken.
 - ``P`` sends the write's address and data together, and the read address o ``axi_clk`` cycles later. The run fails if they are not accepted that far apart.
-- An access after an ``X``, ``F``, ``C``, ``M`` or ``A`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises.
+- An access after an ``X``, ``F``, ``C``, ``M`` or ``A`` presents its first valid in the first ``axi_clk`` cycle after the reset port rises, at the falling ``clk`` edge one and a half cycles before an ``axi_clk`` edge. ``X`` returns at the release, so a beat after it is shown at the next falling ``clk`` edge, in the first ``clk`` cycle after the release.
 - ``Q`` returns 32 ``clk`` cycles after the n-th record, so that a counter read after it has taken the record and any line-end sweep has finished.
 - Resets shorter than four cycles of their clock are refused as a fault of the case.
 
@@ -123,7 +126,7 @@ AXI responses and read data are compared with the case's expected values, includ
 Port rules
 ----------
 
-The rules below are checked in every cycle of every run, on the values that the next rising edge samples. Edges are counted from the falling edge at which the testbench moves a reset port. Since each reset passes through a two-flop synchronizer, the logic behind it is taken to be in reset from the fourth edge after the port falls to the second edge after it rises.
+The rules below are checked in every cycle of every run, on the values that the next rising edge samples. Edges are counted from the moment the testbench moves a reset port, and edge 1 is the first rising edge of the port's clock after it, also when the port moves 0.3 ns before that edge. Since each reset passes through a two-flop synchronizer, the logic behind it is taken to be in reset from the fourth edge after the port falls. After the port rises the logic leaves reset at edge 2 or 3 (*Interface of scatter_classifier*, section Clocks and resets). Its registers keep their reset values up to that edge, so the outputs show them up to edge 3 at least, and either edge is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +136,15 @@ The rules below are checked in every cycle of every run, on the values that the 
    * - Every control output
      - ``pix_ready``, ``rec_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are known (not X) once the first reset of their domain has acted. ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` are known whenever their valid is high.
    * - ``pix_ready``
-     - Low in core reset and for 512 cycles after ``rst_n`` rises (the histogram clear). High again within 540 cycles of the release.
+     - Low in core reset and up to edge 515 after ``rst_n`` rises. The logic leaves reset at edge 2 at the earliest, the histogram clear takes the 512 edges after it, and ``pix_ready`` can rise at the edge after the last of them. High again by edge 540.
    * - ``rec_valid``, ``rec_data``
      - Low in core reset. Once ``rec_valid`` is high it stays high, with ``rec_data`` unchanged, until the record is taken.
    * - Line rate
      - Between two accepted beats at own column 0, with ``pix_valid`` and ``rec_ready`` high in every cycle between them, at most 528 cycles.
    * - AXI readies and valids
-     - All low in AXI reset. An access accepted after ``axi_rst_n`` has fallen stays outstanding until the reset acts, and no response is required to rise while the port is low.
+     - All low in AXI reset and up to edge 3 after ``axi_rst_n`` rises. An access accepted after ``axi_rst_n`` has fallen stays outstanding until the reset acts, and no response is required to rise while the port is low.
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` after an AXI reset
+     - Rise together at the first edge after the logic leaves reset, so they are first high at edge 4 or 5 after ``axi_rst_n`` rises. The edge tells which of the two the synchronizer gave.
    * - ``s_axi_awready``, ``s_axi_wready``
      - Low from the acceptance of their channel until the write response has been taken.
    * - ``s_axi_bvalid``, ``s_axi_bresp``
@@ -152,6 +157,95 @@ The rules below are checked in every cycle of every run, on the values that the 
 The testbench keeps the block's own column count from the accepted beats, following the framing rules of the interface (the first frame start after a core reset is column 0, earlier beats do not count). It prints ``FIGURE line_cycles N``, with N the largest count of ``clk`` cycles between two accepted beats at own column 0 over the lines measured as above, in every run that measured a line. The figure of record is that of the ``workload`` run, where the input is always valid and the record stream always ready.
 
 A watchdog fails the run when no beat, record or AXI transfer has moved and no command has started for 8,000 cycles.
+
+Sustained run with back-pressure
+--------------------------------
+
+The hand-off asks for a sustained run with random back-pressure on the record stream that loses no column and matches the model record for record. Two runs of the ``backpressure`` case give it, and ``workload`` gives the line rate with the record stream ready.
+
+The case holds three frames of 18 image lines and the seven lines that end the stream, 82 lines or 41,984 beats in all. Each frame has 8 to 15 blobs on every fifth line over a noisy background, and the second frame has 16 blobs that close on one line, so one sweep retires 16 records at once. The threshold and K change between frames, and those writes see the same random ``s_axi_bready`` and ``s_axi_rready`` as the record stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rec_ready`` low
+     - ``pix_valid`` low
+     - Cycles
+     - Beat held back
+     - Record waiting
+     - Records
+   * - ``+case=backpressure +backpressure=50 +gaps=20 +seed=1``
+     - 50% of cycles
+     - 20% of cycles
+     - 53,472
+     - 142
+     - 104
+     - 125
+   * - ``+case=backpressure +backpressure=85 +gaps=5 +seed=2``
+     - 85% of cycles
+     - 5% of cycles
+     - 45,614
+     - 281
+     - 728
+     - 125
+   * - ``+case=workload``
+     - never
+     - never
+     - 85,112
+     - 327
+     - 0
+     - 288
+
+The last three columns count the cycles in which ``pix_ready`` was low with a beat shown (the histogram clear excluded), the cycles in which ``rec_ready`` was low with a record shown, and the records matched. Both choices are drawn afresh in every cycle from the seed. Records are few next to columns, so the record stream holds the input back mainly while the 16 records of one sweep leave at 85%.
+
+Every record taken is compared with the next record of the model's list, in order, and the run fails on a record that differs, one too many or one missing at the end. While a record waits, ``rec_valid`` and ``rec_data`` must hold (Port rules), so a record sent twice or changed under a low ready fails as well. The testbench shows that no column is lost in three ways:
+
+- Every beat of the case is accepted once, 41,984 in each run, and the counters read at the end give ``LINES`` 82, ``DROPPED_BEATS`` 0 and ``FRAMING_ERRORS`` 0, as the model does.
+- Each record carries its blob's intensity sum, pixel count, peak and bounding box, and the medians come from the histograms of every column, so a lost or repeated column changes a record. The planted fault ``two_entry_beat_buffer``, which loses one column at a line-end sweep, fails the 50% run at record 21.
+- The input buffer's own assertion stops the run if a beat is written into a full buffer.
+
+With the record stream ready, ``workload`` (one frame of 150 image lines, 164 lines with the fill and end lines, 16 blobs closing on image line 75) prints ``FIGURE line_cycles 528``, the specification's limit of 528, and sign-off reads it as ``bench_line_cycles``. The two back-pressure runs print no line rate, since no line of theirs has the input valid and the record stream ready throughout. The case also passed at 50% and 20% gaps, 85% and 5% gaps, and 95% without gaps, on seeds 11 to 13 each, with 129 to 146, 291 to 377 and 659 to 757 cycles of a beat held back.
+
+Reset releases beside a clock edge
+----------------------------------
+
+Most releases in the cases come at a falling edge of ``clk``, half a period away from any rising edge. ``core_reset`` and ``axi_reset`` also release each port 0.3 ns before and 0.3 ns after a rising edge of its own clock, in mid-frame:
+
+- ``core_reset`` drops ``rst_n`` twice, 190 columns into a frame's fourth image line, while records of the frame are still in flight. It releases the port 0.3 ns before a ``clk`` edge that is also an ``axi_clk`` edge, and 0.3 ns after one that is not. Each release is followed at once by an ``N`` read of ``LINES`` and by the next frame's first beat, so the beat is shown in the first ``clk`` cycle after the release and the read address in the first ``axi_clk`` cycle. The beat waits for ``pix_ready``. The read returns 0 whether the core is still in reset or has just left it.
+- ``axi_reset`` releases ``axi_rst_n`` 0.3 ns before an ``axi_clk`` edge on its first frame's fourth line, followed by a write of ``THRESHOLD`` and a read of it, and 0.3 ns after an ``axi_clk`` edge on the seventh line, followed by a read of ``SIZE_I0`` (its reset value) and a write. Both accesses go out in the first ``axi_clk`` cycle after the release and wait for their readies.
+
+The simulators' flops have no setup or hold window, so a release 0.3 ns before edge R is taken at R, and one 0.3 ns after R is taken at R + 1. Either way the taking edge is edge 1, which the testbench must find on both sides of the edge. In silicon the synchronizer's first flop is an ``sg13g2_dfrbpq_1``. At the slow corner its setup time for a rising D spans -0.01 to 0.77 ns over the library's slew table, and its hold time is at most 0.09 ns. A release 0.3 ns before the edge can therefore fall inside the setup window, where the flop may take it at R or R + 1, and the logic leaves reset at edge 2 or 3. A release 0.3 ns after the edge is clear of the hold window. The specification allows both edges for every release, and the testbench accepts both (Port rules). It finds the outcome from the AXI readies, and for the core from ``pix_ready``, whose earliest edge, 516, is only reached when the logic leaves reset at edge 2. What follows the release does not depend on the outcome, so the records and reads after it are compared with the model as in any other run.
+
+Each release beside an edge prints its outcome. All four gave edge 2, as a simulation without delays must:
+
+.. code-block:: text
+
+   rst_n rose 0.300 ns before a rising edge of clk: pix_ready high at clk edge 516 after the release
+   rst_n rose 0.300 ns after a rising edge of clk: pix_ready high at clk edge 516 after the release
+   axi_rst_n rose 0.300 ns before a rising edge of axi_clk: AXI readies high at axi_clk edge 4 after the release, so the logic left reset at edge 2
+   axi_rst_n rose 0.300 ns after a rising edge of axi_clk: AXI readies high at axi_clk edge 4 after the release, so the logic left reset at edge 2
+
+The same lines came from the RTL in Verilator and in the four-state simulator, and from the synthesized netlist in the four-state simulator with the kit's cell models. The sampling edges were confirmed once with a copy of the testbench that printed the ports at every rising edge. The beat and the accesses are shown at the first falling ``clk`` edge after the release at which the master may drive them, so after a release 0.3 ns before an edge they are first sampled at edge 2 of their clock, and after a release 0.3 ns after an edge at edge 1. The read after the core release 0.3 ns after a ``clk`` edge is the exception. That edge was not an ``axi_clk`` edge, the next ``axi_clk`` edge came half an ``axi_clk`` cycle later, and the read was first sampled at ``axi_clk`` edge 2.
+
+The checks were seen to fail on bad inputs. The RTL copies were made outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - A copy of the RTL in which both synchronizers have one flop
+     - Every run failed at the start-up release (121 ns): the AXI readies were high at edge 3, while the AXI logic must still be in reset.
+   * - A copy in which only the core synchronizer has one flop
+     - Every run failed at its first core release: ``pix_ready`` was high at ``clk`` edge 515, before the histogram clear can have ended.
+   * - A testbench that counts edges from its own sample before the edge, as it did before the releases beside an edge were added
+     - ``core_reset`` failed at the release 0.3 ns before a ``clk`` edge, with ``pix_ready`` counted high at edge 515. ``axi_reset`` failed at the release 0.3 ns before an ``axi_clk`` edge, with the readies counted high at edge 3.
+   * - A testbench that expects the logic to leave reset at edge 3 only
+     - ``axi_reset`` failed at the start-up release, with the readies high at edge 4.
+
+The testbench before this change did not see the release of a one-flop synchronizer. It caught the copy with both synchronizers at one flop only through their assertion, in the read of ``DROPPED_BEATS`` at offset 1 in ``core_reset`` and in record 16 of ``axi_reset``.
 
 Runs
 ----
@@ -181,16 +275,16 @@ The list below is the ``plusargs`` list of the testbench in design.json. The cas
      - Coefficients, shift, threshold, K, I0 and class limits changed between frames, blobs on a frame's last image line, frames of eight and nine lines with changed settings. A threshold write performed at the edge that accepts a frame's first beat, which that frame takes, and one performed a ``clk`` edge later, which only the frame after it takes (``H`` at offsets 0 and 1).
      - Settings switched too early, frames of eight or nine lines
    * - ``+case=overflow``
-     - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. Every run name bound to a blob that a later merge moves, every table entry merged as the younger one and read again, a chain of two merges on one run, a dropped run that reaches column 511 while entries are free, joins to the up-left pixel of a named run, a diagonal join at columns 509 and 510, and separate runs at columns 0 and 511 of one line. ``DROPPED_RUNS`` and the overflow flag.
+     - More than 16 open blobs, 16 blobs closing on one line, run names exhausted, a run that reaches its blob late while the table is full, U-shaped merges and aliases. Every run name bound to a blob that a later merge moves, every table entry merged as the younger one and read again, a chain of two merges on one run, a dropped run that reaches column 511 while entries are free, joins to the up-left pixel of a named run, a diagonal join at columns 509 and 510, and separate runs at columns 0 and 511 of one line. Blobs ending every line at column 511, merges on column 510 with the run going on to 511, and sweeps that hold a labelled column 0. ``DROPPED_RUNS`` and the overflow flag.
      - Late join with a full table
    * - ``+case=framing +gaps=10 +seed=3``
      - Beats before the first frame start, line starts off column 0, a misplaced frame start, and a core reset at column 200 with the stream going on from there. The framing counters.
      - Core reset in mid-line
    * - ``+case=core_reset``
-     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear. The interrupted frame has a background level of 40 and the frame after the reset 300, so counts that the clear left in the SRAM would pull the first medians down. Reads met by ``rst_n`` falling at offsets -1, 0, 1 and 2 from the read address edge (``DROPPED_BEATS``), 3 (``STATUS``) and 0 (``THRESHOLD`` and, after a frame, ``RECORDS``). Each counter holds a value with many bits set. ``rst_n`` falling in the cycle that accepts a frame's first beat, after a frame with blobs still open (``C``), then the lost frame's 5,631 beats dropped and counted, and a frame after it.
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it, counters around it, the first medians after the clear. The interrupted frame has a background level of 40 and the frame after the reset 300, so counts that the clear left in the SRAM would pull the first medians down. Reads met by ``rst_n`` falling at offsets -1, 0, 1 and 2 from the read address edge (``DROPPED_BEATS``), 3 (``STATUS``) and 0 (``THRESHOLD`` and, after a frame, ``RECORDS``). Each counter holds a value with many bits set. ``rst_n`` falling in the cycle that accepts a frame's first beat, after a frame with blobs still open (``C``), then the lost frame's 5,631 beats dropped and counted, and a frame after it. ``rst_n`` released 0.3 ns before and 0.3 ns after a ``clk`` edge in mid-frame with records in flight, each followed by a read and a frame start in the first cycles after it.
      - Enables of the sweep and the clear, reset assertion across domains
    * - ``+case=axi_reset``
-     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start. Two frames whose first beat is accepted at the end of the cycle in which ``axi_rst_n`` falls, once on an ``axi_clk`` edge and once between two. Every setting of these frames differs from its reset value and changes their records, and each begins a background block at a new noise level so that its block length moves the medians. Four writes (address and data, address only, data only) and three reads in flight when ``axi_rst_n`` falls at the accepting edge or one ``axi_clk`` cycle later (``A``), each followed by an access in the first cycle after the reset and a read that shows the reset value.
+     - ``axi_rst_n`` alone in mid-traffic and just after a frame's first beat, an access in the first cycle after it, reset values taken at the next frame start. Two frames whose first beat is accepted at the end of the cycle in which ``axi_rst_n`` falls, once on an ``axi_clk`` edge and once between two. Every setting of these frames differs from its reset value and changes their records, and each begins a background block at a new noise level so that its block length moves the medians. Four writes (address and data, address only, data only) and three reads in flight when ``axi_rst_n`` falls at the accepting edge or one ``axi_clk`` cycle later (``A``), each followed by an access in the first cycle after the reset and a read that shows the reset value. ``axi_rst_n`` released 0.3 ns before and 0.3 ns after an ``axi_clk`` edge in mid-frame, each followed by an access in the first cycle after it.
      - Reset assertion across domains
    * - ``+case=axi``
      - Every register read back, ``SLVERR`` for unmapped, read-only and out-of-range writes, strobes. Every coefficient written with its own value, read back after all other settings have been written, and used in a frame. A write and a read of one register with the read address accepted at the write's edge, which returns the old value, and one edge later, which returns the new (``P`` on six registers, with strobes and a refused write). ``bready`` and ``rready`` held high.
@@ -212,7 +306,7 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes. The twelve runs take about 705,000 ``clk`` cycles together and 6.7 s in Verilator on one thread, of which ``frames`` takes 1.7 s, ``workload`` 0.9 s, ``histogram`` 0.8 s, and ``axi_reset`` and ``core_reset`` 0.44 s each. Sign-off gave ``rtl_simulation_s`` 6.7 and 9.3 in two runs on a loaded machine. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 739,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``histogram`` and ``core_reset`` 78,000 each and ``axi_reset`` 44,000. The releases beside an edge added 26,600 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 for the twelve runs, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
 
 In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
 
@@ -272,8 +366,10 @@ Two moves of the reset do not fail, as the specification predicts. With ``rst_n`
 Sign-off's mutant check catches 28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. The three survivors change no output, although the proof gave up on them:
 
 - The zero label that the filter gives as ``label_up_right`` at column 511 with bit 1 set. The valid bit stays clear, so the label still resolves to nothing.
-- Bit 0 of ``current_label_left`` stuck at 1 during a sweep. The column held during a sweep is always column 0 of the next line, whose up-left label is zero, so the label stays invalid.
-- The comparison with the younger entry of the last merge inverted in ``primary_now``. The primary label is used only at a run's first pixel, and a merge on the column before is possible only at column 511, after which the sweep clears the record of the last merge.
+- Bit 0 of ``current_label_left`` stuck at 1 during a sweep. The column held during a sweep is always column 0 of the next line, whose up-left label is forced to zero when it is captured, so the label stays invalid.
+- The comparison with the younger entry of the last merge inverted in ``primary_now``. The primary label is used only at a run's first pixel. At any column but 0 the column before is then clear and cannot have merged, and at column 0 the sweep in between has cleared the record of the last merge. A merge on column 511 itself cannot happen, since its up-right label is always zero.
+
+We tried once more to kill each with the frame at the end of ``overflow``, drawn from these arguments: blobs that reach column 511 on every line with single pixels under them at 510 and 511, two merges on column 510 whose run goes on to 511, and runs at columns 0 and 1 on every line, so that 21 sweep cycles hold a column 0 with a valid up label. A scratch copy of the testbench that read the design's signals showed these cases reached, and showed that no sweep held a valid left label and that no run's first pixel followed a merge. Each mutant was then put by hand into a copy of the RTL outside the repository. All twelve runs passed on each copy, as did ``overflow`` with 20% gaps and 60% back-pressure (seed 5), with 5% gaps and 85% back-pressure (seed 6), and the 50% back-pressure run. Sign-off's mutant check on this revision keeps the same three survivors. The frame stays in ``overflow``, because no other case reached a merge on column 510.
 
 Planted faults
 --------------
@@ -450,7 +546,7 @@ What is not tested
 - An AXI reset that meets a response while it is being taken. ``A`` holds the response's ready low and drops the port at the accepting edge or one cycle later, where the interface gives a single outcome, so a response taken at the edge where the logic enters reset is not tried.
 - A beat other than the frame start accepted while the core enters reset. After ``C`` the beats wait until ``rst_n`` rises, because the number of beats lost at ``clk`` edges 2 and 3 depends on which of the two edges the reset acts at.
 - ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge. ``H`` is run at offsets 0 and 1 with ``THRESHOLD`` only, and ``P`` with the read at or after the write.
-- A reset port that falls close to a clock edge. The testbench moves every input at a falling edge of ``clk``, so each synchronizer takes exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
+- A reset port that falls close to a clock edge. The testbench drops every reset port at a falling edge of ``clk``, so each synchronizer enters reset after exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. Releases are moved beside a rising edge in ``core_reset`` and ``axi_reset``, but without delays in the simulators the logic still leaves reset at edge 2 every time, so the testbench's acceptance of edge 3 has only been tried with a bad input. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
 - An AXI reset that falls two or three cycles before a frame's first beat is accepted, where the specification allows either set of settings. An expected file names one list of records per segment, so it cannot allow both, and ``F`` drops the port only in the cycle of the accepting edge.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
 - Scan shift, which the project's own scan simulation covers.
