@@ -244,6 +244,10 @@ The checks were seen to fail on bad inputs. The RTL copies were made outside the
      - ``core_reset`` failed at the release 0.3 ns before a ``clk`` edge, with ``pix_ready`` counted high at edge 515. ``axi_reset`` failed at the release 0.3 ns before an ``axi_clk`` edge, with the readies counted high at edge 3.
    * - A testbench that expects the logic to leave reset at edge 3 only
      - ``axi_reset`` failed at the start-up release, with the readies high at edge 4.
+   * - A copy of the RTL in which both synchronizers have four flops
+     - Every run failed at the start-up release: the AXI readies were still low at edge 5.
+
+The late outcome was tried with a copy of the RTL in which both synchronizers have three flops, so that the logic enters and leaves reset one edge later, at edge 3. All twelve runs passed on it. The four releases beside an edge reported ``pix_ready`` at edge 517 and the AXI readies at edge 5, and every record and read still matched the model.
 
 The testbench before this change did not see the release of a one-flop synchronizer. It caught the copy with both synchronizers at one flop only through their assertion, in the read of ``DROPPED_BEATS`` at offset 1 in ``core_reset`` and in record 16 of ``axi_reset``.
 
@@ -306,7 +310,7 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 739,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``histogram`` and ``core_reset`` 78,000 each and ``axi_reset`` 44,000. The releases beside an edge added 26,600 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 for the twelve runs, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 739,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``histogram`` and ``core_reset`` 78,000 each and ``axi_reset`` 44,000. The releases beside an edge added 26,600 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 and 7.9 in two runs on a loaded machine, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
 
 In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
 
@@ -546,7 +550,7 @@ What is not tested
 - An AXI reset that meets a response while it is being taken. ``A`` holds the response's ready low and drops the port at the accepting edge or one cycle later, where the interface gives a single outcome, so a response taken at the edge where the logic enters reset is not tried.
 - A beat other than the frame start accepted while the core enters reset. After ``C`` the beats wait until ``rst_n`` rises, because the number of beats lost at ``clk`` edges 2 and 3 depends on which of the two edges the reset acts at.
 - ``M`` cannot drop ``rst_n`` earlier than one cycle before the read address edge. ``H`` is run at offsets 0 and 1 with ``THRESHOLD`` only, and ``P`` with the read at or after the write.
-- A reset port that falls close to a clock edge. The testbench drops every reset port at a falling edge of ``clk``, so each synchronizer enters reset after exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. Releases are moved beside a rising edge in ``core_reset`` and ``axi_reset``, but without delays in the simulators the logic still leaves reset at edge 2 every time, so the testbench's acceptance of edge 3 has only been tried with a bad input. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
+- A reset port that falls close to a clock edge. The testbench drops every reset port at a falling edge of ``clk``, so each synchronizer enters reset after exactly two edges. A read captured at ``clk`` edge 3 therefore always returns 0, never the old value that a three-edge synchronizer gives, and the meeting frames never see the three-edge case either. Releases are moved beside a rising edge in ``core_reset`` and ``axi_reset``, but without delays in the simulators the logic still leaves reset at edge 2 every time. The other outcome, edge 3, was only seen on a copy of the RTL with three-flop synchronizers, outside the runs. The reset synchronizers are reviewed in the design review and checked by the clock-domain sign-off.
 - An AXI reset that falls two or three cycles before a frame's first beat is accepted, where the specification allows either set of settings. An expected file names one list of records per segment, so it cannot allow both, and ``F`` drops the port only in the cycle of the accepting edge.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
 - Scan shift, which the project's own scan simulation covers.
