@@ -12,7 +12,7 @@ Clocks and resets
   ``clk`` runs at the period given by ``+period_ns`` (8.51 ns by default). ``axi_clk`` has twice that period, and its rising edges fall on every other rising edge of ``clk``. Both reset ports are low from time zero for ten ``clk`` cycles (five ``axi_clk`` cycles). ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
 
 Drivers
-  Every input changes at a falling edge of ``clk`` and holds to the next one, and all checks sample the ports a quarter period after the falling edge. No process of the testbench therefore meets a rising edge of the design, in either simulator or in a netlist.
+  Every input changes at a falling edge of ``clk`` and holds to the next one, and all checks sample the ports a quarter period after the falling edge. No process of the testbench therefore meets a rising edge of the design, in either simulator or in a netlist. The only exception is a reset port that ``X`` releases beside a rising edge, 0.3 ns before or after it in the cases (Reset releases beside a clock edge).
 
   - The beat driver sends the case's beats in order and honours ``pix_ready``. With ``+gaps`` it drops ``pix_valid`` in a random share of cycles. While ``pix_valid`` is low, ``pix_data`` carries random bits.
   - ``rec_ready`` is high in every cycle, or low in a random share of cycles with ``+backpressure``.
@@ -197,7 +197,7 @@ The case holds three frames of 18 image lines and the seven lines that end the s
      - 0
      - 288
 
-The last three columns count the cycles in which ``pix_ready`` was low with a beat shown (the histogram clear excluded), the cycles in which ``rec_ready`` was low with a record shown, and the records matched. Both choices are drawn afresh in every cycle from the seed. Records are few next to columns, so the record stream holds the input back mainly while the 16 records of one sweep leave at 85%.
+The last three columns count the cycles in which ``pix_ready`` was low with a beat shown (the histogram clear excluded), the cycles in which ``rec_ready`` was low with a record shown, and the records matched. Both choices are drawn afresh in every cycle from the seed. Records are few next to columns, so even at 85% a record waits in only 728 of 45,614 cycles.
 
 Every record taken is compared with the next record of the model's list, in order, and the run fails on a record that differs, one too many or one missing at the end. While a record waits, ``rec_valid`` and ``rec_data`` must hold (Port rules), so a record sent twice or changed under a low ready fails as well. The testbench shows that no column is lost in three ways:
 
@@ -212,7 +212,7 @@ Reset releases beside a clock edge
 
 Most releases in the cases come at a falling edge of ``clk``, half a period away from any rising edge. ``core_reset`` and ``axi_reset`` also release each port 0.3 ns before and 0.3 ns after a rising edge of its own clock, in mid-frame:
 
-- ``core_reset`` drops ``rst_n`` twice, 190 columns into a frame's fourth image line, while records of the frame are still in flight. It releases the port 0.3 ns before a ``clk`` edge that is also an ``axi_clk`` edge, and 0.3 ns after one that is not. Each release is followed at once by an ``N`` read of ``LINES`` and by the next frame's first beat, so the beat is shown in the first ``clk`` cycle after the release and the read address in the first ``axi_clk`` cycle. The beat waits for ``pix_ready``. The read returns 0 whether the core is still in reset or has just left it.
+- ``core_reset`` drops ``rst_n`` twice, 190 columns into a frame's fourth image line, while records of the frame are still in flight. The two resets lose three records that the model gives before them, which the closed segments allow. It releases the port 0.3 ns before a ``clk`` edge that is also an ``axi_clk`` edge, and 0.3 ns after one that is not. Each release is followed at once by an ``N`` read of ``LINES`` and by the next frame's first beat, so the beat is shown in the first ``clk`` cycle after the release and the read address in the first ``axi_clk`` cycle. The beat waits for ``pix_ready``. The read returns 0 whether the core is still in reset or has just left it.
 - ``axi_reset`` releases ``axi_rst_n`` 0.3 ns before an ``axi_clk`` edge on its first frame's fourth line, followed by a write of ``THRESHOLD`` and a read of it, and 0.3 ns after an ``axi_clk`` edge on the seventh line, followed by a read of ``SIZE_I0`` (its reset value) and a write. Both accesses go out in the first ``axi_clk`` cycle after the release and wait for their readies.
 
 The simulators' flops have no setup or hold window, so a release 0.3 ns before edge R is taken at R, and one 0.3 ns after R is taken at R + 1. Either way the taking edge is edge 1, which the testbench must find on both sides of the edge. In silicon the synchronizer's first flop is an ``sg13g2_dfrbpq_1``. At the slow corner its setup time for a rising D spans -0.01 to 0.77 ns over the library's slew table, and its hold time is at most 0.09 ns. A release 0.3 ns before the edge can therefore fall inside the setup window, where the flop may take it at R or R + 1, and the logic leaves reset at edge 2 or 3. A release 0.3 ns after the edge is clear of the hold window. The specification allows both edges for every release, and the testbench accepts both (Port rules). It finds the outcome from the AXI readies, and for the core from ``pix_ready``, whose earliest edge, 516, is only reached when the logic leaves reset at edge 2. What follows the release does not depend on the outcome, so the records and reads after it are compared with the model as in any other run.

@@ -5,7 +5,7 @@ module scatter_classifier_tb;
   localparam int COLUMNS = 512;
   localparam int LINE_CYCLE_LIMIT = 528;
   localparam int CLEAR_CYCLES = 512;
-  localparam int READY_DEADLINE = 540;      // clk cycles from rst_n release to pix_ready high
+  localparam int READY_DEADLINE = 540;      // clk edges from rst_n release to pix_ready high
   localparam int RESET_ACTS = 4;            // edges after a reset port falls by which the logic is in reset
   localparam int RESET_LEAVES = 2;          // edges after a reset port rises at which the logic leaves reset, early
   localparam int RESET_LEAVES_LATE = 3;     // and late
@@ -107,7 +107,8 @@ module scatter_classifier_tb;
   string        axi_release_note = "";
 
   // Inputs change only at falling clk edges and the monitor samples a quarter
-  // period later, so no process races the design's rising edges.
+  // period later, so no process races the design's rising edges. The one exception
+  // is a reset release placed beside a rising edge on purpose, within a quarter period.
 
   // CLOCKS
   initial begin : clocks
