@@ -212,7 +212,7 @@ Reset releases beside a clock edge
 
 Most releases in the cases come at a falling edge of ``clk``, half a period away from any rising edge. ``core_reset`` and ``axi_reset`` also release each port 0.3 ns before and 0.3 ns after a rising edge of its own clock, in mid-frame:
 
-- ``core_reset`` drops ``rst_n`` twice, 190 columns into a frame's fourth image line, while records of the frame are still in flight. The two resets lose three records that the model gives before them, which the closed segments allow. It releases the port 0.3 ns before a ``clk`` edge that is also an ``axi_clk`` edge, and 0.3 ns after one that is not. Each release is followed at once by an ``N`` read of ``LINES`` and by the next frame's first beat, so the beat is shown in the first ``clk`` cycle after the release and the read address in the first ``axi_clk`` cycle. The beat waits for ``pix_ready``. The read returns 0 whether the core is still in reset or has just left it.
+- ``core_reset`` drops ``rst_n`` twice, 18 columns into a frame's sixth image line, while a line-end sweep is retiring blobs of the frame. Each reset loses two records that the model gives before it, which a closed segment allows, and the records sent before it are compared. It releases the port 0.3 ns before a ``clk`` edge that is also an ``axi_clk`` edge, and 0.3 ns after one that is not. Each release is followed at once by an ``N`` read of ``LINES`` and by the next frame's first beat, so the beat is shown in the first ``clk`` cycle after the release and the read address in the first ``axi_clk`` cycle. The beat waits for ``pix_ready``. The read returns 0 whether the core is still in reset or has just left it.
 - ``axi_reset`` releases ``axi_rst_n`` 0.3 ns before an ``axi_clk`` edge on its first frame's fourth line, followed by a write of ``THRESHOLD`` and a read of it, and 0.3 ns after an ``axi_clk`` edge on the seventh line, followed by a read of ``SIZE_I0`` (its reset value) and a write. Both accesses go out in the first ``axi_clk`` cycle after the release and wait for their readies.
 
 The simulators' flops have no setup or hold window, so a release 0.3 ns before edge R is taken at R, and one 0.3 ns after R is taken at R + 1. Either way the taking edge is edge 1, which the testbench must find on both sides of the edge. In silicon the synchronizer's first flop is an ``sg13g2_dfrbpq_1``. At the slow corner its setup time for a rising D spans -0.01 to 0.77 ns over the library's slew table, and its hold time is at most 0.09 ns. A release 0.3 ns before the edge can therefore fall inside the setup window, where the flop may take it at R or R + 1, and the logic leaves reset at edge 2 or 3. A release 0.3 ns after the edge is clear of the hold window. The specification allows both edges for every release, and the testbench accepts both (Port rules). It finds the outcome from the AXI readies, and for the core from ``pix_ready``, whose earliest edge, 516, is only reached when the logic leaves reset at edge 2. What follows the release does not depend on the outcome, so the records and reads after it are compared with the model as in any other run.
@@ -310,7 +310,7 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 739,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``histogram`` and ``core_reset`` 78,000 each and ``axi_reset`` 44,000. The releases beside an edge added 26,600 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 and 7.9 in two runs on a loaded machine, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 741,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``core_reset`` 80,000, ``histogram`` 78,000 and ``axi_reset`` 44,000. The releases beside an edge added 28,300 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 and 7.9 in two runs on a loaded machine, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
 
 In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
 

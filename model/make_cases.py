@@ -820,22 +820,23 @@ def case_core_reset(directory):
     case.flush()
     case.read_counters()
 
-    # Releases on both sides of a clk edge in mid-frame, with records in flight. The read and the next frame's
-    # first beat go out in the first axi_clk and clk cycles after the release, and wait for the logic to leave reset.
-    # The frame after the first release is closed by the second frame's start, and its records are awaited there.
+    # Releases on both sides of a clk edge in mid-frame. Each reset falls while a line-end sweep retires blobs, so
+    # records are in flight. The read and the next frame's first beat go out in the first axi_clk and clk cycles
+    # after the release. The frame after the first release is closed by the second frame's start, and its records
+    # are awaited there.
     for release_ps, cycles, seed, level in ((-300, 6, 36, 220), (300, 7, 38, 120)):
         side = "before" if release_ps < 0 else "after"
         case.comment(f"core reset in mid-frame, released {abs(release_ps)} ps {side} a clk edge")
         for frame_line, line_beats in enumerate(reset_image(8, seed, level).beats()):
             if frame_line == FILL_LINES + 1:
                 case.wait_records()
-            if frame_line == FILL_LINES + 3:
+            if frame_line == FILL_LINES + 5:
                 break
             for column, data in enumerate(line_beats):
                 if column == 0:
                     data |= LINE_FLAG | (FRAME_FLAG if frame_line == 0 else 0)
                 case.beat(data)
-        case.zeros(190)
+        case.zeros(18)
         case.core_reset(cycles, release_ps)
         case.prompt_read(LINES)
         case.frame(reset_image(4, seed + 1, level))
