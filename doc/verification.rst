@@ -310,7 +310,7 @@ Sign-off builds the testbench with Verilator (``--binary --timing``) and runs ev
 Results
 -------
 
-On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 741,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``core_reset`` 80,000, ``histogram`` 78,000 and ``axi_reset`` 44,000. The releases beside an edge added 28,300 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9 and 7.9 in two runs on a loaded machine, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 515 to 522 elsewhere. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
+On the RTL of this revision every run passes in both simulators, and ``make test`` (lock, design, bench, coverage and mutants of sign-off) passes with 99.6% of lines and 99.4% of branches covered. The twelve runs take about 741,000 ``clk`` cycles together, of which ``frames`` takes 184,000, ``workload`` 85,000, ``core_reset`` 80,000, ``histogram`` 78,000 and ``axi_reset`` 44,000. The releases beside an edge added 28,300 cycles to ``core_reset`` and the column 511 frame 9,700 to ``overflow``, 5% more than the 703,000 before. Sign-off gave ``rtl_simulation_s`` 6.9, 7.5 and 7.9 in three runs on a loaded machine, against 6.3 to 6.7 before. The twelve runs also passed on the synthesized netlist in the four-state simulator. ``FIGURE line_cycles`` is 528 in ``workload`` and ``overflow``, the two runs with 16 blobs closing on one line, and 518 to 523 in the other runs that measure a line. The same cases also passed with gaps of 13 to 20% and back-pressure of 55 to 65% on three further seeds each. With the ``C``, ``H``, ``A`` and ``P`` commands in them, ``axi``, ``axi_reset``, ``core_reset``, ``frames`` and ``backpressure`` passed again with gaps of 18 to 20% and back-pressure of 60 to 64% on seeds 5 to 7.
 
 In ``core_reset`` the reads met by ``rst_n`` return 0 at offsets -1 and 0 and the old value at offsets 1 to 3, and the read of ``THRESHOLD`` its old value. Both frames of ``axi_reset`` that begin in the cycle of the AXI reset run with the settings from before it. We confirmed the cycles once with a copy of the testbench that printed the ports at every rising edge: ``rst_n`` was first sampled low at the address edge plus the offset, and ``axi_rst_n`` at the edge that accepted the frame start, which was an ``axi_clk`` edge in the first frame and not in the second.
 
