@@ -28,6 +28,12 @@ define views
 VIEW_CORNER=$1 FLOW_INPUT=$2 VIEWS_DIR=$(VIEWS_DIR) $(PIN) laypnr -exit flow/views.tcl > $3 2>&1 || { tail -30 $3; exit 1; }
 endef
 
+# TIMING
+# $(call timing,SCRIPT,LOG) runs a timing script on the timer that writes the Liberty views.
+define timing
+$(PIN) laypnr -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
+endef
+
 # EQUIVALENCE
 # $(call equivalence,NETLIST,STAGES,DIR). The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. The scan outputs are taken off both sides, and
