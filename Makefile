@@ -234,16 +234,18 @@ x-check: $(NETLIST)
 	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)
 
 # The Liberty views against the routed block under the hand-off SDC, one corner and one view a session, and the
-# LEF abstract against the final DEF
+# LEF abstract against the final DEF. The block is timed on the timer that wrote the views, so that both sides
+# take a gate's inputs that carry one signal as switching together. The model is timed in OpenROAD, whose Liberty
+# reader gives the wrapper the model's bus ports.
 check-views: $(FINAL_DEF) $(VIEWS)
 	mkdir -p $(CHECKS_DIR)/views && rm -f $(CHECKS_DIR)/views.txt $(CHECKS_DIR)/views/*.txt
 	for corner in slow fast; do \
-	  for source in model layout; do \
-	    log=$(CHECKS_DIR)/views/$${source}_$$corner.log; \
-	    VIEWS_SOURCE=$$source VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views \
-	      VIEWS_FIGURES=$(CHECKS_DIR)/views/$${source}_$$corner.txt FINAL_DEF=$(FINAL_DEF) \
-	      $(PIN) openroad -no_init -exit scripts/view_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  done; \
+	  export VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views FINAL_DEF=$(FINAL_DEF); \
+	  log=$(CHECKS_DIR)/views/model_$$corner.log; \
+	  VIEWS_SOURCE=model VIEWS_FIGURES=$(CHECKS_DIR)/views/model_$$corner.txt \
+	    $(PIN) openroad -no_init -exit scripts/view_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  VIEWS_SOURCE=layout VIEWS_FIGURES=$(CHECKS_DIR)/views/layout_$$corner.txt \
+	    $(call timing,scripts/view_ports.tcl,$(CHECKS_DIR)/views/layout_$$corner.log); \
 	done
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views FINAL_DEF=$(FINAL_DEF) FIGURE=$(CHECKS_DIR)/views.txt \
 	  $(PIN) openroad -no_init -exit scripts/check_views.tcl

@@ -11,10 +11,9 @@ proc fault {text} {
 }
 
 # TOLERANCE
-# A model that promises more than the layout gives may differ by 5 ps at most, one that promises less by 40 ps.
-# The derivation is in the integration notes (Views check).
-set optimistic_limit 0.005
-set pessimistic_limit 0.040
+# 5 ps either way, since model and layout are timed on one timer. The derivation is in the integration notes
+# (Views check).
+set tolerance 0.005
 set supply_layer TopMetal1
 set free_layer TopMetal2
 
@@ -61,15 +60,13 @@ proc load {path} {
 set optimistic_sign {setup 1 hold -1 max -1 min 1}
 proc compare {corner kind port model layout} {
   set difference [expr {$model - $layout}]
-  if {$kind in {latency_min latency_max}} {
-    set optimistic 1
-  } else {
-    set optimistic [expr {$difference * [dict get $::optimistic_sign $kind] > 0}]
-  }
-  set limit [expr {$optimistic ? $::optimistic_limit : $::pessimistic_limit}]
-  if {abs($difference) > $limit + 1e-9} {
-    fault [format "%s corner: %s %s is %.4f ns in the model and %.4f ns on the layout" $corner $port $kind $model \
+  if {abs($difference) > $::tolerance + 1e-9} {
+    set text [format "%s corner: %s %s is %.4f ns in the model and %.4f ns on the layout" $corner $port $kind $model \
       $layout]
+    if {[dict exists $::optimistic_sign $kind]} {
+      append text [expr {$difference * [dict get $::optimistic_sign $kind] > 0 ? " (optimistic)" : " (pessimistic)"}]
+    }
+    fault $text
   }
   upvar #0 worst($corner,$kind) worst
   if {![info exists worst] || abs($difference) > abs([lindex $worst 0])} {
