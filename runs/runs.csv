@@ -10,3 +10,4 @@ pd-7,sign-off and release,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS in make 
 pd-8,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with 31 checks, faults included: 23 planted faults caught"
 drc-1,DRC,-,-,-,-,0,-,-,"extra rules clean in 22 minutes; density fails on 13 minimum rules, as a block without fill must"
 pd-9,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with the extra DRC rules and 24 planted faults, in 33 minutes"
+views-1,views check,-,-,-,-,-,-,-,"views check passed at 5 ps either way once the block is timed on the timer that writes the views"
