@@ -8,12 +8,9 @@ where the record and AXI pins are. The scripts in ``flow/`` take the synthesized
 a GDS and the hand-off views. ``make place`` stops after placement, ``make ci-flow`` adds the checks that CI
 runs, and ``make signoff`` rebuilds every stage and runs the whole sign-off with the project's own checks.
 
-The figures below come from runs pd-3 and pd-4 at ``KERNEL_WIDTH`` 4, whose records are *Run pd-3: routed block
-with balanced trees* and *Run pd-4: first full sign-off*, unless another run is named. The two runs share one
-layout. In pd-4 the sign-off command passed every check of timing, layout, DRC and LVS. Gate-level simulation
-failed there because the testbench took outputs as handshakes before the first reset had acted, and passed on the
-same layout once the testbench waited for it. ``make signoff`` from a clean build folder then gave SIGNOFF PASS
-on the same final DEF (run pd-5).
+The figures below come from run pd-10 at ``KERNEL_WIDTH`` 4, whose record is *Run pd-10: a designed scan-enable
+tree, and the routed cells cut back to their causes*, unless another run is named. Runs pd-3 to pd-9 had the
+layout of the earlier flow, before the scan-enable tree and the changes to placement, ties and hold cells.
 
 Outline
 -------
@@ -24,7 +21,7 @@ counted as its scan twin, since the swap to scan flops comes right after the flo
 of the Makefile fixes the die instead, which is how the outline is frozen with the RTL.
 
 ========================================  ===================
-Item (run pd-3)                           Value
+Item                                      Value
 ========================================  ===================
 Standard cells after synthesis            608,356 um2 (32,462 cells)
 Growth to scan flops (7,935 flops)        115,178 um2
@@ -32,8 +29,8 @@ SRAMs (8 x 685.49 x 219.77 um)            1,205,201 um2
 Core at 53%                               2343.84 x 1553.58 um (3.641 mm2)
 Die                                       2364.39 x 1576.26 um
 Utilization at the floorplan              53.0%
-Utilization after placement               54.5%
-Utilization of the routed block           55.4% (41,720 cells, 811,302 um2)
+Utilization after placement               54.4% (36,852 cells with the scan-enable tree)
+Utilization of the routed block           55.0% (38,940 cells, 798,450 um2)
 ========================================  ===================
 
 The margins between die and core (10.08 um in x, 11.34 um in y) put the core's corner on the site and row grid
@@ -64,10 +61,16 @@ rest tied), and 10 um from the short edges. The smaller halo on the short edges 
 strip and 60 um in the gap, which a 40 um halo would close. Each channel keeps 253 um of rows between its halos.
 The floorplan stops with an error when that falls under 100 um.
 
-Global routing ends without overflow, its tightest gcells at 87% of what detailed routing can fill, so no soft
-blockages were put in the channel mouths. The SRAM read path (6.62 ns clock to ``A_DOUT`` at the slow corner,
-6.92 ns derated and loaded) ends in a register just outside the pin halo and binds the block at sign-off:
-``hist0/A_DOUT[21]`` into ``dout_word[0][21]`` keeps 0.836 ns.
+Global routing ends without overflow, its tightest gcells at 87% of what detailed routing can fill (run pd-3),
+so no soft blockages were put in the channel mouths. The SRAM read path (6.62 ns clock to ``A_DOUT`` at the slow
+corner, 6.94 ns derated and loaded) ends in a register just outside the pin halo and binds the block at
+sign-off: ``tdi1/A_DOUT[19]`` into ``u_tdi.old_word[1][19]`` keeps 0.783 ns.
+
+Of each SRAM's 376 signal pins, some 2,078 over the eight are tied off (the BIST inputs to 0, ``A_DLY`` and
+``B_DLY`` to 1, unused data and mask bits). Synthesis ties them to two tie cells, and repair would give every pin
+its own. The floorplan instead gives each SRAM one tie cell for each eight pins of a value (the library's fanout
+limit), taken in order along its edge with neighbouring pins on different ties, 268 ties in all. Their nets stay
+whole through repair. The same nets with adjacent pins closed a ring of wire that could not be opened again.
 
 Pins
 ----
@@ -109,10 +112,11 @@ stripes, 47 um long, along the pin edge. The core's Metal5 straps missed those o
 its own Metal5 straps, VDD and VSS every 10 um, that cross every supply pin and take vias from Metal4 and to
 TopMetal1. ``VDDARRAY!`` is tied to VDD.
 
-The grid is designed for 2% static drop, which leaves the chip top 1% of the specification's 3%. At sign-off the
-testbench's workload draws 83.1 mW at the typical corner, 59.0 mW of it in the SRAMs, and the static drop from
-the TopMetal1 pins is 0.11% on VDD (1.37 mV, at an input buffer on the west edge) and 0.11% on VSS (run pd-3),
-far inside the 2% of the design. Sign-off feeds each net over all its TopMetal1 pin shapes, where the chip top
+The grid is designed for 2% static drop, which leaves the chip top 1% of the specification's 3%. Sign-off
+judges power and drop at the slow corner, on the testbench's sustained workload (724 us). The block draws
+68.2 mW there, 48.4 mW of it in the SRAMs, and the static drop from the TopMetal1 pins is at most 0.15%
+(1.58 mV), far inside the 2% of the design. At the typical corner the same workload drew 83.1 mW with 0.11% of
+drop (run pd-9). Sign-off feeds each net over all its TopMetal1 pin shapes, where the chip top
 lands. The placement estimate of run flow-1, 28.5 mW at the slow corner on an input activity of 0.1 and ideal
 clocks, gave 0.58% and 0.62%. Its worst points were at clock gates that still drove their whole gated clock net,
 which the clock trees have since buffered.
@@ -131,7 +135,7 @@ Metal5 and TopMetal1.
 
 The AXI tree has 375 sinks against the core's 7,576 and comes out about 0.6 ns earlier. Every path between the domains is a
 single-cycle path, so buffers at the AXI tap delay that tree until the mean arrivals at the registers of the two
-clocks lie within 50 ps at the slow corner (six ``sg13g2_buf_8``). The tree builder also reaches the SRAM clock
+clocks lie within 50 ps at the slow corner (four ``sg13g2_buf_8`` in run pd-10). The tree builder also reaches the SRAM clock
 pins about 0.5 ns before the registers (run pd-2), which would spend most of the skew limit and is what design
 review finding 9 rules out. One or two ``sg13g2_buf_2`` in front of each SRAM clock pin bring it within 50 ps of
 the registers' mean. These balances are judged on estimated wires, so the estimates use the platform's
@@ -139,12 +143,13 @@ extraction rules: with the generic clock wire values the AXI tree came out 0.32 
 
 After the trees the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count
 from the mean arrival of the built trees, and setup is repaired. Hold is repaired with the delay cells
-(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) that placement bars. The SRAMs ask 1.05 to 1.15 ns of hold at the slow
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) that placement bars, and with buffers barred while it runs, since repair
+otherwise strung pairs of ``sg13g2_buf_1`` where one delay cell of the same width serves. The SRAMs ask 1.05 to 1.15 ns of hold at the slow
 corner, so their inputs are repaired with 0.1 ns in hand, which 0.1 ns more hold uncertainty on the SRAM clock
 pins gives during that repair alone. Other ends keep 20 ps. Both corners are repaired in one session, which is
-safe here because no clock is generated or divided inside the block. The tree step adds 1,409 tree buffers, 8
-trunk buffers, 6 AXI delay buffers and 24 SRAM clock buffers, and with global routing 1,206 hold cells, 543 of
-them delay cells.
+safe here because no clock is generated or divided inside the block. The tree step adds 1,403 tree buffers, 8
+trunk buffers, 4 AXI delay buffers and 27 SRAM clock buffers, and with global routing 894 hold cells, all of
+them delay cells: 516 at 242 SRAM inputs and 378 elsewhere, one each at 279 register inputs.
 
 ``scripts/clock_tree.tcl`` measures the trees on the final DEF and its extracted SPEF, at both corners, over
 every register and both clock pins of each SRAM. Insertion is the late arrival of the rising edge at a sink,
@@ -152,17 +157,39 @@ skew the spread of that arrival, and an SRAM pin's lead is the mean arrival at t
 its port or capture from it, less its own.
 
 ==============================================  ==========  ==========  ==========
-Figure (run pd-3, extracted wires)              Slow        Fast        Limit
+Figure (run pd-10, extracted wires)             Slow        Fast        Limit
 ==============================================  ==========  ==========  ==========
-Insertion, all sinks                            1.930 ns    0.840 ns    2.7 ns
-Skew, all sinks                                 0.150 ns    0.090 ns    0.6 ns
-Mean arrival, ``clk`` registers                 1.860 ns    0.792 ns
-Mean arrival, ``axi_clk`` registers             1.899 ns    0.804 ns
-SRAM clock pin ahead of its registers, worst    0.030 ns    0.025 ns    0.1 ns
+Insertion, all sinks                            1.920 ns    0.820 ns    2.7 ns
+Skew, all sinks                                 0.200 ns    0.090 ns    0.6 ns
+Mean arrival, ``clk`` registers                 1.817 ns    0.762 ns
+Mean arrival, ``axi_clk`` registers             1.764 ns    0.749 ns
+SRAM clock pin ahead of its registers, worst    -0.015 ns   -0.019 ns   0.1 ns
 ==============================================  ==========  ==========  ==========
 
-``scan_en`` has a buffer tree of its own, 1,424 buffers with at most eight loads a net, to the 7,935 scan
-flops and the 53 clock gates.
+The SRAM clock pins now come out up to 0.12 ns after their registers at the slow corner, which costs the read
+path that much of its setup slack and nothing else.
+
+Scan-enable tree
+----------------
+
+``scan_en`` reaches the 7,935 scan flops and the 53 clock gates through a tree of its own, built by
+``flow/scan_enable.tcl`` right after placement. Placement leaves the port buffer's net alone. The stage halves
+groups of sinks along the longer side of their box until each has at most eight, the library's fanout limit,
+puts a buffer at each group's centre, and groups those buffers the same way up to one root, which the port
+buffer drives. The cell grows with the level, since the nets span more. The tree is held as built through every
+later repair, under ``set_dont_touch``.
+
+==============================  =======================================================
+Figure (run pd-10)              Value
+==============================  =======================================================
+Buffers                         1,143: 999 ``buf_2``, 125 ``buf_4``, 16 ``buf_8``, 3 ``buf_16``
+Depth from the port             6 cells at every SCE pin, port buffer included
+Insertion, slow corner          1.00 to 1.94 ns
+Insertion, fast corner          0.43 to 0.81 ns
+Latest pin                      ``u_input.g_counter[0].u_gate.u_cell/SCE``
+==============================  =======================================================
+
+Repair's chains, which it replaced, were 1,424 cells up to 24 deep with 3.87 ns of insertion (run pd-9).
 
 Scan
 ----
@@ -172,8 +199,7 @@ After the floorplan every flop becomes its scan twin (``sg13g2_sdfrbpq_1`` and t
 chains of 991 or 992 flops (1,018 or 1,019 at ``KERNEL_WIDTH`` 5). Each chain runs north along the west half of its strip and back south along the
 east half, so both ends lie near the scan pins. Only the chain at the border between the trees passes from
 ``clk`` to ``axi_clk``, through one lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low).
-No chain ends on the first stage of a reset synchronizer. Repair gives ``scan_en`` a buffer tree with at most
-eight loads a net.
+No chain ends on the first stage of a reset synchronizer.
 
 Constraints
 -----------
@@ -200,33 +226,38 @@ synchronizers, so they are bounded by ``set_max_delay 4.25 -ignore_clock_latency
 both clocks are 40 ns and edge-aligned, ``scan_en`` and ``scan_mode`` are held high, and the reset ports are
 timed against their clock, since scan mode bypasses the synchronizers.
 
-The layout steps read ``func`` with ``scan_en`` freed, so that repair buffers it and the shift paths get hold
-repair with the rest. ``scan_en`` switches only between shift and capture, where a 40 ns test cycle leaves 24 ns
+The layout steps read ``func`` with ``scan_en`` freed, so that the shift paths get hold repair with the rest. They
+also time hold from the reset ports into the synchronizers, with no input delay from the mean clock arrival as
+``shift`` does, since ``func`` cuts that hold and it once came to +0.007 ns in ``shift``. ``scan_en`` switches only between shift and capture, where a 40 ns test cycle leaves 24 ns
 after the tester's 16 ns, so the layout gives its paths three core periods (21.3 ns after the port budget).
 Sign-off holds ``scan_en`` constant in both modes, so ``make scan-enable`` times what that multicycle stands for.
-It reads the final DEF with the shift constraints, frees ``scan_en``, gives it the tester's budget of 16 ns
-(0 ns early) from the mean clock arrival, and requires every scan enable pin of the 7,935 scan flops and the 53
-clock gates to be reached with positive setup slack at the slow corner and hold slack at the fast one. In run
-pd-6 it timed all 7,988 pins, with 19.116 ns of setup slack and 0.118 ns of hold slack. The tree takes 3.6 ns at
-the slow corner, so it would also meet a single core period.
+It reads the final DEF with the shift constraints, walks the tree from the port and requires every SCE pin at
+one depth with at most eight loads a net, reports the insertion at both corners with the port's input delay at
+0, frees ``scan_en``, gives it the tester's budget of 16 ns (0 ns early) from the mean clock arrival, and
+requires every scan enable pin of the 7,935 scan flops and the 53 clock gates to be reached with positive setup
+slack at the slow corner and hold slack at the fast one. In run pd-10 it timed all 7,988 pins, with 20.614 ns
+of setup slack and 0.380 ns of hold slack. The tree takes 1.94 ns at the slow corner, so it would also meet a
+single core period.
 
 ``make signoff`` rebuilds every stage that is out of date, runs the sign-off command on ``build/final`` and then
-``make clock-tree``, ``scan-enable``, ``eq-final``, ``check-final``, ``scan-shift`` and ``x-check``, and fails
-if any of them failed. ``make eq-final`` proves the routed netlist of the views, with its clock trees, repair
+``make clock-tree``, ``scan-enable``, ``eq-final``, ``check-final``, ``scan-shift``, ``x-check`` and
+``check-views``, and fails if any of them failed. ``make eq-final`` proves the routed netlist of the views, with its clock trees, repair
 buffers and hold cells, equal to the RTL with ``scan_en`` held low, in the same way as CI's proof of the placed
 netlist. It passed in 8 seconds on run pd-6's layout, and failed on a copy of that netlist with one
 ``sg13g2_and2_1`` changed to ``sg13g2_or2_1``.
 
 ``make signoff`` took 26 minutes from a clean build folder in run pd-5, 9 minutes on a faster machine in run
 pd-6, 13 minutes in run pd-8 with the planted faults, and 33 minutes in run pd-9, where DRC ran the kit's extra
-rules too (26 minutes on one core). A release run leaves them out for a block of
+rules too (26 minutes on one core). The layout itself, from synthesis to the views, takes about four minutes. A release run leaves them out for a block of
 this size. The density rules are not checked, since the block draws no fill (run drc-1 gives each layer's
 density).
 
 Timing at placement
 -------------------
 
-On ideal clocks, estimated wires, 5% derates and uncertainty (run flow-1):
+With the scan-enable tree in place, ``make place`` reports setup +0.697 ns and hold -0.256 ns at the fast
+corner on ideal clocks (run pd-10). The first placement of the frozen RTL gave these figures on ideal clocks,
+estimated wires, 5% derates and uncertainty (run flow-1):
 
 =========================  ==========
 Figure                     Value
@@ -266,8 +297,11 @@ Routing
 -------
 
 Global routing uses Metal2 to TopMetal1 with the capacity cuts that placement already reads (0.65 on Metal2,
-0.5 on Metal3, 0.15 above). It leaves no overflow after four extra rounds, and we judge each run there, before
-detailed routing: setup +0.84 ns and hold +0.01 ns at the fast corner before repair (run pd-3). Repair runs in an
+0.5 on Metal3, 0.15 above). Nets into SRAM inputs keep to Metal3 and above, but for the way into their pins.
+The SRAM's LEF puts each input's gate on Metal3, so the flow's antenna check does not count Metal2 under an
+SRAM pin, but sign-off's does: one address net with 245 um of Metal2 failed there at a ratio of 247 (run
+pd-10). It leaves no overflow after four extra rounds, and we judge each run there, before
+detailed routing: setup +0.79 ns and hold +0.04 ns at the fast corner before repair (run pd-10). Repair runs in an
 incremental session (design rules, setup, then hold with 20 ps in hand), followed by antenna repair with
 ``sg13g2_antennanp`` at a 30% ratio margin and plain fill cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8``. Decap
 cells are left out because they break rule M1.b next to some cells, and the fill goes in before detailed routing.
@@ -277,11 +311,14 @@ violation and no wiring fault.
 ``flow/eco.tcl`` is the last stage. It reads the routed database, extracts it with the platform's rules and
 repairs setup and hold on the extracted wires, routing and extracting again after each round (50 ps of setup
 and 20 ps of hold in hand). It then opens any ring of wire that the router left, checks the wiring, the antenna
-rules and the router's markers, and fails on any of them. In run pd-3 it found nothing to repair.
+rules and the router's markers, and fails on any of them. A ring that cannot be opened in place has its net's
+wire taken off and routed again, at most three rounds. In run pd-3 it found nothing to repair, and in run
+pd-10 one round routed five nets with rings again.
 
 =====================  ==============================  ====================================================
 Stage                  Script                          Database (``build/flow/``)
 =====================  ==============================  ====================================================
+Scan-enable tree       ``flow/scan_enable.tcl``        ``scatter_classifier.scan_enable.odb``
 Clock trees            ``flow/cts.tcl``                ``scatter_classifier.cts.odb``
 Global routing         ``flow/global_route.tcl``       ``scatter_classifier.groute.odb``
 Detailed routing       ``flow/route.tcl``              ``scatter_classifier.routed.odb``
@@ -310,7 +347,8 @@ View                               Content
 ``scatter_classifier_fast.lib``    timing model at the fast corner (1.32 V, -40 C)
 ``scatter_classifier.v``           routed netlist without fill cells
 ``scatter_classifier.spef``        parasitics from the platform's extraction rules
-``scatter_classifier.sdc``         functional constraints as the timer holds them on the routed block
+``scatter_classifier_slow.sdc``    functional constraints of the slow corner, port budgets as numbers
+``scatter_classifier_fast.sdc``    the same at the fast corner
 =================================  ==================================================================
 
 Each timing model is written in a session that has only its own corner's libraries, from constraints without
@@ -321,17 +359,17 @@ Timing of the routed block
 --------------------------
 
 The flow's figures are on its own extraction, sign-off's on its extraction with max RC at the slow corner and min
-RC at the fast one, in both modes (run pd-3).
+RC at the fast one, in both modes (run pd-10).
 
 =========================  ============  ============================================
 Figure                     Flow (ECO)    Sign-off
 =========================  ============  ============================================
-Setup WNS, slow corner     +0.845 ns     +0.836 ns (``hist0/A_DOUT[21]``, SRAM read)
+Setup WNS, slow corner     +0.781 ns     +0.783 ns (``tdi1/A_DOUT[19]``, SRAM read)
 Setup TNS, slow corner     0             0
-Hold WNS, fast corner      +0.049 ns     +0.048 ns in ``func``, +0.027 ns in ``shift``
-Hold WNS, slow corner      +0.165 ns     +0.180 ns in ``func``
-Clock insertion            1.930 ns      1.864 ns (mean arrival, slow)
-Clock skew                 0.150 ns      0.148 ns
+Hold WNS, fast corner      +0.054 ns     +0.027 ns in ``func`` and ``shift`` (``pix_data[18]`` input)
+Hold WNS, slow corner      +0.197 ns     +0.188 ns
+Clock insertion            1.920 ns      1.795 ns (mean arrival, slow)
+Clock skew                 0.200 ns      0.146 ns
 =========================  ============  ============================================
 
 Checks
@@ -349,4 +387,5 @@ pairs that repair put into it. ``make clock-tree`` runs ``scripts/clock_tree.tcl
 ``line0`` moved onto the ``clk`` port's net, it reported that pin 1.825 ns ahead and a skew of 1.900 ns at the
 slow corner, and failed. ``make scan-enable`` runs ``scripts/scan_enable.tcl`` (described under Constraints),
 which writes ``build/checks/scan_enable.txt``. Given a copy of the final DEF with the scan enable pin of
-``u_segmenter.label_delay[1][1]`` taken off its net, it timed 7,987 of 7,988 pins and failed.
+``u_segmenter.label_delay[1][1]`` taken off its net, it timed 7,987 of 7,988 pins and failed. Given run pd-9's
+layout, whose ``scan_en`` ran through repair's chains, it found SCE pins at depth 3 to 24 and failed.
