@@ -40,7 +40,7 @@ ROUTED_PICTURE := runs/$(TOP)_routed.png
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-final clock-tree scan-enable \
-        picture routed-picture ci-flow signoff clean FORCE
+        picture routed-picture ci-flow signoff signoff-release clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -200,6 +200,10 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) x-check || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# The release bars, on the build that make signoff left
+signoff-release:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(THREADS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \

@@ -249,7 +249,7 @@ netlist. It passed in 8 seconds on run pd-6's layout, and failed on a copy of th
 ``make signoff`` took 26 minutes from a clean build folder in run pd-5, 9 minutes on a faster machine in run
 pd-6, 13 minutes in run pd-8 with the planted faults, and 33 minutes in run pd-9, where DRC ran the kit's extra
 rules too (26 minutes on one core). The layout itself, from synthesis to the views, takes about four minutes. A release run leaves them out for a block of
-this size. The density rules are not checked, since the block draws no fill (run drc-1 gives each layer's
+this size. The density rules are not checked, since the block draws no fill (runs drc-1 and drc-2 give each layer's
 density).
 
 Timing at placement

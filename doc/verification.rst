@@ -530,8 +530,12 @@ Sign-off's ``faults`` check repeats these demonstrations in every whole run. Eac
    * - ``bvalid_without_reset``
      - the reset pin of the ``s_axi_bvalid`` register tied high in the synthesized netlist
      - ``make x-check`` (``s_axi_bvalid`` unknown)
+   * - ``fast_view_slow_delays``
+     - the slow timing model written in place of the fast one
+     - ``make check-views`` (684 figures of the fast corner differ)
 
-All six were caught in 58 s (``signoff run --only faults`` on the layout of run pd-7).
+The first six were caught in 58 s (``signoff run --only faults`` on the layout of run pd-7). With the seventh, all
+25 faults were caught in 371 s on the layout of run pd-10, with the testbench of this revision.
 
 Long run
 --------
