@@ -13,3 +13,5 @@ pd-9,sign-off,+0.836,0,+0.027,0,0,811302,55.4,"SIGNOFF PASS with the extra DRC r
 views-1,views check,-,-,-,-,-,-,-,"views check passed at 5 ps either way once the block is timed on the timer that writes the views"
 pd-10,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"all but faults passed (the views check failed unplanted, fixed in views-1); 38,940 cells against 41,720; scan_en a tree of 1,143 buffers"
 drc-2,DRC,-,-,-,-,0,-,-,"density on the release layout: 13 minimum rules fail as without fill, no maximum exceeded"
+pd-11,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"SIGNOFF PASS from a clean build folder with 25 planted faults and every own check, in 32 minutes; release 1.0"
+pd-12,release,+0.783,0,+0.027,0,0,798450,55.0,"release run passed on pd-11's build (extra DRC rules left out for size)"

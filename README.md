@@ -41,7 +41,7 @@ The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356
 
 ## Status
 
-**Release 1.0.** RELEASE_LINE
+**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, and the annotated tag `v1.0` marks the commit that adds the records of its runs. On a clean checkout of df4f90a with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS in run pd-11: 31 checks passed, among them the kit's extra DRC rules and 25 planted faults that were all caught, and three were not applicable (frozen, rebuilt and levels, which have nothing to compare in a flat block without committed views). The project's own checks passed in the same run. The release run (`make signoff-release`, run pd-12) passed on the same build. The test command that CI runs is `make test`.
 
 Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, resets released on both sides of a clock edge, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, the scan-enable tree, clock trees, routing, the ECO stage, GDS, the hand-off views and their check, the integration notes, and a whole sign-off run that passed. signoff/pending is empty.
 
@@ -69,7 +69,7 @@ make scan-shift x-check clock-tree scan-enable check-final eq-final check-views
 make signoff-release # the release bars, on the build that make signoff left
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took RUNTIME on eight threads in run pd-11, most of it in the kit's extra DRC rules.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 32 minutes on eight threads in run pd-11, most of it in the kit's extra DRC rules.
 
 ## Documents
 
