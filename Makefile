@@ -38,6 +38,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow
 ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
+include eco/medians/medians.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-final clock-tree scan-enable \
         picture routed-picture ci-flow signoff signoff-release clean FORCE
