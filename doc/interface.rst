@@ -283,8 +283,34 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
      - 31:0
      - 0
      - Records transferred on the record stream
+   * - 0xE0 + 4b
+     - ``MEDIAN_0`` to ``MEDIAN_7``
+     - RO
+     - 14:0
+     - 0
+     - Background median of band b (columns 64b to 64b + 63), as applied to the next column that the background unit takes
 
-The counters wrap at 2^32. ``STATUS`` and the counters live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
+The counters wrap at 2^32. ``STATUS``, the counters and the medians live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
+
+The medians are new in release 1.1. Release 1.0 has no ``MEDIAN_b`` registers and answers a read of 0xE0 to 0xFC with SLVERR and data 0, as at every unmapped address.
+
+Band medians
+~~~~~~~~~~~~
+
+``MEDIAN_b`` reads the median that the background unit subtracts from band b, which is the lower edge of the median bin (*Specification of scatter_classifier*, section Background), in bits 14:0. Blocks are numbered from 0 after each core reset. The medians found in block k apply from the first binned line of block k + 2, so every ``MEDIAN_b`` reads 0 until block 2 begins. They are kept across frames.
+
+A change of medians is seen at the port as follows. Let line L be the first binned line of block k + 2, and count edges of ``clk``.
+
+- A read whose address is accepted at or before the edge that accepts column 3 of line L returns the old medians.
+- A read whose address is accepted at or after the edge that accepts column 6 of line L returns the new medians.
+- A read whose address is accepted between these edges returns, for its band, either the old or the new median.
+
+The bounds follow from the pipeline. The medians change at the advance that takes column 0 of line L into the background unit. The TDI accumulator has three stages, so that is the advance that takes column 3 out of the input buffer. A beat accepted at edge P enters the buffer at edge P + 1 and leaves it at edge P + 2 at the earliest. The buffer holds three beats, so column 3 has left it by the edge after the one that accepts column 6. A read takes its value two ``clk`` edges after its address is accepted, at the ``axi_clk`` edge where ``s_axi_rvalid`` rises. Between the two bounds, stalls of the pipeline (record back-pressure, line-end sweeps) decide the edge, which the ports do not show.
+
+Around resets the medians read as follows.
+
+- During a core reset they read 0 as given under Resets (Core reset and a read of ``STATUS``, a counter or a median). A read whose address is accepted in the first ``axi_clk`` cycle after the core has left reset returns 0.
+- An AXI reset does not change them. No read completes during an AXI reset, and a read presented in the first cycle after ``axi_rst_n`` rises waits for its ready and then returns the medians that stand at its ``s_axi_rvalid`` edge.
 
 Settings and frames
 ~~~~~~~~~~~~~~~~~~~
@@ -338,7 +364,7 @@ Core reset and a frame's first beat
 AXI reset and an access in flight
   An access is in flight from the edge that accepts its first channel until its response has been taken. The AXI logic forgets every channel that it has accepted when it enters reset, and a response still valid then is withdrawn and never given. A write in flight may already have been performed, but every setting takes its reset value at that edge either way. A response taken at or before that edge completes its access as usual. The lost access must be presented again after the reset, as a new one. An access presented in the first cycle after ``axi_rst_n`` rises waits for its ready, which rises once the logic has left reset.
 
-Core reset and a read of ``STATUS`` or a counter
+Core reset and a read of ``STATUS``, a counter or a median
   The read takes its value at the edge at which ``s_axi_rvalid`` rises. If that is ``clk`` edge 1 or 2, or comes before the fall, the read returns the value from before the reset. If it is ``clk`` edge 4 or later, before the core leaves reset, the read returns 0. At ``clk`` edge 3 it returns one of the two. Reads of the settings registers and ``INFO`` are not affected.
 
 In every other meeting of a reset with a read or a snapshot, each register read or copied takes its old or its reset value, never a mix of their bits.
