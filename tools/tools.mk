@@ -13,19 +13,27 @@ THREADS=$(THREADS) $(PIN) gatesyn --run-record $2/run.json tools/synth.tcl $(TOP
 grep -E 'FLOW-040|PROOF-001' $2/synth.log
 endef
 
+# $(call synthesize_module,MODULE,FILES,SDC,NETLIST) maps one small module on its own, with the block's cells and
+# polarity rule, for a netlist edit.
+define synthesize_module
+$(PIN) gatesyn --top $1 --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  --same-polarity --threads $(THREADS) --sdc $3 -o $4 $2 > $4.log 2>&1 || { tail -20 $4.log; exit 1; }
+grep -E 'FLOW-040' $4.log
+endef
+
 # PLACE AND ROUTE
 # $(call layout,SCRIPT,INPUT,LOG). A constraint that names nothing (STA warnings "not found") fails the step.
 define layout
 FLOW_INPUT=$2 OUT_DIR=$(FLOW_DIR) $(PIN) laypnr -exit $1 > $3 2>&1 || { tail -30 $3; exit 1; }
 ! grep -E '\[WARNING STA-[0-9]+\].* not found' $3 || { echo "$1: a constraint names nothing"; exit 1; }
-grep -E '^(FLOORPLAN|SCAN|SCAN_TREE|PLACE|REPORT|CTS|GROUTE|ROUTE|ECO) ' $3 || true
+grep -E '^(FLOORPLAN|SCAN|SCAN_TREE|PLACE|REPORT|CTS|GROUTE|ROUTE|ECO|START|EDIT|REPAIR) ' $3 || true
 endef
 
 # VIEWS
-# $(call views,CORNER,INPUT,LOG) writes the hand-off views of one session: all (LEF, netlist, SPEF, SDC), slow or
-# fast (Liberty).
+# $(call views,CORNER,INPUT,LOG[,DIR]) writes the hand-off views of one session: all (LEF, netlist, SPEF, SDC),
+# slow or fast (Liberty), into the release's views folder or DIR.
 define views
-VIEW_CORNER=$1 FLOW_INPUT=$2 VIEWS_DIR=$(VIEWS_DIR) $(PIN) laypnr -exit flow/views.tcl > $3 2>&1 || { tail -30 $3; exit 1; }
+VIEW_CORNER=$1 FLOW_INPUT=$2 VIEWS_DIR=$(or $4,$(VIEWS_DIR)) $(PIN) laypnr -exit flow/views.tcl > $3 2>&1 || { tail -30 $3; exit 1; }
 endef
 
 # TIMING
@@ -35,14 +43,14 @@ $(PIN) laypnr -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
 endef
 
 # EQUIVALENCE
-# $(call equivalence,NETLIST,STAGES,DIR). The checker refuses paths through links and inputs in its own folder,
+# $(call equivalence,NETLIST,STAGES,DIR[,RTL]), against the release's RTL or the files RTL. The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. The scan outputs are taken off both sides, and
 # scan_en is held low, so the comparison is of functional operation.
 define equivalence
 rm -rf $3 && mkdir -p $3/in
 gatesyn ref --top $(TOP) --lib $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib --remove-port scan_out \
-  $(if $(KERNEL_WIDTH),-G KERNEL_WIDTH=$(KERNEL_WIDTH)) -o $3/in/ref.v $(RTL) > $3/ref.log 2>&1 \
+  $(if $(KERNEL_WIDTH),-G KERNEL_WIDTH=$(KERNEL_WIDTH)) -o $3/in/ref.v $(or $4,$(RTL)) > $3/ref.log 2>&1 \
   || { tail -20 $3/ref.log; exit 1; }
 python3 tools/drop_port.py scan_out < $1 > $3/in/netlist.v
 cp -r $2 $3/in/stages
