@@ -157,19 +157,29 @@ early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	PLACED_DEF=$(PLACED_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 
-check-final: $(FINAL_DEF)
-	PLACED_DEF=$(FINAL_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+# CHECKS OF A FINAL LAYOUT
+# Each takes the final DEF, the views folder and the checks folder, so that release 1.0 and its ECO run the same.
+check_final = PLACED_DEF=$1 $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 
-clock-tree: $(FINAL_DEF) $(VIEWS)
-	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/clock_tree.txt
-	CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/clock_tree.txt \
-	  $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
+define clock_tree_check
+mkdir -p $3 && rm -f $3/clock_tree.txt
+CLOCK_DEF=$1 CLOCK_SPEF=$2/$(TOP).spef FIGURE=$3/clock_tree.txt $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
+endef
 
 # The shift mode holds scan_en high, so its own check times it as the tester switches it
+define scan_enable_check
+mkdir -p $3 && rm -f $3/scan_enable.txt
+SCAN_DEF=$1 SCAN_SPEF=$2/$(TOP).spef FIGURE=$3/scan_enable.txt $(PIN) openroad -no_init -exit scripts/scan_enable.tcl
+endef
+
+check-final: $(FINAL_DEF)
+	$(call check_final,$(FINAL_DEF))
+
+clock-tree: $(FINAL_DEF) $(VIEWS)
+	$(call clock_tree_check,$(FINAL_DEF),$(VIEWS_DIR),$(CHECKS_DIR))
+
 scan-enable: $(FINAL_DEF) $(VIEWS)
-	mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/scan_enable.txt
-	SCAN_DEF=$(FINAL_DEF) SCAN_SPEF=$(VIEWS_DIR)/$(TOP).spef FIGURE=$(CHECKS_DIR)/scan_enable.txt \
-	  $(PIN) openroad -no_init -exit scripts/scan_enable.tcl
+	$(call scan_enable_check,$(FINAL_DEF),$(VIEWS_DIR),$(CHECKS_DIR))
 
 ci-flow:
 	$(MAKE) place
@@ -187,8 +197,9 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF
-# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run. All of them run
-# whatever the others give, and the target fails if any failed.
+# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run, for release 1.0
+# and then for release 1.1, the ECO on its final layout. All of them run whatever the others give, and the target
+# fails if any failed.
 signoff: $(FINAL_GDS) $(VIEWS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -200,6 +211,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) medians-signoff || status=1; \
 	exit $$status
 
 # The release bars, on the build that make signoff left
@@ -208,7 +220,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4
@@ -242,18 +254,21 @@ x-check: $(NETLIST)
 # LEF abstract against the final DEF. The block is timed on the timer that wrote the views, so that both sides
 # take a gate's inputs that carry one signal as switching together. The model is timed in OpenROAD, whose Liberty
 # reader gives the wrapper the model's bus ports.
+define views_check
+mkdir -p $3/views && rm -f $3/views.txt $3/views/*.txt
+for corner in slow fast; do \
+  export VIEWS_CORNER=$$corner VIEWS_DIR=$2 VIEWS_WORK=$3/views FINAL_DEF=$1; \
+  log=$3/views/model_$$corner.log; \
+  VIEWS_SOURCE=model VIEWS_FIGURES=$3/views/model_$$corner.txt \
+    $(PIN) openroad -no_init -exit scripts/view_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+  VIEWS_SOURCE=layout VIEWS_FIGURES=$3/views/layout_$$corner.txt \
+    $(call timing,scripts/view_ports.tcl,$3/views/layout_$$corner.log); \
+done
+VIEWS_DIR=$2 VIEWS_WORK=$3/views FINAL_DEF=$1 FIGURE=$3/views.txt $(PIN) openroad -no_init -exit scripts/check_views.tcl
+endef
+
 check-views: $(FINAL_DEF) $(VIEWS)
-	mkdir -p $(CHECKS_DIR)/views && rm -f $(CHECKS_DIR)/views.txt $(CHECKS_DIR)/views/*.txt
-	for corner in slow fast; do \
-	  export VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views FINAL_DEF=$(FINAL_DEF); \
-	  log=$(CHECKS_DIR)/views/model_$$corner.log; \
-	  VIEWS_SOURCE=model VIEWS_FIGURES=$(CHECKS_DIR)/views/model_$$corner.txt \
-	    $(PIN) openroad -no_init -exit scripts/view_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  VIEWS_SOURCE=layout VIEWS_FIGURES=$(CHECKS_DIR)/views/layout_$$corner.txt \
-	    $(call timing,scripts/view_ports.tcl,$(CHECKS_DIR)/views/layout_$$corner.log); \
-	done
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(CHECKS_DIR)/views FINAL_DEF=$(FINAL_DEF) FIGURE=$(CHECKS_DIR)/views.txt \
-	  $(PIN) openroad -no_init -exit scripts/check_views.tcl
+	$(call views_check,$(FINAL_DEF),$(VIEWS_DIR),$(CHECKS_DIR))
 
 # LONG RUN
 # A frame of over 4096 image lines takes two million cycles, too long for the testbench's twelve runs.

@@ -51,3 +51,32 @@ reason = "lockup latches where a scan chain passes from the clk tree to the axi_
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
+
+# FROZEN LAYOUT
+# The ECO starts from release 1.0's final DEF, copied aside, and adds cells without moving, resizing or removing
+# any cell of the release
+[frozen]
+start = "build/medians/start/scatter_classifier.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 119 cells of the read path, the buffers of its long nets and the hold and antenna cells of the repair after
+# routing (run records of release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 150
+
+# The router moves wires of nets that the edit does not touch, so this is recorded without a bound
+[[goal]]
+figure = "nets_rerouted"
