@@ -233,8 +233,12 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Release 1.1 runs them all.
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test || status=1; \
+	$(MAKE) medians-test || status=1; \
+	exit $$status
 
 # OWN CHECKS
 CHECKS_DIR := $(BUILD)/checks

@@ -86,3 +86,37 @@ Second review
      - medium
      - A second snapshot is taken when a frame's line 7 is accepted, and the units load from it.
      - ``frames`` (eight-line and nine-line frames with changed settings). Fault ``single_settings_snapshot``.
+
+Review of release 1.1
+---------------------
+
+The band-median read-back of release 1.1 was reviewed as a change, by reading the change, the interface, the background unit's RTL, the register block and the sign-off command's rules for an ECO. The plan of the change was fixed for each finding before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A band whose sums lie near 1,600 has median bin 68, whose lower edge is 1,536. The median registers hold bin numbers, so a multiplexer on them alone reads 68.
+     - medium
+     - ``MEDIAN_b`` returns the lower edge of the median bin in bits 14:0. The read path has one bin-to-edge conversion behind the band multiplexer, counted in the edit's cost.
+     - Testbench reads of every band after block 2 against the model. Fault ``band_swap`` of the ECO's sign-off configuration.
+   * - The medians change at an internal advance that no port shows. With ``BLOCK_LINES`` = 2 they change when column 3 of line 4 leaves the input buffer, so a gap in ``pix_valid`` keeps the old values and a stall just after the change shows new ones. An exact value at the change cannot be written from the ports.
+     - high
+     - The register returns the median applied to the next column taken. *Interface*, section Band medians, gives the change in port terms: old values up to the edge that accepts column 3 of the block's first binned line, new values from the edge that accepts column 6, either value in between.
+     - Testbench reads exact outside the window and either value inside it, across block boundaries under random gaps and record back-pressure (``backpressure`` runs).
+   * - The ``frozen`` check's start, if it were the router's database, could not be read by the sign-off timer. An ECO written into the release's ECO stage would overwrite the DEF whose hash shows the release unchanged.
+     - high
+     - The start is release 1.0's final DEF with its SDC and scan chains, copied aside after the release is built. The ECO has its own target (``make medians``), scripts (``eco/medians/``) and build folder.
+     - The ``frozen`` check of the ECO configuration, and release 1.0's final DEF hash in the same ``make signoff`` (run records of release 1.1).
+   * - Copying the fan-in cones of the read data registers removes and re-adds the whole read multiplexer, and a free reroute moves neighbouring wires and clock trunks, which shifts hold on paths that the ECO never touched, where the release keeps 27 ps.
+     - high
+     - The edit puts a multiplexer in front of the changed read data bits and removes no cell. Cells removed, moved and resized are held at 0, cells added is bounded from the edit, nets rerouted is recorded. Hold is repaired over the whole block after routing.
+     - The ``frozen`` and ``goals`` checks of the ECO configuration, and hold slack at the fast corner in both modes.
+   * - With only the limits locked, a patch applied in place changes the release's RTL and still passes the lock. Mutants alone take 6 to 9 minutes, so running them for two configurations pushes CI past its 20 minutes.
+     - medium
+     - The lock holds release 1.0's ``rtl/``, ``flow/``, ``constraints/``, ``model/`` and ``tb/``. Patches apply to a copy. CI runs lock, design and bench for release 1.0 and the full function checks for the ECO.
+     - CI's measured time in the run records of release 1.1.

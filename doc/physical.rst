@@ -389,3 +389,44 @@ slow corner, and failed. ``make scan-enable`` runs ``scripts/scan_enable.tcl`` (
 which writes ``build/checks/scan_enable.txt``. Given a copy of the final DEF with the scan enable pin of
 ``u_segmenter.label_delay[1][1]`` taken off its net, it timed 7,987 of 7,988 pins and failed. Given run pd-9's
 layout, whose ``scan_en`` ran through repair's chains, it found SCE pins at depth 3 to 24 and failed.
+
+Release 1.1: the band-median ECO
+--------------------------------
+
+Release 1.1 adds the registers ``MEDIAN_0`` to ``MEDIAN_7`` (*Interface*, section Band medians) as a functional
+ECO on release 1.0's routed layout. Release 1.0 is still built and signed off from its own unchanged files, and its
+final DEF, its SDC and its scan chain list are copied to ``build/medians/start/`` as the ECO's start. The ECO's
+scripts, patches and make include are in ``eco/medians/``, and it builds into ``build/medians/``.
+
+The medians already stand in 56 flip-flops of the background unit as bin numbers
+(``u_background.applied_medians``), so the change needs no register and no clock-tree sink. The edit is a read
+path in front of the AXI read data register:
+
+- a band multiplexer, 7 bits wide and eight to one, selected by ``read_word[2:0]``
+- one bin-to-edge conversion of its output
+- the decode of words 0x38 to 0x3F with ``read_address_held``
+- a multiplexer in front of the D pins of ``s_axi_rdata[14:0]``, and a gate in front of the SLVERR bit of
+  ``s_axi_rresp``, which release 1.0 loads with data 0 and SLVERR for these unmapped words
+
+``eco/medians/read_path.sv`` describes this path on its own, and synthesis maps it with the block's cells and a
+3 ns budget. Its cost, stated before the first layout run, is 119 cells and 1,081.5 um2, against 38,948 cells of
+release 1.0. Read data bits 31:15 and the OKAY bit of the response do not change, so they keep their inputs.
+
+The ECO runs in three stages, each saving a database.
+
+========================  ==============================  ==================================================
+Stage                     Script                          Database (``build/medians/flow/``)
+========================  ==============================  ==================================================
+Start                     ``eco/medians/start.tcl``       ``scatter_classifier.start.odb``
+Edit, placement, routing  ``eco/medians/edit.tcl``        ``scatter_classifier.edit.odb``
+Repair, fill              ``eco/medians/repair.tcl``      ``scatter_classifier.eco.odb``, ``.eco.def``
+========================  ==============================  ==================================================
+
+The edit stage locks every cell of the release in place and keeps its size. It finds the registers by their RTL
+names, moves the D pins of the 16 changed read data bits to new nets, and creates the read path's cells from its
+synthesized netlist under the prefix ``eco_medians_``. Each new cell starts at the mean place of the pins on its
+nets, and legalization moves only new cells. Repair may buffer only the nets that the edit drives or loads. The
+nets whose pins changed lose their wires and are routed again, while every other net keeps its wires, although
+the router may move some of them. The repair stage repairs setup and hold over every signal net on extracted
+wires, with the release's margins, adds antenna diodes where needed, puts the fill back and checks the wiring.
+Cells added by repair also take the prefix.

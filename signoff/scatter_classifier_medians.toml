@@ -71,11 +71,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 119 cells of the read path, the buffers of its long nets and the hold and antenna cells of the repair after
-# routing (run records of release 1.1)
+# 119 cells of the read path, about 20 buffers of its long nets, and up to 40 hold and antenna cells of the
+# repair after routing (run records of release 1.1)
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 180
 
 # The router moves wires of nets that the edit does not touch, so this is recorded without a bound
 [[goal]]

@@ -170,7 +170,7 @@ report_figures placed
 # capacitance and setup, which keeps 0.3 ns in hand for the wires that routing will draw.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_last_gasp -skip_cell_moves
 detailed_placement
 check_placement -verbose
 

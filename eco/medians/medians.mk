@@ -107,9 +107,10 @@ $(MEDIANS_VIEWS) &: $(MEDIANS_VIEWS_DIR)/views.sha
 	$(call views,slow,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR)/views_slow.log,$(MEDIANS_VIEWS_DIR))
 	$(call views,fast,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR)/views_fast.log,$(MEDIANS_VIEWS_DIR))
 
-$(MEDIANS_PICTURE): $(MEDIANS_DEF) eco/medians/picture.tcl
-	PICTURE_DEF=$(MEDIANS_DEF) PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit \
-	  eco/medians/picture.tcl > $(MEDIANS_FINAL)/picture.log 2>&1 || { tail -20 $(MEDIANS_FINAL)/picture.log; exit 1; }
+# The cells of the release, its SRAMs and the ECO's cells, drawn from the final DEF, since OpenROAD can highlight
+# cells only in its window
+$(MEDIANS_PICTURE): $(MEDIANS_DEF) eco/medians/picture.py
+	PICTURE_DEF=$(MEDIANS_DEF) PICTURE=$@ PICTURE_WIDTH=640 $(PIN) $(PYTHON_EXE) eco/medians/picture.py
 
 # FUNCTION CHECKS
 medians-test: $(MEDIANS_SRC)/ready

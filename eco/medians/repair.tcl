@@ -25,17 +25,30 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_figures before
 
 # HOLD OVER THE WHOLE BLOCK
-# Routing the edit also moved wires of neighbouring nets, and release 1.0 kept only 27 ps of hold at sign-off,
-# so hold is repaired on every signal net, with the same 20 ps in hand as the release's last stage. Cells of
-# the release stay locked and keep their sizes, and the clock nets are left as they are.
+# Routing the edit also moves wires of neighbouring nets and of the clock trunks. In run medians-1 a trunk wire
+# that gained 3 fF put the west pin registers' clock 14 ps later, and sign-off's hold fell from 27 to 17 ps on
+# pix_data[18], which this timer read as 50 ps. Hold is therefore repaired on every signal net to 65 ps here,
+# about 30 ps at sign-off. Cells of the release stay locked and keep their sizes, and the clock nets are left
+# as they are.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} {
     $net setDoNotTouch 0
   }
 }
+# Hold is padded with delay cells alone, as in the release's own repair, on the extracted wires. The routed
+# repair of the release's last stage added 628 cells for 20 endpoints here, since the global routes that a DEF
+# brings into the session read as overflowed, so the padding is placed and routed by the steps below.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_on_routes 0.05 0.02 $rules
+set_dont_use {sg13g2_buf_*}
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.06 -hold_missed_only -skip_cell_moves
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
+unset_dont_use {sg13g2_buf_*}
 set_dont_use {sg13g2_dlygate*}
+extract_parasitics -for_timing -ext_model_file $rules
+report_figures hold
 
 # ANTENNAS
 # Long new wires can break the antenna rule, so they get diodes and are routed again, at most three times.
