@@ -27,17 +27,11 @@ report_figures before
 # HOLD OVER THE WHOLE BLOCK
 # Routing the edit also moves wires of neighbouring nets and of the clock trunks. In run medians-1 a trunk wire
 # that gained 3 fF put the west pin registers' clock 14 ps later, and sign-off's hold fell from 27 to 17 ps on
-# pix_data[18], which this timer read as 50 ps. Hold is therefore repaired on every signal net to 65 ps here,
-# about 30 ps at sign-off. Cells of the release stay locked and keep their sizes, and the clock nets are left
-# as they are.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 0
-  }
-}
-# Hold is padded with delay cells alone, as in the release's own repair, on the extracted wires. The routed
-# repair of the release's last stage added 628 cells for 20 endpoints here, since the global routes that a DEF
-# brings into the session read as overflowed, so the padding is placed and routed by the steps below.
+# pix_data[18], which this timer read as 50 ps. Hold is therefore repaired on every signal net to 60 ps here,
+# above the 54 ps that this timer read on the release, whose sign-off hold was 27 ps. Cells of the release stay
+# locked and keep their sizes, and the clock nets are left as they are.
+# Only the ends that miss the margin are padded, with delay cells alone. Repair that also keeps time in hand at
+# the ends that meet it added over 500 cells for 9 such ends.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use {sg13g2_buf_*}
 global_route -start_incremental
