@@ -51,3 +51,9 @@ reason = "lockup latches where a scan chain passes from the clk tree to the axi_
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
+
+# PLANTED FAULTS
+# The patch works on the patched copy of the RTL under the build folder.
+[[fault]]
+patch = "eco/medians/faults/band_swap.patch"
+fails = "bench:run/case=histogram"
