@@ -558,3 +558,169 @@ What is not tested
 - An AXI reset that falls two or three cycles before a frame's first beat is accepted, where the specification allows either set of settings. An expected file names one list of records per segment, so it cannot allow both, and ``F`` drops the port only in the cycle of the accepting edge.
 - ``rec_data``, ``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` while their valid is low, which the specification leaves open. ``scan_out`` in functional mode, since its value is that of whichever register ends a chain.
 - Scan shift, which the project's own scan simulation covers.
+
+Release 1.1: band medians
+-------------------------
+
+Release 1.1 adds the read-only registers ``MEDIAN_0`` to ``MEDIAN_7`` (*Interface of scatter_classifier*, section Band medians). Release 1.0's model, cases and testbench stay as they are. Their release 1.1 versions are two patches beside the RTL's own in eco/medians/: model.patch for model/ and tb.patch for the testbench. ``make medians-source`` applies all three to a copy in build/medians/src/ and writes the cases there with the patched model/make_cases.py, and the patched testbench reads them from build/medians/src/tests/cases/. ``make medians-test`` runs sign-off's lock, design, bench, mutants and coverage on that copy, with the same twelve runs.
+
+Model
+~~~~~
+
+The model counts every beat from the start of the run, which is also the count of beats accepted at the port. At column 0 of a binned line it compares the medians that the line will get with those of the line before. If they differ, it notes a change with both sets and the numbers of the beats that carry columns 3 and 6. A core reset sets the medians to 0 and forgets the changes.
+
+A read of ``MEDIAN_b`` after every earlier beat has been accepted, with no beat after it until it completes (``R`` and ``M``), gets the value that stands then, and make_cases.py refuses such a read between columns 3 and 6 of a change. It also refuses ``N`` for a median. Reads that go out while beats flow use two new commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``V aa dddddddd j eeeeeeee k``
+     - AXI read of address a, presented once every earlier beat has been accepted, while the beats after it go on. With i the beats accepted before the edge that accepts the read address and i' those accepted up to and including that edge, both counted from the start of the run, ``rdata`` must be d while i < j, e once i' >= k, and d or e otherwise. ``rresp`` must be 0.
+   * - ``T aa dddddddd j eeeeeeee k``
+     - As ``V``, placed on the next beat. The read address is presented as soon as the beat before that one can be taken, and the next beat is held until a cycle that ends at an ``axi_clk`` edge with the address shown. It then goes out if ``pix_ready`` is high, so that the beat and the address are accepted at one edge.
+
+A read with no change within its reach has d = e and j = k = 0. The model fixes the values of a ``V`` or ``T`` line once 32 beats have passed or a command that waits for it comes, so that every change that the read can meet is known.
+
+model/test_model.py gains four tests: the register map, the beats of a change with blocks of two lines, the values of reads beside the beats, and reads met by a core reset. All 25 tests pass, and two of them failed on a copy of the model that put the change at column 4.
+
+How a read is judged
+~~~~~~~~~~~~~~~~~~~~
+
+The interface gives the change of medians in port terms. A read whose address is accepted at or before the edge that accepts column 3 of the first binned line of block k + 2 returns the old medians, one accepted at or after the edge that accepts column 6 returns the new ones, and one in between returns either. The monitor counts the beats accepted at every ``clk`` edge and notes, at each read address edge, the count before that edge and the count up to and including it. An address edge at or before column 3's is then one with fewer than j beats before it, and one at or after column 6's is one with at least k beats up to it. The testbench fails a read that returns neither allowed value, and a read whose address edge comes more than 32 beats after its place in the case, beyond what the model covered.
+
+A ``V`` read lands wherever the beats around it happen to be. A ``T`` read lands on its beat, so each bound is tested where it lies. Each change gets one ``T`` read, on column 3 (the last read that must see the old medians), column 5 (inside the window) or column 6 (the first that must see the new), in turn, and of a band whose median changes. A second read at the same change would wait for the first and meet a later column.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Median reads
+   * - ``+case=workload``
+     - A ``V`` read every 1,000 beats, 83 in all, of values that stand while the stream runs at full rate. The reads are far enough apart that the beat queue never runs dry, and the run keeps its 85,112 cycles and ``FIGURE line_cycles 528``.
+   * - ``+case=backpressure`` at 50% and 85%
+     - A ``V`` read every 1,200 beats (34). The first six come before block 2, and the last two of them during block 1, while the medians of block 0 are found and held back. A ``T`` read at each of the 12 changes, under the record back-pressure and ``pix_valid`` gaps of the run. Blocks are four lines long and run across frames.
+   * - ``+case=histogram``
+     - A ``V`` read every 1,700 beats (49) and a ``T`` read at each of the 14 changes, with blocks of 2, 3, 5 and 64 lines. A last frame puts each band at its own level, and the eight medians are read at rest after the end of the stream: 15, 30, 96, 240, 576, 1,920, 7,680 and 30,720. They all differ, and between them they set every bit of the field.
+   * - ``+case=core_reset``
+     - Three frames with a level per band, each followed by a read at rest, a read met by ``rst_n`` (``M``) and a read presented in the first ``axi_clk`` cycle after the release, which must return 0. The ``M`` reads are of ``MEDIAN_2`` at offset -1 (0), ``MEDIAN_5`` at offset 0 (0x80 or 0) and ``MEDIAN_6`` at offset 1 (0xA0).
+   * - ``+case=axi_reset``
+     - An AXI reset with the medians standing, and reads of ``MEDIAN_4`` and ``MEDIAN_1`` from the first ``axi_clk`` cycle after it (0xF0 each).
+   * - ``+case=axi``, also at 40%
+     - Every median read as 0 at the start and after all other registers have been written. A write to each returns ``SLVERR``, a read of 0xFF returns ``MEDIAN_7``, and 0xD4 and 0xDC stay unmapped.
+
+The other runs read no median. Their blocks are 64 lines long and their medians stay 0.
+
+Results
+~~~~~~~
+
+All figures below come from ``make medians-test`` on this revision, which passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design
+     - pass
+   * - bench
+     - 12 of 12 runs pass in 768,456 ``clk`` cycles together, against 741,172 for release 1.0. ``rtl_simulation_s`` 8.1, and 10.1 to 11.8 in earlier runs that shared the cores with other jobs (9.3 for release 1.0's ``make test`` in the same session). ``bench_line_cycles`` 528.
+   * - coverage
+     - 99.6% of lines and 99.4% of branches
+   * - mutants
+     - 28 of 30 over all modules and 19 of 20 in control logic, the same three survivors as release 1.0
+
+Each run that reads medians beside the beats prints how its reads were judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steady value
+     - Before a change
+     - Inside a window
+     - After a change
+     - ``T`` reads with their beat
+   * - ``+case=workload``
+     - 83
+     - 0
+     - 0
+     - 0
+     - none
+   * - ``+case=backpressure +backpressure=50 +gaps=20 +seed=1``
+     - 34
+     - 4
+     - 4
+     - 4
+     - 11 of 12
+   * - ``+case=backpressure +backpressure=85 +gaps=5 +seed=2``
+     - 34
+     - 4
+     - 4
+     - 4
+     - 11 of 12
+   * - ``+case=histogram``
+     - 49
+     - 4
+     - 5
+     - 5
+     - 14 of 14
+
+A ``T`` read whose beat found ``pix_ready`` low went without it and was judged by the counts it met. All twelve runs also passed in the four-state simulator on the patched RTL. We ran the median cases again with other seeds and shares: ``backpressure`` at 60% with 15% gaps and at 90% without gaps, ``histogram`` and ``core_reset`` with 20% gaps and 60% back-pressure, ``axi_reset`` with 18% and 62%, ``workload`` with 10% and 30%, and ``axi`` at 60%, each on seeds 5 to 8. All 28 passed.
+
+The checks were seen to fail on bad inputs. The RTL copies were made under the build folder and removed after the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - The read path shows the scan's medians while the background unit holds column 0 of a block's first line, one edge before they apply
+     - Both ``backpressure`` runs and ``histogram`` fail at the ``T`` read on column 3, with 11,779 beats before the address edge and 11,780 up to it (0x78 for 0x70 in ``backpressure``).
+   * - The medians reach the read path through three ``clk`` registers
+     - Both ``backpressure`` runs and ``histogram`` fail at the ``T`` read on column 6 (0x70 for 0x78 in ``backpressure``), and ``core_reset`` at the ``M`` read at offset -1 (0x38 for 0).
+   * - The same with two registers
+     - Only ``core_reset`` fails, at the ``M`` read at offset -1.
+   * - The same with one register
+     - Every run passes.
+   * - The medians keep their value in a core reset
+     - ``core_reset`` fails at the ``M`` read at offset -1.
+   * - ``axi_reset`` expecting 0 from ``MEDIAN_4`` after the AXI reset
+     - The read returns 0xF0 and the run fails.
+   * - ``core_reset`` expecting the old value from ``MEDIAN_6`` in the first cycle after the release
+     - The read returns 0 and the run fails.
+
+In a flowing pipeline the change comes at the second edge after column 3 is accepted, and column 6 is accepted three edges after column 3, so a change up to two edges later still meets the bound. The delays of one and two registers are therefore within what the interface allows there, and only a reset shows the second.
+
+Planted fault
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - What it plants
+     - Caught by
+   * - ``band_swap``
+     - ``MEDIAN_3`` and ``MEDIAN_4`` read each other's band in build/medians/src/rtl/axi_registers.sv.
+     - ``histogram``: the ``T`` read of ``MEDIAN_3`` on column 6 of a change returns 0x380 for 0xC0.
+
+The fault is listed in signoff/scatter_classifier_medians.toml. ``signoff run signoff/scatter_classifier_medians.toml --only faults`` passed it in 43 s, with ``histogram`` passing on the clean copy and failing on the patched one. ``workload`` and both ``backpressure`` runs fail on it too.
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- A stall of the pipeline between columns 3 and 6 of a block's first line. The ports cannot place one there, since a line-end sweep comes where the segmenter ends a line and record back-pressure stops the pipeline only through the queue. The ``T`` reads on column 6 therefore meet a flowing pipeline, and a change up to two edges later than the RTL's passes them.
+- More than one placed read per change, and a ``V`` read that lands exactly on a bound, which happens only by chance.
+- Bands that differ in every run. In ``workload`` and ``backpressure`` the bands share two values (144 and 160, 112 and 120), so a read of the wrong band shows only where they differ. ``histogram`` gives every band its own median.
+- A core reset that falls between columns 3 and 6 of a change, and an AXI reset that meets a median read in flight.
+- Medians in ``frames``, ``overflow``, ``framing`` and ``kernel_w4``, whose medians stay 0, and median reads in the long run.
+- The new reads on the synthesized and routed netlists of release 1.1, which were not built here.
+- Mutant draws other than sign-off's own. With ``--seed 2`` and ``--seed 3`` the mutant check caught 25 of 30 mutants over all modules and 17 of 20 in control logic, below the bar of 26 over all modules. The survivors lie in the segmenter, the size estimator, the settings snapshot, the median scan's clear of bins 120 to 127, which are never used, and the background unit's block count before the first beat after a reset. None lies in the median read path.
