@@ -80,3 +80,9 @@ max = 180
 # The router moves wires of nets that the edit does not touch, so this is recorded without a bound
 [[goal]]
 figure = "nets_rerouted"
+
+# PLANTED FAULTS
+# The patch works on the patched copy of the RTL under the build folder.
+[[fault]]
+patch = "eco/medians/faults/band_swap.patch"
+fails = "bench:run/case=histogram"
