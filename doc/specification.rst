@@ -31,7 +31,7 @@ Bins 104 to 127 are never used. The lower edge of bin b is b for b < 16, and (8 
 
 Counts are 16-bit and saturate at 65,535 (a block of 256 lines gives at most 16,384 per band). Binned lines are grouped into blocks of N lines, where N is ``BLOCK_LINES`` of the frame that holds the block's first binned line. Blocks run on across frames and fill lines do not count. Blocks are numbered from 0 after every core reset.
 
-When block k has its N lines, its histogram is final. For each band, with T = 64 N counts in the band, the median bin is the smallest bin m whose cumulative count (bins 0 to m) is at least T / 2. The median of the band is the lower edge of that bin. These eight medians apply to every image line from the first line of block k + 2 onward, until the medians of block k + 1 replace them. Before block 2 the medians are 0.
+When block k has its N lines, its histogram is final. For each band, with T = 64 N counts in the band, the median bin is the smallest bin m whose cumulative count (bins 0 to m) is at least T / 2. The median of the band is the lower edge of that bin. These eight medians apply to every image line from the first line of block k + 2 onward, until the medians of block k + 1 replace them. Before block 2 the medians are 0. From release 1.1 the registers ``MEDIAN_0`` to ``MEDIAN_7`` read the medians that apply (*Interface of scatter_classifier*, Band medians), so that the inspection software can follow each band's background level through a scan, through illumination and sensor drift, without capturing image data.
 
 The output pixel of an image line is
 
@@ -39,7 +39,7 @@ The output pixel of an image line is
 
 Fill lines pass on as rows of zeros and are not binned.
 
-Implementation. Each histogram SRAM holds all eight bands, two 16-bit counts a word, word address band x 64 + bin / 2, even bins in bits 15:0. ``hist0`` takes even blocks and ``hist1`` odd ones. The read-increment-write reads on port A, registers DOUT, increments one half of the word and writes the whole word on port B, three columns after the read. A read of a word that is being written at the same edge returns an undefined word, so the increment stage compares its word address with the three writes still in flight and takes the newest matching word in place of DOUT. During block k + 1 the histogram of block k is read one word per advance for its medians and cleared behind the read. After a core reset both SRAMs are cleared by port B writes, 512 cycles, before ``pix_ready`` rises.
+Implementation. Each histogram SRAM holds all eight bands, two 16-bit counts a word, word address band x 64 + bin / 2, even bins in bits 15:0. ``hist0`` takes even blocks and ``hist1`` odd ones. The read-increment-write reads on port A, registers DOUT, increments one half of the word and writes the whole word on port B, three columns after the read. A read of a word that is being written at the same edge returns an undefined word, so the increment stage compares its word address with the three writes still in flight and takes the newest matching word in place of DOUT. During block k + 1 the histogram of block k is read one word per advance for its medians and cleared behind the read. The medians wait as bin numbers until the start of block k + 2 and then stand, as bin numbers, in the 56 flip-flops that the subtraction reads. In release 1.1 the register block reads the same flip-flops through a band multiplexer and one bin-to-edge conversion. After a core reset both SRAMs are cleared by port B writes, 512 cycles, before ``pix_ready`` rises.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -181,7 +181,7 @@ Every unit from the input stage to the segmenter passes one beat per ``advance``
    * - ``u_registers``
      - ``axi_registers``
      - ``axi_clk``
-     - AXI4-Lite slave, settings registers, reads of status and counters.
+     - AXI4-Lite slave, settings registers, reads of status and counters, and from release 1.1 of the band medians.
 
 Labels between filter and segmenter. With the output beat of column c of segmenter line L, the filter gives ``label_up`` (the label that the segmenter wrote for column c of line L - 1) and ``label_up_right`` (the same for column c + 1, or 0 when c is 511). The segmenter returns the label of column c of line L on ``label_write`` at the ``advance`` edge at which it takes column c + ``LABEL_DELAY`` from the filter (columns counted on across line ends), and the filter writes it into the ``line0`` word of column c. A label is 8 bits: bit 5 valid, bit 4 set for a run name, bits 3:0 the entry or name, bits 7:6 zero. Labels of lines that are not image lines are 0.
 

@@ -27,20 +27,35 @@ report_figures before
 # HOLD OVER THE WHOLE BLOCK
 # Routing the edit also moves wires of neighbouring nets and of the clock trunks. In run medians-1 a trunk wire
 # that gained 3 fF put the west pin registers' clock 14 ps later, and sign-off's hold fell from 27 to 17 ps on
-# pix_data[18], which this timer read as 50 ps. Hold is therefore repaired on every signal net to 60 ps here,
-# above the 54 ps that this timer read on the release, whose sign-off hold was 27 ps. Cells of the release stay
-# locked and keep their sizes, and the clock nets are left as they are.
-# Only the ends that miss the margin are padded, with delay cells alone. Repair that also keeps time in hand at
-# the ends that meet it added over 500 cells for 9 such ends.
-unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set_dont_use {sg13g2_buf_*}
+# pix_data[18], which this timer read as 50 ps. Hold is therefore brought to 60 ps here on every signal net, above
+# the 54 ps that this timer read on the release, whose sign-off hold was 27 ps. Cells of the release stay locked
+# and keep their sizes, and the clock nets are left as they are.
+# repair_timing -hold stopped at its first end (RSZ-0064), a pin of a locked register, and added nothing. Every
+# end under the margin therefore gets one delay cell in front of its pin, which leaves the other loads of its net
+# as they are, and its register keeps its size.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {CLOCK POWER GROUND}} {
+    $net setDoNotTouch 0
+  }
+}
+set hold_margin 0.06
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+  lappend hold_ends [get_property $path endpoint]
+}
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.06 -hold_missed_only -skip_cell_moves
+foreach pin $hold_ends {
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  $register setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_medians_hold \
+    -net_name eco_medians_hold
+  $register setDoNotTouch 1
+}
+puts "REPAIR [llength $hold_ends] ends under $hold_margin ns padded with a delay cell"
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
-unset_dont_use {sg13g2_buf_*}
-set_dont_use {sg13g2_dlygate*}
 extract_parasitics -for_timing -ext_model_file $rules
 report_figures hold
 
@@ -83,14 +98,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # NAMES
-# Cells added by the repair take the edit's prefix, so that every added cell can be told by its name
-set repairs 0
+# Antenna diodes take the edit's prefix too, so that every added cell can be told by its name
+set diodes 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {LOCKED FIRM} && ![string match eco_medians_* [$inst getName]]} {
-    $inst rename eco_medians_repair_[incr repairs]
+    $inst rename eco_medians_antenna_[incr diodes]
   }
 }
-puts "REPAIR $repairs cells added by hold and antenna repair"
+puts "REPAIR $diodes antenna diodes added"
 
 # FILL
 # The cells of the release are unlocked again, so that the DEF gives them as placed, as release 1.0 did.
