@@ -14,3 +14,18 @@ scatter_classifier,setup_slack_ns,0.783044
 scatter_classifier,synth_cells,32454
 scatter_classifier,timed_endpoints,36200
 scatter_classifier,wire_length_um,2.26596e+06
+scatter_classifier-medians,bench_line_cycles,528
+scatter_classifier-medians,cell_area_um2,799720
+scatter_classifier-medians,core_area_um2,3.64134e+06
+scatter_classifier-medians,die_area_um2,3.72689e+06
+scatter_classifier-medians,die_aspect_ratio,1.5
+scatter_classifier-medians,excepted_endpoints,8
+scatter_classifier-medians,exceptions,8
+scatter_classifier-medians,hold_slack_ns,0.016604
+scatter_classifier-medians,max_delays_ns,4.25
+scatter_classifier-medians,period_ns,8.51
+scatter_classifier-medians,power_mw,68.1959
+scatter_classifier-medians,setup_slack_ns,0.770426
+scatter_classifier-medians,synth_cells,33025
+scatter_classifier-medians,timed_endpoints,36200
+scatter_classifier-medians,wire_length_um,2.31869e+06

@@ -71,8 +71,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 119 cells of the read path, about 20 buffers of its long nets, and up to 40 hold and antenna cells of the
-# repair after routing (run records of release 1.1)
+# 119 cells of the read path, 19 buffers of its long nets and 23 hold cells of the repair after routing, with
+# room for antenna diodes (run records of release 1.1)
 [[goal]]
 figure = "cells_added"
 max = 180

@@ -27,9 +27,10 @@ report_figures before
 # HOLD OVER THE WHOLE BLOCK
 # Routing the edit also moves wires of neighbouring nets and of the clock trunks. In run medians-1 a trunk wire
 # that gained 3 fF put the west pin registers' clock 14 ps later, and sign-off's hold fell from 27 to 17 ps on
-# pix_data[18], which this timer read as 50 ps. Hold is therefore brought to 60 ps here on every signal net, above
-# the 54 ps that this timer read on the release, whose sign-off hold was 27 ps. Cells of the release stay locked
-# and keep their sizes, and the clock nets are left as they are.
+# pix_data[18]. On those registers this timer reads hold 33 to 38 ps above sign-off (50 against 17 ps on
+# pix_data[18], 59 against 21 ps on pix_data[17]), so hold is brought to 65 ps here on every signal net, which
+# is the release's 27 ps at sign-off. Cells of the release stay locked and keep their sizes, and the clock nets
+# are left as they are.
 # repair_timing -hold stopped at its first end (RSZ-0064), a pin of a locked register, and added nothing. Every
 # end under the margin therefore gets one delay cell in front of its pin, which leaves the other loads of its net
 # as they are, and its register keeps its size.
@@ -38,7 +39,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-set hold_margin 0.06
+set hold_margin 0.065
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $hold_margin] {
