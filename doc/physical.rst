@@ -427,6 +427,26 @@ names, moves the D pins of the 16 changed read data bits to new nets, and create
 synthesized netlist under the prefix ``eco_medians_``. Each new cell starts at the mean place of the pins on its
 nets, and legalization moves only new cells. Repair may buffer only the nets that the edit drives or loads. The
 nets whose pins changed lose their wires and are routed again, while every other net keeps its wires, although
-the router may move some of them. The repair stage repairs setup and hold over every signal net on extracted
-wires, with the release's margins, adds antenna diodes where needed, puts the fill back and checks the wiring.
-Cells added by repair also take the prefix.
+the router may move some of them. The repair stage times the block on extracted wires and pads every end whose
+hold slack at the fast corner is under 65 ps with one delay cell in front of its pin. It then adds antenna
+diodes where needed, puts the fill back and checks the wiring. Cells added by repair also take the prefix.
+
+The hold margin follows from what routing the edit did to the clock. The router moved a wire of a clock trunk,
+which put the clock of the west pin registers 14 ps later and took sign-off's hold from 27 to 17 ps on
+``pix_data[18]`` (run medians-1). On those registers the flow's timer reads hold 33 to 38 ps above sign-off, so
+65 ps here is the release's 27 ps at sign-off. It padded 23 ends, all of them pin registers of the sensor port
+and shift paths, and sign-off then read 27 ps (run medians-2). ``repair_timing -hold`` could not serve here: it
+stopped at its first end, a pin of a locked register (RSZ-0064), and added nothing.
+
+==========================  =====  ==========================================
+Cells added by the ECO      Count  Note
+==========================  =====  ==========================================
+Read path                   119    1,081.5 um2 as synthesized
+Buffers of its long nets    19     from the median registers and ``read_word``
+Hold delay cells            23     22 sensor pin registers, one scan input
+Antenna diodes              0
+==========================  =====  ==========================================
+
+No cell of the release is moved, resized or removed, which the ``frozen`` and ``goals`` checks of the ECO's
+configuration hold. In run pd-13, 335 nets of the release had wires that the router redrew, which is recorded
+without a bound.

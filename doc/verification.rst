@@ -619,7 +619,7 @@ The other runs read no median. Their blocks are 64 lines long and their medians 
 Results
 ~~~~~~~
 
-All figures below come from ``make medians-test`` on this revision, which passed every check:
+The figures below come from ``make medians-test`` on commit 87e1a07, and the sign-off of run medians-2 gave the same bench, mutant and coverage figures:
 
 .. list-table::
    :header-rows: 1

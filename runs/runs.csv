@@ -15,3 +15,7 @@ pd-10,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"all but faults passed (the views
 drc-2,DRC,-,-,-,-,0,-,-,"density on the release layout: 13 minimum rules fail as without fill, no maximum exceeded"
 pd-11,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"SIGNOFF PASS from a clean build folder with 25 planted faults and every own check, in 32 minutes; release 1.0"
 pd-12,release,+0.783,0,+0.027,0,0,798450,55.0,"release run passed on pd-11's build (extra DRC rules left out for size)"
+medians-1,sign-off (ECO),+0.770,0,+0.017,-,0,799720,55.1,"ECO of release 1.1 on pd-11's DEF: grid and drop failed (supply rules lost with the DEF), bench failed (release 1.0 cases); 138 cells added, none moved; a trunk wire moved by the router cost 10 ps of hold"
+medians-2,sign-off (ECO),+0.770,0,+0.017,-,0,799720,55.1,"SIGNOFF PASS with the patched bench and the band-swap fault, recorded; hold repair added nothing (RSZ-0064), so each end under the margin now gets a delay cell (23 at 65 ps, hold back to +0.027)"
+pd-13,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"release 1.0 from a clean build: SIGNOFF PASS, final DEF equal to pd-11's, every own check passed"
+pd-13 (release 1.1),sign-off (ECO),+0.770,0,+0.027,-,0,800054,55.1,"the ECO in the same make signoff: SIGNOFF PASS with frozen and goals (161 cells added, 0 removed, moved or resized, 335 nets rerouted), every own check passed; 61 minutes for both"

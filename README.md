@@ -1,37 +1,40 @@
 # scatter_classifier
 
-One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC, which carries four of these blocks, one per 512-column tap of the TDI sensor. The block sums the eight TDI stages of every column, removes the background with per-band histogram medians, runs a 5-row matched filter, segments the filtered image into 8-connected blobs and sends one 128-bit record per blob with its intensity, size, peak, bounding box and diameter class. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs.
+One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC, which carries four of these blocks, one per 512-column tap of the TDI sensor. The block sums the eight TDI stages of every column, removes the background with per-band histogram medians, runs a 5-row matched filter, segments the filtered image into 8-connected blobs and sends one 128-bit record per blob with its intensity, size, peak, bounding box and diameter class. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs. From release 1.1 its registers also read each band's background median, so that the inspection software can follow the background level through a scan without capturing image data.
 
-![Routed layout](runs/scatter_classifier_routed.png)
+![Routed layout of release 1.1](runs/scatter_classifier_medians.png)
 
-The picture is drawn by `flow/picture.tcl` from the final DEF of runs pd-10 and pd-11: the four TDI SRAMs in the west column, the two line buffers and two histograms in the second, the logic east of them, the sensor pins on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
+The picture is drawn by `eco/medians/picture.py` from the final DEF of release 1.1 (run pd-13): the SRAMs in blue, the cells of release 1.0 in grey and the 161 cells that the ECO added in red, drawn larger than they are. The four TDI SRAMs stand in the west column, the two line buffers and two histograms in the second, and the logic east of them. The ECO's read path runs from the median registers of the background unit, in the channel below the second column's middle SRAMs, to the register block at the north edge of the east region, and most of its hold cells sit at the sensor pin registers on the west edge. Sensor pins are on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
 ## Targets and results
 
-Every figure is from run pd-11 (`make clean` and `make signoff`), unless the row names another source. The RTL is that of commit 607f28d.
+Every figure is of release 1.1, from the ECO's sign-off in run pd-13 (`make clean` and `make signoff`), unless the row names another source. Release 1.0's own figures, from the same run, are in runs/pd-13.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | 8.51 ns | +0.783 ns slack (SRAM read, `tdi1/A_DOUT[19]`) | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or better | +0.027 ns (fast, `func` and `shift`) | sign-off `slack` |
+| Core clock, setup, slow corner | 8.51 ns | +0.770 ns slack (SRAM read, `line1/A_DOUT[18]`), against +0.783 ns in release 1.0 | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or better | +0.027 ns (fast, `func` and `shift`, `pix_data[15]`), as in release 1.0 | sign-off `slack` |
+| Median read path, `clk` to `axi_clk` | one `clk` period, 100 ps more uncertainty | setup +1.21 ns slow and +5.66 ns fast, hold +2.37 ns slow and +0.78 ns fast, with sign-off's parasitics (runs/pd-13.rst) | the ECO's timing report |
 | Line rate with records ready | at most 528 cycles a line | 528 cycles | sign-off `bench`, `+case=workload` |
-| Size | about 31,000 cells | 31,130 logic cells (32,454 with synthesis buffers), `KERNEL_WIDTH` 4; 38,940 cells routed | sign-off `size`, `placement` |
-| Starting utilization | 53% | 53.0% at the floorplan, 55.0% routed | floorplan log, sign-off `placement` |
-| Outline | frozen at RTL freeze, 1.5 : 1 | die 2364.39 x 1576.26 um (3,726,893 um2, at most 3,726,900), ratio 1.500 | sign-off `goals` |
-| Clock insertion | at most 2.7 ns | 1.920 ns slow, 0.820 ns fast | `make clock-tree` |
-| Clock skew | at most 0.6 ns | 0.200 ns slow, 0.090 ns fast (sign-off 0.146 ns) | `make clock-tree`, sign-off `clocks` |
-| SRAM clock pins ahead of their registers | at most 0.1 ns | none ahead (0.015 ns after, or later) | `make clock-tree` |
+| Size | about 31,000 cells | 31,130 logic cells in release 1.0 at `KERNEL_WIDTH` 4; 39,101 cells placed in release 1.1 | sign-off `size`, `placement` |
+| ECO | no cell of the release moved, resized or removed | 161 cells added (119 of the read path, 19 buffers, 23 hold cells), 0 removed, 0 moved, 0 resized; 335 nets rerouted | sign-off `frozen`, `goals` |
+| Outline | frozen at RTL freeze, 1.5 : 1 | die 2364.39 x 1576.26 um (3,726,893 um2, at most 3,726,900), ratio 1.500, unchanged by the ECO | sign-off `goals`, `frozen` |
+| Starting utilization | 53% | 53.0% at the floorplan, 55.1% routed | floorplan log, sign-off `placement` |
+| Clock insertion | at most 2.7 ns | 1.930 ns slow, 0.830 ns fast | `make medians-clock-tree` |
+| Clock skew | at most 0.6 ns | 0.190 ns slow, 0.100 ns fast (sign-off 0.149 ns) | `make medians-clock-tree`, sign-off `clocks` |
+| SRAM clock pins ahead of their registers | at most 0.1 ns | none ahead | `make medians-clock-tree` |
 | Power, sustained workload, slow corner | | 68.2 mW over 724 us: SRAMs 48.4, clock network 4.6, internal 62.8, switching 5.4, leakage 0.06 mW | sign-off `power` |
 | Static IR drop | 3% a rail (designed for 2%) | 0.15% (1.58 mV) at 68.2 mW | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean, the kit's extra rules included (density: see Status) | sign-off `drc`, `lvs`, `antenna` |
-| Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | `make scan-shift`, `make check-final` |
-| Scan enable | a buffer tree | 1,143 buffers, 6 cells deep at every pin, 1.94 ns slow, 0.81 ns fast; 20.61 ns setup slack on the tester's 16 ns | `make scan-enable` |
-| Hand-off views | agree with the block | Liberty within 5 ps of the routed block at both corners; LEF pins on the DEF's edges and layers | `make check-views` |
-| Unknown outputs after reset | none | 0 | `make x-check` |
-| Testbench | every record matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
-| Design review findings | a test or run each | 18 planted faults for the findings fixed in the RTL and 7 for the own checks, all caught | sign-off `faults` |
+| Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | `make medians-scan-shift`, `make medians-check-final` |
+| Scan enable | a buffer tree | 1,144 buffers, 6 cells deep at every pin, 1.95 ns slow, 0.82 ns fast | `make medians-scan-enable` |
+| Hand-off views | agree with the block | Liberty within 5 ps of the routed block at both corners; LEF pins those of release 1.0 | `make medians-check-views`, sign-off `frozen` |
+| Routed netlist against the patched RTL | equivalent | EQUIVALENT | `make medians-eq-final` |
+| Unknown outputs after reset | none | 0 | `make medians-x-check` |
+| Testbench | every record and register read matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
+| Mutants | 85% and 70% caught | 28 of 30, 19 of 20, on the patched RTL | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches, on the patched RTL | sign-off `coverage` |
+| Design review findings | a test or run each | the band swap of release 1.1 caught; release 1.0's 25 planted faults caught in its own sign-off | sign-off `faults` |
 
 The sustained run with random back-pressure that the hand-off asks for is the testbench's `backpressure` case, which sign-off runs twice: with `rec_ready` low in 50% of cycles and `pix_valid` low in 20% (seed 1), and with 85% and 5% (seed 2). Each run sends three frames, 82 lines or 41,984 beats, and accepts every beat once. All 125 records are matched with the model in order, and the line, dropped-beat and framing counters read at the end agree with it, so no column is lost. With the record stream always ready, the `workload` run measures at most 528 cycles per 512-column line (`FIGURE line_cycles 528`, read by sign-off as `bench_line_cycles`), the specification's limit. The same `workload` run, 724 us long, gives the activity for power. The figures, and the ways in which a lost column would show, are given in *Verification*, section Sustained run with back-pressure.
 
@@ -41,11 +44,28 @@ The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356
 
 ## Status
 
-**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, and the annotated tag `v1.0` marks the commit that adds the records of its runs. On a clean checkout of df4f90a with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS in run pd-11: 31 checks passed, among them the kit's extra DRC rules and 25 planted faults that were all caught, and three were not applicable (frozen, rebuilt and levels, which have nothing to compare in a flat block without committed views). The project's own checks passed in the same run. The release run (`make signoff-release`, run pd-12) passed on the same build. The test command that CI runs is `make test`.
+**Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14.
 
-Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, resets released on both sides of a clock edge, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, the scan-enable tree, clock trees, routing, the ECO stage, GDS, the hand-off views and their check, the integration notes, and a whole sign-off run that passed. signoff/pending is empty.
+Release 1.1 was made as a functional ECO on release 1.0's routed layout, which stays as it was signed off:
+
+- Release 1.0's `rtl/`, `model/`, `tb/`, `flow/` and `constraints/` are unchanged. The RTL, model, testbench and case changes are patches in `eco/medians/`, which make applies to a copy in `build/medians/src/`.
+- The ECO starts from release 1.0's final DEF, its SDC and its scan chain list, copied aside once the release is built. The patched RTL is synthesized with the release's settings, as the reference of the equivalence checks.
+- The edit is the read path alone: a band multiplexer, one bin-to-edge conversion and the decode, in front of the D pins of read data bits 14:0 and of the response's SLVERR bit. It was synthesized on its own (119 cells) and stitched in by `eco/medians/edit.tcl`, which finds every object by query. Every cell of release 1.0 stays locked, the new cells are placed between the median registers and the register block, and only the changed nets lose their wires. The repair stage pads hold over the whole block, puts the fill back and writes the views.
+- The ECO's sign-off configuration, `signoff/scatter_classifier_medians.toml`, includes the same limits and holds the layout to its start with a `[frozen]` table (ports, pins, pin order, outline, clock tree, placement) and goals of 0 cells removed, moved and resized. Nothing is listed under `except`.
+
+Release 1.0's final DEF in run pd-13 has the sha256 31965a45cf27..., as in run pd-11, so release 1.0 rebuilds as it was signed off. Release 1.1's final DEF (e8cd916aed03...) was the same in run pd-13 and in the working build before it.
+
+**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, tagged `v1.0`. It is still built and signed off by the same `make signoff` (runs pd-11 and pd-13), and its release run passed in runs pd-12 and pd-14.
+
+The test command that CI runs is `make test`. It runs sign-off's lock, design and bench on release 1.0, whose RTL and bench are locked, and lock, design, bench, mutants and coverage on release 1.1. CI (`.ci/run`) passed on a clean clone of 3ead2ef with an empty HOME in 6 minutes 14 seconds.
+
+Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, resets released on both sides of a clock edge, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, the scan-enable tree, clock trees, routing, the ECO stage, GDS, the hand-off views and their check, the integration notes, the band-median ECO of release 1.1 with its own sign-off, and a whole sign-off run of both releases that passed. Nothing is open in sign-off, so the project has no signoff/pending or tb/pending.
 
 Open, or not checked:
+
+- In release 1.1 the router redrew wires of 335 nets (run pd-13), most of which the edit does not touch, a clock trunk among them, which moved the clock of the west pin registers by 14 ps. Hold was restored by 23 delay cells to release 1.0's 27 ps, with a margin set from the difference between the flow's timer and sign-off's on those registers (run medians-2). The changed nets were not routed with every other net held, so nets rerouted has no bound.
+- The testbench cannot put a pipeline stall between columns 3 and 6 of a block's first line, so the window's late bound is met only with a flowing pipeline, where a change up to two edges later than the RTL's would still pass. Each change of medians gets one read placed on its beat. A core reset inside the window and an AXI reset that meets a median read in flight are not tried. With other draws of the mutants (`--seed 2` and `3`) 25 of 30 are caught, below the bar; the survivors lie in release 1.0's logic (*Verification*, Release 1.1).
+- The X check of release 1.1 runs on its synthesized netlist, as release 1.0's does. On the routed netlist the testbench also reads `scan_out`, whose chains end on registers without a reset, and finds it unknown (run medians-2).
 
 - The block draws no metal fill, so the kit's density rules are not part of its sign-off. They fail on the block alone, every layer below its minimum density and none over its maximum (run drc-2), and the chip top's fill must cover the block (*Integration notes*, Fill and density). The release run leaves the kit's extra DRC rules out for a block of over 10,000 cells; the whole sign-off runs them. The SRAMs are black boxes to DRC and LVS, which check only their pins and the metal around them.
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
@@ -59,17 +79,19 @@ Open, or not checked:
 ## Use
 
 ```
-make test        # sign-off's function checks: lock, design, bench, mutants, coverage
+make test        # sign-off's function checks: lock, design, bench (release 1.0); and mutants, coverage (release 1.1)
 make model-test  # the model's self-test
 make ci-flow     # synthesis, floorplan, placement, equivalence, early sign-off, floorplan check
-make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks
+make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks, both releases
+make medians     # release 1.1: the ECO on release 1.0's final layout, to GDS and views (build/medians/)
+make medians-signoff medians-checks medians-test medians-picture
 make test-long   # the 4096-line wrap run (about a minute)
 make test-widths # the kernel case at KERNEL_WIDTH 5 and 6
 make scan-shift x-check clock-tree scan-enable check-final eq-final check-views
-make signoff-release # the release bars, on the build that make signoff left
+make signoff-release medians-signoff-release # the release bars, on the build that make signoff left
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 32 minutes on eight threads in run pd-11, most of it in the kit's extra DRC rules.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 61 minutes for both releases on eight threads in run pd-13, most of it in the kit's extra DRC rules.
 
 ## Documents
 
