@@ -39,9 +39,10 @@ ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
 include eco/medians/medians.mk
+include k5/k5.mk
 
-.PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-final clock-tree scan-enable \
-        picture routed-picture ci-flow signoff signoff-release clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
+        scan-enable picture routed-picture ci-flow signoff block-signoff signoff-release clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -156,6 +157,14 @@ early: $(PLACED_DB)
 
 check-floorplan: $(PLACED_DB)
 	PLACED_DEF=$(PLACED_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	$(if $(START_UTILIZATION),$(MAKE) check-start)
+
+# The floorplan's starting utilization and aspect, where START_UTILIZATION gives the target and tolerance
+START_UTILIZATION ?=
+check-start: $(FLOORPLAN_DB)
+	test -n "$(START_UTILIZATION)" || { echo "check-start: no START_UTILIZATION"; exit 1; }
+	FLOORPLAN_DEF=$(FLOW_DIR)/$(TOP).floorplan.def START_UTILIZATION="$(START_UTILIZATION)" \
+	  $(PIN) openroad -no_init -exit scripts/check_start.tcl
 
 # CHECKS OF A FINAL LAYOUT
 # Each takes the final DEF, the views folder and the checks folder, so that release 1.0 and its ECO run the same.
@@ -197,10 +206,18 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF
-# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run, for release 1.0
-# and then for release 1.1, the ECO on its final layout. All of them run whatever the others give, and the target
-# fails if any failed.
-signoff: $(FINAL_GDS) $(VIEWS)
+# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run: for release 1.0,
+# for release 1.1 (the ECO on its final layout) and for release 1.2 (the KERNEL_WIDTH 5 derivative, built from its
+# RTL). All of them run whatever the others give, and the target fails if any failed.
+signoff:
+	status=0; \
+	$(MAKE) block-signoff || status=1; \
+	$(MAKE) medians-signoff || status=1; \
+	$(MAKE) k5-signoff || status=1; \
+	exit $$status
+
+# One block: the sign-off command and every own check on its final layout
+block-signoff: $(FINAL_GDS) $(VIEWS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
@@ -208,10 +225,10 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) eq-final || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(if $(START_UTILIZATION),$(MAKE) check-start || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \
 	$(MAKE) check-views || status=1; \
-	$(MAKE) medians-signoff || status=1; \
 	exit $$status
 
 # The release bars, on the build that make signoff left
@@ -220,7 +237,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR)
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4
@@ -233,26 +250,30 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Release 1.1 runs them all.
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 and 1.2 run them all.
 test:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test || status=1; \
 	$(MAKE) medians-test || status=1; \
+	$(MAKE) k5-test || status=1; \
 	exit $$status
 
 # OWN CHECKS
 CHECKS_DIR := $(BUILD)/checks
 CHECK_CPUS ?= 8-11
 CHECK_THREADS ?= 4
+# The folder of the testbenches that instantiate the top: the release's, or a derivative's copy
+TB_DIR ?= tb
 
 .PHONY: scan-shift x-check check-views
 
 # The routed netlist, with its hold cells and the inverter pairs that repair put into the chains
 scan-shift: $(VIEWS)
-	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(VIEWS_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR)
+	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(VIEWS_DIR)/$(TOP).v $(FLOW_DIR)/scan_chains.txt $(CHECKS_DIR) \
+	  $(TB_DIR)/scan_shift_tb.sv
 
 x-check: $(NETLIST)
-	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR)
+	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(RTL)" scripts/x_check $(NETLIST) $(CHECKS_DIR) $(TB_DIR)/x_check_tb.sv
 
 # The Liberty views against the routed block under the hand-off SDC, one corner and one view a session, and the
 # LEF abstract against the final DEF. The block is timed on the timer that wrote the views, so that both sides

@@ -143,12 +143,12 @@ medians-check-final: $(MEDIANS_DEF)
 
 medians-scan-shift: $(MEDIANS_VIEWS)
 	SIMULATOR="$(call simulator,scan_shift_tb)" scripts/scan_shift $(MEDIANS_VIEWS_DIR)/$(TOP).v \
-	  $(MEDIANS_START)/scan_chains.txt $(MEDIANS_CHECKS)
+	  $(MEDIANS_START)/scan_chains.txt $(MEDIANS_CHECKS) $(MEDIANS_SRC)/tb/scan_shift_tb.sv
 
 # On the synthesized netlist, as for release 1.0. On the routed one the testbench also finds scan_out unknown,
 # since the chains end on registers without a reset (run medians-2).
 medians-x-check: $(MEDIANS_NETLIST)
-	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(MEDIANS_RTL)" scripts/x_check $(MEDIANS_NETLIST) $(MEDIANS_CHECKS)
+	SIMULATOR="$(call simulator,x_check_tb)" RTL="$(MEDIANS_RTL)" scripts/x_check $(MEDIANS_NETLIST) $(MEDIANS_CHECKS) $(MEDIANS_SRC)/tb/x_check_tb.sv
 
 medians-check-views: $(MEDIANS_DEF) $(MEDIANS_VIEWS)
 	$(call views_check,$(MEDIANS_DEF),$(MEDIANS_VIEWS_DIR),$(MEDIANS_CHECKS))
