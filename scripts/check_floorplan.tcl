@@ -173,7 +173,11 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isOutputSignal] && [passes_data [[$inst getMaster] getName]]} {
-      if {[reaches_port [[$inst findITerm X] getNet] $name]} { return 1 }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
+          return 1
+        }
+      }
     }
   }
   return 0
