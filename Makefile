@@ -42,7 +42,7 @@ include eco/medians/medians.mk
 include k5/k5.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
-        scan-enable picture routed-picture ci-flow signoff block-signoff signoff-release clean FORCE
+        scan-enable picture routed-picture pin-table ci-flow signoff block-signoff signoff-release clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -195,6 +195,12 @@ ci-flow:
 	$(MAKE) eq
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# PIN TABLE
+# Generated from the LEF abstract, and committed with the documents
+PIN_TABLE ?= doc/pin_table.rst
+pin-table: $(VIEWS)
+	python3 doc/pin_table.py $(VIEWS_DIR)/$(TOP).lef > $(PIN_TABLE)
 
 # PICTURE
 $(PICTURE): $(PLACED_DB) flow/picture.tcl

@@ -120,3 +120,29 @@ The band-median read-back of release 1.1 was reviewed as a change, by reading th
      - medium
      - The lock holds release 1.0's ``rtl/``, ``flow/``, ``constraints/``, ``model/`` and ``tb/``. Patches apply to a copy. CI runs lock, design and bench for release 1.0 and the full function checks for the ECO.
      - CI's measured time in the run records of release 1.1.
+
+Review of release 1.2
+---------------------
+
+The plan of the ``KERNEL_WIDTH`` 5 derivative was reviewed by reading it with the requirements, the released project and the sign-off command's rules. The plan was fixed for each finding before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Release 1.1's testbench patch fixes the case folder to release 1.1's build folder, so a derivative's copy would read the width-4 cases. Run ``axi`` then expects ``INFO`` = 4 and SLVERR at ``COEF_0_4`` and fails, and the other runs write only columns 0 to 3, so the width-5 filter gives the width-4 outputs and passes without using the fifth column. On a clean build that makes the derivative first, every run fails to open its cases.
+     - high
+     - The derivative's source step points the testbench at its own cases and fails if the copy still names release 1.1's folder. The model regenerates every case at width 5, and the step fails unless every run's case writes all five coefficient columns.
+     - ``make k5-test`` in CI, where release 1.1's build folder is absent. Run ``axi`` reads ``INFO`` = 5. Fault ``fifth_column_zero`` of the derivative's sign-off configuration.
+   * - The scan-shift and X checks compile the release's testbenches, which instantiate ``scatter_classifier``, so on the derivative's netlists both stop at elaboration (14 unknown outputs, 0 chains flushed). The main testbench's ``dut`` is not renamed by release 1.1's patch, and the case generator reads the top file by name.
+     - medium
+     - The copy keeps file names and renames the module and the ``dut`` module in all three testbenches. Both checks take the testbench as an argument. The source step fails unless all three testbenches instantiate ``scatter_classifier_k5``.
+     - The derivative's scan shift (8 chains flushed) and X check (0 unknown) in ``make signoff``.
+   * - The Makefile exports release 1.0's ``OUTLINE`` to every recipe, and the floorplan takes any value given. At width 5 release 1.0's core gives about 53.9%, the floorplan check accepts 52% to 62% and a die-area goal with only a maximum passes a smaller die, so the derivative would be signed off away from its 53% target.
+     - medium
+     - The first floorplan runs with ``OUTLINE`` empty, and its result is kept in the derivative's own variable (``K5_OUTLINE``). The die-area goal is to get both a minimum and a maximum.
+     - ``make k5-check-start``, which reads the floorplan's starting utilization at 53.0% within 0.5% and the 1.5:1 aspect, in ``make signoff`` and CI. The sign-off goals with both bounds.

@@ -79,7 +79,7 @@ def main():
     table = [header] + [row[2:] for row in rows]
     widths = [max(len(str(row[i])) for row in table) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    print(".. Generated from the LEF abstract by: python3 doc/pin_table.py build/views/scatter_classifier.lef")
+    print(f".. Generated from the LEF abstract by: python3 doc/pin_table.py {sys.argv[1]}")
     print()
     print(rule)
     for index, row in enumerate(table):

@@ -15,11 +15,12 @@ K5_START_UTILIZATION := 53.0 0.5
 K5_FAULT_SOURCES := $(sort $(wildcard tests/faults/*.patch eco/medians/faults/*.patch k5/faults/*.patch))
 
 K5_MAKE = $(MAKE) --no-print-directory TOP=$(K5_TOP) BUILD=$(K5_BUILD) DESIGN=$(K5_DESIGN) SIGNOFF_CONFIG=$(K5_CONFIG) \
-  OUTLINE="$(K5_OUTLINE)" KERNEL_WIDTH= TB_DIR=$(K5_SRC)/tb START_UTILIZATION="$(K5_START_UTILIZATION)"
+  OUTLINE="$(K5_OUTLINE)" KERNEL_WIDTH= TB_DIR=$(K5_SRC)/tb START_UTILIZATION="$(K5_START_UTILIZATION)" \
+  PIN_TABLE=doc/pin_table_k5.rst
 
 K5_TARGETS := synth floorplan place cts groute route eco gds views picture routed-picture eq eq-final early \
               check-floorplan check-start check-final clock-tree scan-enable scan-shift x-check check-views ci-flow \
-              block-signoff signoff-release
+              block-signoff signoff-release pin-table
 .PHONY: k5 k5-source k5-test k5-signoff $(addprefix k5-,$(K5_TARGETS))
 
 k5-source: $(K5_SRC)/ready
