@@ -292,6 +292,8 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
 
 The counters wrap at 2^32. ``STATUS``, the counters and the medians live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
 
+The derivative of release 1.2, ``scatter_classifier_k5``, has the ports and register map of release 1.1 at ``KERNEL_WIDTH`` 5. Its ``INFO`` reads 5, and the fifth column's coefficients ``COEF_0_4`` to ``COEF_4_4`` (0x50, 0x68, 0x80, 0x98 and 0xB0) are mapped.
+
 The medians are new in release 1.1. Release 1.0 has no ``MEDIAN_b`` registers and answers a read of 0xE0 to 0xFC with SLVERR and data 0, as at every unmapped address.
 
 Band medians

@@ -450,3 +450,63 @@ Antenna diodes              0
 No cell of the release is moved, resized or removed, which the ``frozen`` and ``goals`` checks of the ECO's
 configuration hold. In run pd-13, 335 nets of the release had wires that the router redrew, which is recorded
 without a bound.
+
+Release 1.2: the KERNEL_WIDTH 5 derivative
+------------------------------------------
+
+Release 1.2 is the block at the planned filter width of 5, with the median registers of release 1.1, hardened
+from its RTL as a block of its own under the name ``scatter_classifier_k5``. It is built by the same scripts,
+unchanged, from a copy of the sources that ``k5/source.sh`` makes under ``build/k5/src/``, and ``k5/k5.mk`` runs
+each recipe of the release with the derivative's name, design description, outline and build folder
+(``make k5-place``, ``make k5-signoff`` and so on). No step needed a script of its own at width 5.
+
+The fifth column adds one product to every row of the filter, so each pixel and coefficient drives five taps, the
+adder tree takes 25 products, its tallest column grows from 121 to 151 bits, and the stage after the product
+register gets a fourth full-adder level. Synthesis gave 35,720 cells with 8,147 registers, 2,687 cells and 212
+registers more than release 1.1.
+
+========================================  ===================
+Item (run k5-1)                           Value
+========================================  ===================
+Standard cells after synthesis            646,942 um2 (35,720 cells)
+Growth to scan flops (8,147 flops)        118,255 um2
+SRAMs (8 x 685.49 x 219.77 um)            1,205,201 um2
+Core at 53%                               2366.88 x 1568.70 um (3.713 mm2)
+Die                                       2387.07 x 1591.38 um (3,798,735 um2)
+Starting utilization                      53.12%
+SRAM channels, east region                341.0 um, 855.9 um wide
+Utilization of the routed block           55.1% (42,563 cells, 841,239 um2)
+========================================  ===================
+
+The outline was computed by the floorplan's rule on the first synthesis, with ``OUTLINE`` empty, and is now held
+by ``K5_OUTLINE`` in ``k5/k5.mk``. ``make k5-check-start`` reads the starting utilization from the floorplan and
+fails outside 53.0% within 0.5% or off the 1.5:1 aspect. The die is 1.9% larger in area than release 1.0's,
+because the SRAMs, 61% of the counted area, do not grow. The SRAMs, pins and power grid take the places that
+the scripts derive from the outline. Every pin group keeps its edge and its share of that edge, but the pin placer
+orders the pins within a group as it did for release 1.0, so the order differs from release 1.0's (for example
+``pix_ready`` at y = 554.0 um, against 910.1 um). The pins are listed in ``doc/pin_table_k5.rst``.
+
+The layout follows release 1.0's, with the east region 23 um wider. Global routing ended with no overflow, and
+detailed routing with no marker. The filter is not the binding unit: at placement its worst path, into the
+adder tree's level-8 cut register, kept +0.896 ns, against +0.901 ns on an SRAM read at width 4.
+
+.. image:: ../runs/scatter_classifier_k5_routed.png
+   :width: 640
+
+====================================  ==============  ==============
+Figure (run k5-1, sign-off)           Release 1.1     Release 1.2
+====================================  ==============  ==============
+Setup WNS, slow corner                +0.770 ns       +0.781 ns
+Hold WNS, fast corner                 +0.027 ns       +0.044 ns
+Clock insertion, slow and fast        1.930, 0.830    1.840, 0.780 ns
+Clock skew, slow and fast (own)       0.190, 0.100    0.200, 0.080 ns
+SRAM clock pin ahead, worst           none            0.044 ns
+Scan chains                           991 to 992      1,018 to 1,019
+Scan-enable tree                      1,144 buffers   1,176 buffers, 6 deep
+Power, slow corner                    68.2 mW         69.4 mW
+IR drop                               0.15%           0.13%
+====================================  ==============  ==============
+
+The worst setup path of the derivative is in the segmenter (``current_primary[2]`` to ``u_table.read_target[12]``)
+and the worst hold at the fast corner is on ``scan_in[5]``. The whole flow from synthesis to the views takes about
+two minutes on eight threads.

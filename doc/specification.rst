@@ -228,6 +228,8 @@ The cell counts below come from synthesizing each unit alone at the slow corner 
      - about 600
      - 562
 
+The derivative of release 1.2 is the block at ``KERNEL_WIDTH`` 5 with the median read path of release 1.1. Its flat netlist holds 35,720 cells and 8,147 registers, and 34,528 cells without buffers and ties, as sign-off counts them (run k5-1), against a ceiling of 67,000. The fifth column adds 2,687 cells and 212 registers to release 1.1.
+
 The segmenter and the record path are larger than planned (16 table entries of 108 bits with two read ports, the run names and a second table stage, and records carried through the size estimator's stages), and the filter smaller, since the width came down to 4.
 
 Budgets
