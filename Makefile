@@ -34,7 +34,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow.sdc _fast.sdc)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow.sdc _fast.sdc _shift_slow.sdc _shift_fast.sdc)
 ROUTED_PICTURE := runs/$(TOP)_routed.png
 
 include tools/tools.mk
@@ -134,15 +134,23 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	grep '^GDS ' $(FINAL_DIR)/gds.log
 
 # VIEWS
-# Each Liberty view comes from a session that has only its own corner loaded.
+# Each Liberty view and hand-off SDC comes from a session that has only its own corner loaded.
 $(VIEWS_DIR)/views.sha: $(ECO_DB) FORCE
-	@$(call stamp,$@,$< flow/views.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/views.tcl scripts/shift_views.tcl constraints/func.sdc constraints/shift.sdc,)
 
 $(VIEWS) &: $(VIEWS_DIR)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	$(call views,all,$(ECO_DB),$(VIEWS_DIR)/views.log)
 	$(call views,slow,$(ECO_DB),$(VIEWS_DIR)/views_slow.log)
 	$(call views,fast,$(ECO_DB),$(VIEWS_DIR)/views_fast.log)
+	$(call shift_views,$(ECO_DB),$(VIEWS_DIR))
+
+# The shift mode's hand-off SDC, one corner a session
+define shift_views
+for corner in slow fast; do \
+  VIEW_CORNER=$$corner FLOW_INPUT=$1 VIEWS_DIR=$2 $(call timing,scripts/shift_views.tcl,$2/views_shift_$$corner.log); \
+done
+endef
 
 # CHECKS
 eq: $(PLACED_DB)

@@ -18,14 +18,22 @@ set supply_layer TopMetal1
 set free_layer TopMetal2
 
 # HAND-OFF SDC
-# Each corner's SDC must stand alone: no source command and no path into the machine's installation.
-foreach corner {slow fast} {
-  set path $views/${top}_$corner.sdc
+# Each corner's SDC, of either mode, must stand alone: no source command and no path into the machine's
+# installation. The shift mode's holds scan_en and scan_mode high.
+foreach {mode corner} {func slow func fast shift slow shift fast} {
+  set path $views/${top}_[expr {$mode eq "shift" ? "shift_" : ""}]$corner.sdc
   if {![file exists $path]} {
     fault "$path is missing"
     continue
   }
   set text [read [open $path]]
+  if {$mode eq "shift"} {
+    foreach port {scan_en scan_mode} {
+      if {![regexp -line "^set_case_analysis 1 \\\[get_ports \\{$port\\}\\\]" $text]} {
+        fault "$path does not hold $port high"
+      }
+    }
+  }
   foreach pattern {{(^|[;\[])\s*source\M} {/opt/}} {
     if {[regexp -line -- $pattern $text match]} {
       fault "$path holds '[string trim $match]'"

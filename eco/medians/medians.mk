@@ -19,7 +19,8 @@ MEDIANS_NETLIST := $(MEDIANS_SYNTH)/$(TOP).v
 MEDIANS_EDIT := $(MEDIANS_DIR)/edit/read_path.v
 MEDIANS_DEF := $(MEDIANS_FINAL)/$(TOP).def
 MEDIANS_GDS := $(MEDIANS_FINAL)/$(TOP).gds
-MEDIANS_VIEWS := $(addprefix $(MEDIANS_VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow.sdc _fast.sdc)
+MEDIANS_VIEWS := $(addprefix $(MEDIANS_VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .v .spef _slow.sdc _fast.sdc _shift_slow.sdc \
+                                      _shift_fast.sdc)
 MEDIANS_PICTURE := runs/$(TOP)_medians.png
 
 .PHONY: medians medians-source medians-test medians-checks medians-signoff medians-signoff-release medians-picture
@@ -99,13 +100,14 @@ $(MEDIANS_GDS): $(MEDIANS_DEF) flow/gds.py
 
 # VIEWS
 $(MEDIANS_VIEWS_DIR)/views.sha: $(MEDIANS_FLOW)/$(TOP).eco.odb FORCE
-	@$(call stamp,$@,$< flow/views.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/views.tcl scripts/shift_views.tcl constraints/func.sdc constraints/shift.sdc,)
 
 $(MEDIANS_VIEWS) &: $(MEDIANS_VIEWS_DIR)/views.sha
 	mkdir -p $(MEDIANS_VIEWS_DIR)
 	$(call views,all,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR)/views.log,$(MEDIANS_VIEWS_DIR))
 	$(call views,slow,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR)/views_slow.log,$(MEDIANS_VIEWS_DIR))
 	$(call views,fast,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR)/views_fast.log,$(MEDIANS_VIEWS_DIR))
+	$(call shift_views,$(MEDIANS_FLOW)/$(TOP).eco.odb,$(MEDIANS_VIEWS_DIR))
 
 # The cells of the release, its SRAMs and the ECO's cells, drawn from the final DEF, since OpenROAD can highlight
 # cells only in its window
