@@ -53,3 +53,140 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
 
 # PLANTED FAULTS
+# The source step moves the patches of releases 1.0 and 1.1 onto the derivative's copy under the build folder, and
+# fails if one no longer applies there.
+
+# DESIGN REVIEW FAULTS
+# The clear after reset is judged twice, as in release 1.0: by the RTL bench and by gate simulation of the
+# synthesized netlist from random memory contents.
+[[fault]]
+patch = "build/k5/faults/histogram_forward_by_bin.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "build/k5/faults/histogram_no_newest_forward.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "build/k5/faults/record_ready_registered.patch"
+fails = "bench:run/case=backpressure,backpressure=50,gaps=20,seed=1"
+
+[[fault]]
+patch = "build/k5/faults/axi_bready_registered.patch"
+fails = "bench:run/case=axi,backpressure=40,seed=4"
+
+[[fault]]
+patch = "build/k5/faults/two_entry_beat_buffer.patch"
+fails = "bench:run/case=backpressure,backpressure=50,gaps=20,seed=1"
+
+[[fault]]
+patch = "build/k5/faults/filter_settings_at_frame_start.patch"
+fails = "bench:run/case=frames"
+
+[[fault]]
+patch = "build/k5/faults/size_settings_at_frame_start.patch"
+fails = "bench:run/case=frames"
+
+[[fault]]
+patch = "build/k5/faults/short_record_queue.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "build/k5/faults/sweep_on_advance.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/k5/faults/clear_on_advance.patch"
+build = "make k5-synth"
+fails = "gatesim:synth/case=core_reset"
+
+[[fault]]
+name = "clear_on_advance_bench"
+patch = "build/k5/faults/clear_on_advance.patch"
+fails = "bench:run/case=core_reset"
+
+[[fault]]
+name = "reset_assertion_unsynchronized_axi"
+patch = "build/k5/faults/reset_assertion_unsynchronized.patch"
+fails = "bench:run/case=axi_reset"
+
+[[fault]]
+name = "reset_assertion_unsynchronized_core"
+patch = "build/k5/faults/reset_assertion_unsynchronized.patch"
+fails = "bench:run/case=core_reset"
+
+[[fault]]
+patch = "build/k5/faults/run_entry_at_first_pixel.patch"
+fails = "bench:run/case=overflow"
+
+[[fault]]
+patch = "build/k5/faults/block_length_in_mid_block.patch"
+fails = "bench:run/case=histogram"
+
+[[fault]]
+patch = "build/k5/faults/column_count_on_dropped_beats.patch"
+fails = "bench:run/case=framing,gaps=10,seed=3"
+
+[[fault]]
+patch = "build/k5/faults/single_settings_snapshot.patch"
+fails = "bench:run/case=frames"
+
+# Only the long run crosses line 4096, so this fault is judged by it.
+[[fault]]
+patch = "build/k5/faults/merge_minimum_first_line.patch"
+command = "make k5-test-long"
+says = "differs from the model"
+
+# RELEASE 1.1 FAULT
+[[fault]]
+patch = "build/k5/faults/band_swap.patch"
+fails = "bench:run/case=histogram"
+
+# DERIVATIVE FAULT
+# Every case of the derivative writes all five coefficient columns, and kernel_w5 sets each one apart.
+[[fault]]
+patch = "build/k5/faults/fifth_column_zero.patch"
+fails = "bench:run/case=kernel_w5"
+
+# OWN CHECKS, EACH ON A DAMAGED COPY OF WHAT IT READS
+[[fault]]
+name = "cut_scan_enable"
+build = "python3 tests/faults/cut_scan_enable.py build/k5/final/scatter_classifier_k5.def"
+command = "make k5-scan-enable"
+says = "SCAN_EN FAIL not every scan enable pin is timed"
+
+[[fault]]
+name = "early_sram_clock"
+build = "python3 tests/faults/early_sram_clock.py build/k5/final/scatter_classifier_k5.def"
+command = "make k5-clock-tree"
+says = "CLOCK FAIL u_filter.u_line0.u_macro/A_CLK is"
+
+[[fault]]
+name = "turned_sram"
+build = "python3 tests/faults/turned_sram.py build/k5/final/scatter_classifier_k5.def"
+command = "make k5-check-final"
+says = "CHECK FAIL u_filter.u_line0.u_macro is placed"
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/faults/scan_input_tied.py build/k5/views/scatter_classifier_k5.v"
+command = "make k5-scan-shift"
+says = "FIGURE scan_chains_flushed 7"
+
+[[fault]]
+name = "or_for_and"
+build = "python3 tests/faults/or_for_and.py build/k5/views/scatter_classifier_k5.v"
+command = "make k5-eq-final"
+says = "eq-final] Error"
+
+[[fault]]
+name = "bvalid_without_reset"
+build = "python3 tests/faults/bvalid_without_reset.py build/k5/synth/scatter_classifier_k5.v"
+command = "make k5-x-check"
+says = "s_axi_bvalid unknown in clk cycle"
+
+[[fault]]
+name = "fast_view_slow_delays"
+build = "python3 tests/faults/fast_view_slow_delays.py build/k5/views/scatter_classifier_k5_slow.lib build/k5/views/scatter_classifier_k5_fast.lib"
+command = "make k5-check-views"
+says = "VIEWS FAIL fast corner:"
