@@ -302,10 +302,10 @@ BENCH := $(BENCH_DIR)/scatter_classifier_tb
 
 .PHONY: test-long test-widths
 
-$(BENCH): $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
+$(BENCH): $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_DIR)/obj \
-	  --top-module scatter_classifier_tb $(RTL) tb/models/sram_model.v tb/models/cells.v tb/scatter_classifier_tb.sv \
+	  --top-module scatter_classifier_tb $(RTL) tb/models/sram_model.v tb/models/cells.v $(TB_DIR)/scatter_classifier_tb.sv \
 	  -o $(abspath $(BENCH)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 test-long: $(BENCH)

@@ -19,7 +19,7 @@ K5_MAKE = $(MAKE) --no-print-directory TOP=$(K5_TOP) BUILD=$(K5_BUILD) DESIGN=$(
 
 K5_TARGETS := synth floorplan place cts groute route eco gds views picture routed-picture eq eq-final early \
               check-floorplan check-start check-final clock-tree scan-enable scan-shift x-check check-views ci-flow \
-              block-signoff signoff-release
+              block-signoff signoff-release test-long
 .PHONY: k5 k5-source k5-test k5-signoff $(addprefix k5-,$(K5_TARGETS))
 
 k5-source: $(K5_SRC)/ready
