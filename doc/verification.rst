@@ -724,3 +724,143 @@ What is not tested
 - Medians in ``frames``, ``overflow``, ``framing`` and ``kernel_w4``, whose medians stay 0, and median reads in the long run.
 - The new reads on the synthesized and routed netlists of release 1.1, which were not built here.
 - Mutant draws other than sign-off's own. With ``--seed 2`` and ``--seed 3`` the mutant check caught 25 of 30 mutants over all modules and 17 of 20 in control logic, below the bar of 26 over all modules. The survivors lie in the segmenter, the size estimator, the settings snapshot, the median scan's clear of bins 120 to 127, which are never used, and the background unit's block count before the first beat after a reset. None lies in the median read path.
+
+Release 1.2: KERNEL_WIDTH 5 derivative
+--------------------------------------
+
+Release 1.2, ``scatter_classifier_k5``, is release 1.1's design at ``KERNEL_WIDTH`` 5 with the top module renamed. ``make k5-source`` builds its sources in build/k5/src/ from release 1.0's rtl/, model/ and tb/ with release 1.1's patches, and writes the cases there with the patched model at width 5. Every case writes all five coefficient columns of every row, which the source step checks. The testbench is release 1.1's with ``scatter_classifier_k5`` as ``dut``. It runs the same twelve runs, with ``kernel_w5`` in place of ``kernel_w4``. ``make k5-test`` runs sign-off's lock, design, bench, mutants and coverage on that copy, and ``make k5-test-long`` runs the long run with the derivative's ``wrap`` case.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The source step calls k5/faults.sh after k5/source.sh. It moves release 1.0's patches from tests/faults/ and release 1.1's ``band_swap`` onto the copy, and writes them to build/k5/faults/. Each patch is applied to a scratch copy of the sources and written out again as a diff, so it carries the copy's paths, context and line numbers. ``short_record_queue`` needed fuzz, because release 1.1 added lines to sc_pkg.sv after its change. The script requires the changed lines of every patch to be those of its release. Every patch, including the derivative's own from k5/faults/, must then apply to the copy in a dry run without fuzz, or the source step fails. We saw it fail on a copy of the sources with another ``QUEUE_DEPTH`` line and on a patch of the derivative whose context did not match.
+
+The own-check fault scripts in tests/faults/ take the damaged file and, where they need one, the instance as optional arguments. Without arguments they damage release 1.0's files exactly as before, which we confirmed byte for byte on copies of those files. Every instance, pin and library name that they use was found in the derivative's files as well.
+
+The derivative adds one fault of its own, build/k5/faults/fifth_column_zero.patch. Every tap of column 4 gets a zero coefficient in the filter, while ``COEF_0_4`` to ``COEF_4_4`` still read back as written.
+
+``signoff run signoff/scatter_classifier_k5.toml --only faults -j 4`` on commit dfd44c0 caught 26 of the 27 items in 1,149 s. The own checks ran on a copy of the derivative's first routed layout (final DEF sha256 cf7ddb30e5c5...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Fault
+     - Judged by
+     - Result
+   * - ``histogram_forward_by_bin``
+     - ``histogram``
+     - Caught. The read of ``MEDIAN_5`` gave 0x70 where 0 or 0xC0 is allowed.
+   * - ``histogram_no_newest_forward``
+     - ``histogram``
+     - Caught. The same read gave 0xD0.
+   * - ``record_ready_registered``
+     - ``backpressure`` at 50%
+     - Caught. ``rec_data`` changed before the record was taken.
+   * - ``axi_bready_registered``
+     - ``axi`` at 40%
+     - Caught. ``bvalid`` was high without an outstanding write.
+   * - ``two_entry_beat_buffer``
+     - ``backpressure`` at 50%
+     - Caught. Record 21 differs (intensity 29,545 for 29,548).
+   * - ``filter_settings_at_frame_start``
+     - ``frames``
+     - Caught. Record 0 differs.
+   * - ``size_settings_at_frame_start``
+     - ``frames``
+     - Caught. Record 0 differs (diameter 2 for 5).
+   * - ``short_record_queue``
+     - ``workload``
+     - Caught. A line took 537 cycles.
+   * - ``sweep_on_advance``
+     - every run
+     - Caught. The watchdog fired with no record received.
+   * - ``clear_on_advance``
+     - ``gatesim``, ``core_reset``
+     - Caught from every start. Record 3 differs.
+   * - ``clear_on_advance_bench``
+     - ``core_reset``
+     - Caught. Record 21 differs (diameter 8 for 9).
+   * - ``reset_assertion_unsynchronized_axi``
+     - ``axi_reset``
+     - Caught. Record 16 differs.
+   * - ``reset_assertion_unsynchronized_core``
+     - ``core_reset``
+     - Caught. The read of ``DROPPED_BEATS`` gave 0 for 0x1D3.
+   * - ``run_entry_at_first_pixel``
+     - ``overflow``
+     - Caught. Record 16 differs.
+   * - ``block_length_in_mid_block``
+     - ``histogram``
+     - Caught. Record 156 differs.
+   * - ``column_count_on_dropped_beats``
+     - ``framing``
+     - Caught. Record 0 differs.
+   * - ``single_settings_snapshot``
+     - ``frames``
+     - Caught. Record 0 differs.
+   * - ``merge_minimum_first_line``
+     - ``make k5-test-long``
+     - Caught. Record 2 differs from the model. The run passes without the fault (2,114,376 cycles).
+   * - ``band_swap``
+     - ``histogram``
+     - Caught. The read of ``MEDIAN_3`` gave 0x380 for 0xC0.
+   * - ``fifth_column_zero``
+     - ``kernel_w5``
+     - Caught. Record 0 differs (intensity 19,122 for 32,767).
+   * - ``cut_scan_enable``
+     - ``make k5-scan-enable``
+     - Caught. No arrival at the SCE pin of ``u_segmenter.label_delay[1][1]``.
+   * - ``early_sram_clock``
+     - ``make k5-clock-tree``
+     - Caught. The pin is 1.706 ns ahead of its registers at the slow corner.
+   * - ``turned_sram``
+     - ``make k5-check-final``
+     - Not judged. The check fails on the clean layout (below).
+   * - ``scan_input_tied``
+     - ``make k5-scan-shift``
+     - Caught. Chain 2 became known after 197 shifts instead of 1,019, so 7 chains were flushed.
+   * - ``or_for_and``
+     - ``make k5-eq-final``
+     - Caught, but not proved. The checker reported 239 points that differ, found no trace and gave up at 728 s. The clean netlist was proved equivalent.
+   * - ``bvalid_without_reset``
+     - ``make k5-x-check``
+     - Caught. ``s_axi_bvalid`` was unknown from ``clk`` cycle 8.
+   * - ``fast_view_slow_delays``
+     - ``make k5-check-views``
+     - Caught. The fast corner's figures differ.
+
+``turned_sram`` stays open. The floorplan check stops with a Tcl error on the clean layout of the derivative. Where it follows a scan chain to ``scan_out``, it takes every cell that passes data on from its pin ``X``. In the derivative an inverter, whose output is ``Y``, lies on that path. A scratch copy of the check that follows any output pin passed the clean layout, with chains of 1,018 and 1,019 flops. On the damaged layout it failed with ``CHECK FAIL u_filter.u_line0.u_macro is placed R180``.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``make k5-test`` on commit dfd44c0 passed in 168 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - Release 1.1
+   * - bench
+     - 12 of 12 runs, ``bench_line_cycles`` 528
+     - 12 of 12 runs, 528
+   * - coverage
+     - 99.6% of lines (1,098 of 1,102), 99.4% of branches (527 of 530)
+     - 99.6%, 99.4%
+   * - mutants
+     - 28 of 30 over all modules, 19 of 20 in control logic
+     - 28 of 30, 19 of 20
+
+The points not covered are those of releases 1.0 and 1.1: the forward arm in blob_table.sv line 184, the ``large_shift`` chain in matched_filter.sv line 270, and the scan-mode arm of the reset synchronizer. The three survivors are release 1.0's own (Results): the zero label at column 511, ``current_label_left[0]`` stuck at 1 in a sweep, and the inverted comparison in ``primary_now``. No mutant was drawn in the filter or the coefficient registers that the runs missed.
+
+With ``--seed 2`` and ``--seed 3`` the derivative and release 1.1 each caught 25 of 30 mutants over all modules and 17 of 20 in control logic. That is below the bar of 26, as for release 1.1. At both seeds the two releases leave the same survivors. At seed 2 these are in the background unit's ``out_valid`` reset, class limit bit 0 of the settings snapshot, the ``earlier`` bits of the run tracker, ``current_first`` and ``size_load`` in the segmenter, and the size estimator's ``out_valid`` reset. At seed 3 they are in the size estimator's mantissa and log table, the median scan's clear request, the run tracker's name and entry matches and ``primary_now``, and the background unit's ``binned``. None is in the width-5 logic, so no case was added.
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- The orientation check of the SRAMs on the derivative, because the floorplan check stops on its clean layout.
+- A proof that the damaged netlist of ``or_for_and`` differs. The equivalence check fails on it, but with an undecided verdict.
+- The derivative's bench in the four-state simulator, and gate simulation of every run on its synthesized and routed netlists. Only the ``clear_on_advance`` fault ran gate simulation, on the synthesized netlist.
+- Release 1.0's own checks on its files with the rewritten fault scripts. The damage was compared byte for byte instead.
