@@ -816,7 +816,7 @@ The derivative adds one fault of its own, build/k5/faults/fifth_column_zero.patc
      - Caught. The pin is 1.706 ns ahead of its registers at the slow corner.
    * - ``turned_sram``
      - ``make k5-check-final``
-     - Not judged. The check fails on the clean layout (below).
+     - Caught in run k5-2 with ``CHECK FAIL u_filter.u_line0.u_macro is placed``. In the run above it was not judged, since the check stopped on the clean layout (below).
    * - ``scan_input_tied``
      - ``make k5-scan-shift``
      - Caught. Chain 2 became known after 197 shifts instead of 1,019, so 7 chains were flushed.
@@ -830,7 +830,7 @@ The derivative adds one fault of its own, build/k5/faults/fifth_column_zero.patc
      - ``make k5-check-views``
      - Caught. The fast corner's figures differ.
 
-``turned_sram`` stays open. The floorplan check stops with a Tcl error on the clean layout of the derivative. Where it follows a scan chain to ``scan_out``, it takes every cell that passes data on from its pin ``X``. In the derivative an inverter, whose output is ``Y``, lies on that path. A scratch copy of the check that follows any output pin passed the clean layout, with chains of 1,018 and 1,019 flops. On the damaged layout it failed with ``CHECK FAIL u_filter.u_line0.u_macro is placed R180``.
+The floorplan check first stopped with a Tcl error on the clean layout of the derivative. Where it follows a scan chain to ``scan_out``, it takes every cell that passes data on from its pin ``X``. In the derivative an inverter, whose output is ``Y``, lies on that path. A scratch copy of the check that follows any output pin passed the clean layout, with chains of 1,018 and 1,019 flops. On the damaged layout it failed with ``CHECK FAIL u_filter.u_line0.u_macro is placed R180``. The check now follows the output pin (run k5-1), and the whole sign-off of run k5-2 caught all 27 faults in 841 s on eight threads.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -860,7 +860,6 @@ With ``--seed 2`` and ``--seed 3`` the derivative and release 1.1 each caught 25
 What is not tested
 ~~~~~~~~~~~~~~~~~~
 
-- The orientation check of the SRAMs on the derivative, because the floorplan check stops on its clean layout.
 - A proof that the damaged netlist of ``or_for_and`` differs. The equivalence check fails on it, but with an undecided verdict.
-- The derivative's bench in the four-state simulator, and gate simulation of every run on its synthesized and routed netlists. Only the ``clear_on_advance`` fault ran gate simulation, on the synthesized netlist.
+- The derivative's bench in the four-state simulator. Sign-off runs it in Verilator, and its ``gatesim`` check runs every run on the synthesized and routed netlists (24 of 24 in runs k5-1 and k5-2). Of the faults only ``clear_on_advance`` is judged by gate simulation.
 - Release 1.0's own checks on its files with the rewritten fault scripts. The damage was compared byte for byte instead.

@@ -21,3 +21,4 @@ pd-13,sign-off,+0.783,0,+0.027,0,0,798450,55.0,"release 1.0 from a clean build: 
 pd-13 (release 1.1),sign-off (ECO),+0.770,0,+0.027,-,0,800054,55.1,"the ECO in the same make signoff: SIGNOFF PASS with frozen and goals (161 cells added, 0 removed, moved or resized, 335 nets rerouted), every own check passed; 61 minutes for both"
 pd-14,release,+0.770,0,+0.027,-,0,800054,55.1,"release runs of release 1.0 and of the ECO (release 1.1) on pd-13's build: both passed (extra DRC rules left out for size)"
 k5-1,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"KERNEL_WIDTH 5 derivative from its RTL, outline 2387.07 x 1591.38 um from its first floorplan (53.1%): every check passed but record (no row yet), no fault listed; floorplan check stopped at an inverter on a chain end and was fixed"
+k5-2,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"the derivative with its 27 planted faults (all caught) and the shift-mode SDC views: SIGNOFF PASS, figures recorded in runs/signoff.csv"

@@ -29,3 +29,18 @@ scatter_classifier-medians,setup_slack_ns,0.770426
 scatter_classifier-medians,synth_cells,33025
 scatter_classifier-medians,timed_endpoints,36200
 scatter_classifier-medians,wire_length_um,2.31869e+06
+scatter_classifier_k5,bench_line_cycles,528
+scatter_classifier_k5,cell_area_um2,841239
+scatter_classifier_k5,core_area_um2,3.71292e+06
+scatter_classifier_k5,die_area_um2,3.79874e+06
+scatter_classifier_k5,die_aspect_ratio,1.5
+scatter_classifier_k5,excepted_endpoints,8
+scatter_classifier_k5,exceptions,8
+scatter_classifier_k5,hold_slack_ns,0.044405
+scatter_classifier_k5,max_delays_ns,4.25
+scatter_classifier_k5,period_ns,8.51
+scatter_classifier_k5,power_mw,69.4324
+scatter_classifier_k5,setup_slack_ns,0.780846
+scatter_classifier_k5,synth_cells,35712
+scatter_classifier_k5,timed_endpoints,37230
+scatter_classifier_k5,wire_length_um,2.50726e+06

@@ -8,33 +8,35 @@ The picture is drawn by `eco/medians/picture.py` from the final DEF of release 1
 
 ## Targets and results
 
-Every figure is of release 1.1, from the ECO's sign-off in run pd-13 (`make clean` and `make signoff`), unless the row names another source. Release 1.0's own figures, from the same run, are in runs/pd-13.rst.
+The block is signed off in three releases, each by the same `make signoff`: release 1.0 at `KERNEL_WIDTH` 4, release 1.1 (the band-median registers, an ECO on release 1.0's layout) and release 1.2, the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5 with release 1.1's function, hardened from its RTL with its own outline. The figures of releases 1.1 and 1.2 come from run pd-15 (`make clean` and `make signoff` on a clean checkout), unless the row names another source. Release 1.0's own figures are in runs/pd-15.rst.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup, slow corner | 8.51 ns | +0.770 ns slack (SRAM read, `line1/A_DOUT[18]`), against +0.783 ns in release 1.0 | sign-off `slack` |
-| Hold, every mode and corner | 0 ns or better | +0.027 ns (fast, `func` and `shift`, `pix_data[15]`), as in release 1.0 | sign-off `slack` |
-| Median read path, `clk` to `axi_clk` | one `clk` period, 100 ps more uncertainty | setup +1.21 ns slow and +5.66 ns fast, hold +2.37 ns slow and +0.78 ns fast, with sign-off's parasitics (runs/pd-13.rst) | the ECO's timing report |
-| Line rate with records ready | at most 528 cycles a line | 528 cycles | sign-off `bench`, `+case=workload` |
-| Size | about 31,000 cells | 31,130 logic cells in release 1.0 at `KERNEL_WIDTH` 4; 39,101 cells placed in release 1.1 | sign-off `size`, `placement` |
-| ECO | no cell of the release moved, resized or removed | 161 cells added (119 of the read path, 19 buffers, 23 hold cells), 0 removed, 0 moved, 0 resized; 335 nets rerouted | sign-off `frozen`, `goals` |
-| Outline | frozen at RTL freeze, 1.5 : 1 | die 2364.39 x 1576.26 um (3,726,893 um2, at most 3,726,900), ratio 1.500, unchanged by the ECO | sign-off `goals`, `frozen` |
-| Starting utilization | 53% | 53.0% at the floorplan, 55.1% routed | floorplan log, sign-off `placement` |
-| Clock insertion | at most 2.7 ns | 1.930 ns slow, 0.830 ns fast | `make medians-clock-tree` |
-| Clock skew | at most 0.6 ns | 0.190 ns slow, 0.100 ns fast (sign-off 0.149 ns) | `make medians-clock-tree`, sign-off `clocks` |
-| SRAM clock pins ahead of their registers | at most 0.1 ns | none ahead | `make medians-clock-tree` |
-| Power, sustained workload, slow corner | | 68.2 mW over 724 us: SRAMs 48.4, clock network 4.6, internal 62.8, switching 5.4, leakage 0.06 mW | sign-off `power` |
-| Static IR drop | 3% a rail (designed for 2%) | 0.15% (1.58 mV) at 68.2 mW | sign-off `ir` |
-| DRC, LVS, antennas | clean | clean, the kit's extra rules included (density: see Status) | sign-off `drc`, `lvs`, `antenna` |
-| Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | `make medians-scan-shift`, `make medians-check-final` |
-| Scan enable | a buffer tree | 1,144 buffers, 6 cells deep at every pin, 1.95 ns slow, 0.82 ns fast | `make medians-scan-enable` |
-| Hand-off views | agree with the block | Liberty within 5 ps of the routed block at both corners; LEF pins those of release 1.0 | `make medians-check-views`, sign-off `frozen` |
-| Routed netlist against the patched RTL | equivalent | EQUIVALENT | `make medians-eq-final` |
-| Unknown outputs after reset | none | 0 | `make medians-x-check` |
-| Testbench | every record and register read matches the model | 12 of 12 runs, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% and 70% caught | 28 of 30, 19 of 20, on the patched RTL | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches, on the patched RTL | sign-off `coverage` |
-| Design review findings | a test or run each | the band swap of release 1.1 caught; release 1.0's 25 planted faults caught in its own sign-off | sign-off `faults` |
+| Target | Specification | Release 1.1 (`scatter_classifier`) | Release 1.2 (`scatter_classifier_k5`) | Source |
+|---|---|---|---|---|
+| Core clock, setup, slow corner | 8.51 ns | +0.770 ns (SRAM read, `line1/A_DOUT[18]`); release 1.0 +0.783 ns | +0.781 ns (segmenter, `current_primary[2]` to `u_table.read_target[12]`) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns or better | +0.027 ns (fast, `func` and `shift`, `pix_data[15]`), as in release 1.0 | +0.044 ns (fast, `func` and `shift`, `scan_in[5]`) | sign-off `slack` |
+| Median read path, `clk` to `axi_clk` | one `clk` period, 100 ps more uncertainty | setup +1.21 ns slow and +5.66 ns fast, hold +2.37 ns slow and +0.78 ns fast (runs/pd-13.rst) | timed with every other path | the ECO's timing report, sign-off `slack` |
+| Line rate with records ready | at most 528 cycles a line | 528 cycles | 528 cycles, on the width-5 workload | sign-off `bench`, `+case=workload` |
+| Size | about 31,000 cells; ceilings 62,000 and 67,000 | 31,130 logic cells in release 1.0, 31,689 in release 1.1; 39,101 placed | 34,528 logic cells; 42,563 placed | sign-off `size`, `placement` |
+| ECO | no cell of the release moved, resized or removed | 161 cells added (119 of the read path, 19 buffers, 23 hold cells), 0 removed, 0 moved, 0 resized; 335 nets rerouted | built from its RTL | sign-off `frozen`, `goals` |
+| Outline | 1.5 : 1 from 53% starting utilization | die 2364.39 x 1576.26 um (3,726,893 um2), ratio 1.500, unchanged by the ECO | die 2387.07 x 1591.38 um (3,798,735 um2), ratio 1.500 | sign-off `goals`, `placement` |
+| Starting utilization | 53% | 53.0% at the floorplan, 55.1% routed | 53.1% at the floorplan (53.0% within 0.5% required), 55.1% routed | `make k5-check-start`, sign-off `placement` |
+| Clock insertion | at most 2.7 ns | 1.930 ns slow, 0.830 ns fast | 1.840 ns slow, 0.780 ns fast | `make medians-clock-tree`, `make k5-clock-tree` |
+| Clock skew | at most 0.6 ns | 0.190 ns slow, 0.100 ns fast | 0.200 ns slow, 0.080 ns fast | the same |
+| SRAM clock pins ahead of their registers | at most 0.1 ns | none ahead | at most 0.044 ns | the same |
+| Power, sustained workload, slow corner | | 68.2 mW over 724 us: SRAMs 48.4, clock network 4.6, internal 62.8, switching 5.4, leakage 0.06 mW | 69.4 mW: SRAMs 48.4, clock network 4.8, internal 63.5, switching 5.9, leakage 0.06 mW | sign-off `power` |
+| Static IR drop | 3% a rail (designed for 2%) | 0.15% (1.58 mV) | 0.13% (1.41 mV) | sign-off `ir` |
+| DRC, LVS, antennas | clean | clean, the kit's extra rules included (density: see Status) | clean, the same | sign-off `drc`, `lvs`, `antenna` |
+| Scan | 8 chains within 10% | 8 chains of 991 and 992 flops, all flushed on the routed netlist | 8 chains of 1,018 and 1,019 flops, all flushed | `make *scan-shift`, `make *check-final` |
+| Scan enable | a buffer tree | 1,144 buffers, 6 cells deep at every pin, 1.95 ns slow, 0.82 ns fast | 1,176 buffers, 6 deep, 2.35 ns slow, 1.00 ns fast | `make *scan-enable` |
+| Hand-off views | agree with the block | Liberty within 5 ps of the routed block at both corners; LEF pins those of release 1.0 | Liberty within 2.7 ps at both corners; shift-mode SDC at both corners | `make *check-views` |
+| Routed netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | `make *eq-final` |
+| Unknown outputs after reset | none | 0 | 0 | `make *x-check` |
+| Testbench | every record and register read matches the model | 12 of 12 runs, and 24 of 24 on the netlists | 12 of 12 runs at width 5, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
+| Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
+| Design review findings | a test or run each | band swap caught; release 1.0's 25 planted faults caught in its own sign-off | @K5FAULTS@ | sign-off `faults` |
+
+In the Source column, `make *check` stands for `make medians-check` and `make k5-check`.
 
 The sustained run with random back-pressure that the hand-off asks for is the testbench's `backpressure` case, which sign-off runs twice: with `rec_ready` low in 50% of cycles and `pix_valid` low in 20% (seed 1), and with 85% and 5% (seed 2). Each run sends three frames, 82 lines or 41,984 beats, and accepts every beat once. All 125 records are matched with the model in order, and the line, dropped-beat and framing counters read at the end agree with it, so no column is lost. With the record stream always ready, the `workload` run measures at most 528 cycles per 512-column line (`FIGURE line_cycles 528`, read by sign-off as `bench_line_cycles`), the specification's limit. The same `workload` run, 724 us long, gives the activity for power. The figures, and the ways in which a lost column would show, are given in *Verification*, section Sustained run with back-pressure.
 
@@ -43,6 +45,16 @@ The sustained run with random back-pressure that the hand-off asks for is the te
 The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356 um2 (32,462 cells with the SRAMs), and with the scan flops and the eight SRAMs the 53% utilization and the 1.5:1 rectangle give a die of 2364.39 x 1576.26 um, which the Makefile's `OUTLINE` holds and the limits' goals bound. An RTL change from here on names, in its commit, the report, review or failing test that calls for it. None has been made since.
 
 ## Status
+
+**Release 1.2.** The design files of release 1.2 are those of commit @COMMIT@, and the annotated tag `v1.2` marks the commit that adds the records of its runs. Release 1.2 is the derivative `scatter_classifier_k5`: the design of release 1.1 at the planned filter width of 5 columns, for a chip that wants the wider kernel, hardened as a separate cell with its own outline so that a chip library can hold both blocks and their views. Its ports, registers and budgets are the block's, and its `INFO` reads 5. It is also the test of the claim that the floorplan, pins, power grid, scan and clock scripts derive everything from the data flow and the outline. They ran unchanged at width 5, and no step needed a script of its own (*Physical design*, section Release 1.2). On a clean checkout of @COMMIT@ with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2 in run pd-15, and every own check passed on each. The release run of the derivative (`make k5-signoff-release`) passed in run @RELRUN@.
+
+The derivative is made, not edited:
+
+- `k5/source.sh` makes its sources under `build/k5/src/` from release 1.0's `rtl/`, `model/` and `tb/` with release 1.1's patches. It sets the `KERNEL_WIDTH` default to 5, renames the top module and the `dut` of all three testbenches, points the testbench at its own cases and has the model regenerate every case at width 5. The step fails if the copy still names release 1.1's folder or the old module, or if a run's case does not write all five coefficient columns.
+- `k5/k5.mk` runs every recipe of the release with the derivative's name, design description, build folder (`build/k5/`) and outline (`make k5-place`, `make k5-signoff`, ...). The outline came from the floorplan's own rule on the first synthesis, with `OUTLINE` empty, and is held in `K5_OUTLINE`: die 2387.07 x 1591.38 um, 53.1% starting utilization (run k5-1). The die-area goal of the locked limits is to be set from that value, and until then `make k5-check-start` holds the floorplan to 53.0% within 0.5% and to 1.5:1.
+- `signoff/scatter_classifier_k5.toml` includes the locked limits of the derivative. Its planted faults are release 1.0's and 1.1's moved onto the derivative's copy by `k5/faults.sh`, and one of its own that zeroes the fifth kernel column.
+
+Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-15 has the sha256 @SHA10@ and release 1.1's @SHA11@, @SHACOMMENT@.
 
 **Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14.
 
@@ -63,6 +75,10 @@ Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testb
 
 Open, or not checked:
 
+- The die-area goal of the derivative is not yet in its locked limits. Until it is, `make k5-check-start`, the project's own check, holds the starting utilization to 53.0% within 0.5%.
+- The derivative's pins keep the edges, layers and shares of each edge of release 1.0, but the pin placer orders them within each group, so their places differ from release 1.0's (doc/pin_table_k5.rst). A chip top cannot swap the derivative in for release 1.0 without rerouting its nets.
+- On the derivative the planted fault `or_for_and` is caught because the routed-netlist equivalence check ends without a verdict (239 points differ, no trace, stopped at 728 s), not by a counterexample (*Verification*, Release 1.2).
+- The derivative's testbench runs in Verilator, as sign-off runs it, and was not run in the four-state simulator. Sign-off's RTL comparison leaves 13 of 27,104 points of the derivative to random cycles; `make k5-eq-final` proves its routed netlist in full. With other mutant draws the derivative catches 25 of 30, as release 1.1 does, with the same survivors.
 - In release 1.1 the router redrew wires of 335 nets (run pd-13), most of which the edit does not touch, a clock trunk among them, which moved the clock of the west pin registers by 14 ps. Hold was restored by 23 delay cells to release 1.0's 27 ps, with a margin set from the difference between the flow's timer and sign-off's on those registers (run medians-2). The changed nets were not routed with every other net held, so nets rerouted has no bound.
 - The testbench cannot put a pipeline stall between columns 3 and 6 of a block's first line, so the window's late bound is met only with a flowing pipeline, where a change up to two edges later than the RTL's would still pass. Each change of medians gets one read placed on its beat. A core reset inside the window and an AXI reset that meets a median read in flight are not tried. With other draws of the mutants (`--seed 2` and `3`) 25 of 30 are caught, below the bar; the survivors lie in release 1.0's logic (*Verification*, Release 1.1).
 - The X check of release 1.1 runs on its synthesized netlist, as release 1.0's does. On the routed netlist the testbench also reads `scan_out`, whose chains end on registers without a reset, and finds it unknown (run medians-2).
@@ -71,7 +87,7 @@ Open, or not checked:
 - Sign-off's comparison of the RTL with the final netlist proved all but 13 of 26,468 compare points, which rest on 20,000 random cycles (registers of the size estimator). The equivalence checker named in tools/README.rst proves the final netlist equal to the RTL in full (`make eq-final`, in `make signoff`), as CI does for the placed netlist.
 - Three mutants survive. A directed frame drawn from their arguments (labels at column 511, merges on column 510, sweeps that hold a labelled column) did not kill them, and each is still judged unable to change an output by reasoning, not by proof (*Verification*, Results).
 - In the zero-delay simulations the synchronizers always release at the second edge, also when the reset port rises 0.3 ns before an edge. The testbench accepts the third as well, which was seen only with a scratch copy of the RTL whose synchronizers have three flops. A torn counter read cannot be planted in simulation. The meetings of requests and resets that the testbench leaves out are listed in *Verification*, section What is not tested.
-- At `KERNEL_WIDTH` 5 and 6 only the kernel case runs (`make test-widths`, in CI). Both were synthesized only to count cells, and neither is laid out.
+- `KERNEL_WIDTH` 6 is tried only by the kernel case on release 1.0's RTL (`make test-widths`, in CI) and is not laid out. Width 5 is release 1.2.
 - With the second settings snapshot at line 7, the units' own working copies of the settings appear redundant. This was seen during the fault work and left, because the RTL is frozen.
 - The timing models were written by the place-and-route timer, which treats a gate's inputs that carry one signal as switching together. A chip top timed in OpenROAD reads hold at `s_axi_wvalid` and `s_axi_awvalid` up to 41 ps easier than the models give (*Integration notes*, Views check).
 - The SRAM's fast Liberty view is at -55 C and the cells' at -40 C. The 0.1 ns of extra hold margin at the SRAM inputs is taken to cover that difference, which is an assumption, not a characterization.
@@ -79,14 +95,17 @@ Open, or not checked:
 ## Use
 
 ```
-make test        # sign-off's function checks: lock, design, bench (release 1.0); and mutants, coverage (release 1.1)
+make test        # sign-off's function checks: lock, design, bench (release 1.0); and mutants, coverage (releases 1.1, 1.2)
 make model-test  # the model's self-test
 make ci-flow     # synthesis, floorplan, placement, equivalence, early sign-off, floorplan check
-make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks, both releases
+make signoff     # every stage to GDS and views, the whole sign-off run and the project's own checks, all three releases
 make medians     # release 1.1: the ECO on release 1.0's final layout, to GDS and views (build/medians/)
 make medians-signoff medians-checks medians-test medians-picture
 make test-long   # the 4096-line wrap run (about a minute)
 make test-widths # the kernel case at KERNEL_WIDTH 5 and 6
+make k5          # release 1.2: the derivative scatter_classifier_k5 to GDS and views (build/k5/)
+make k5-source k5-test k5-signoff k5-signoff-release k5-ci-flow k5-check-start k5-test-long
+make k5-place k5-eq-final k5-scan-shift ... # any stage or check of the release, on the derivative
 make scan-shift x-check clock-tree scan-enable check-final eq-final check-views
 make signoff-release medians-signoff-release # the release bars, on the build that make signoff left
 ```
