@@ -230,11 +230,16 @@ signoff:
 	$(MAKE) k5-signoff || status=1; \
 	exit $$status
 
-# One block: the sign-off command and every own check on its final layout
+# One block: the sign-off command and every own check on its final layout. Sign-off's planted faults call make
+# again from the project's root, so the variables that a derivative's recipes were given are taken off their
+# environment, or the faults' make would build into the derivative's folder twice over.
+SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u DESIGN -u SIGNOFF_CONFIG -u OUTLINE -u TB_DIR \
+  -u START_UTILIZATION -u PIN_TABLE
+
 block-signoff: $(FINAL_GDS) $(VIEWS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	$(SIGNOFF_ENV) $(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) eq-final || status=1; \
@@ -247,7 +252,7 @@ block-signoff: $(FINAL_GDS) $(VIEWS)
 
 # The release bars, on the build that make signoff left
 signoff-release:
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(THREADS)
+	$(SIGNOFF_ENV) $(PIN) signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(THREADS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
