@@ -22,3 +22,5 @@ pd-13 (release 1.1),sign-off (ECO),+0.770,0,+0.027,-,0,800054,55.1,"the ECO in t
 pd-14,release,+0.770,0,+0.027,-,0,800054,55.1,"release runs of release 1.0 and of the ECO (release 1.1) on pd-13's build: both passed (extra DRC rules left out for size)"
 k5-1,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"KERNEL_WIDTH 5 derivative from its RTL, outline 2387.07 x 1591.38 um from its first floorplan (53.1%): every check passed but record (no row yet), no fault listed; floorplan check stopped at an inverter on a chain end and was fixed"
 k5-2,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"the derivative with its 27 planted faults (all caught) and the shift-mode SDC views: SIGNOFF PASS, figures recorded in runs/signoff.csv"
+pd-15,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"three releases from a clean build: 1.0 and 1.1 SIGNOFF PASS with unchanged DEFs; the derivative failed faults (9 of 27 built into build/k5/k5 with make variables inherited from the derivative recipe), every own check passed"
+pd-16,release,+0.781,0,+0.044,0,0,841239,55.1,"release run of the derivative on pd-15's build with d86bdfe's Makefile: SIGNOFF PASS, 27 of 27 faults caught under make"

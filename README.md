@@ -6,6 +6,10 @@ One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspecti
 
 The picture is drawn by `eco/medians/picture.py` from the final DEF of release 1.1 (run pd-13): the SRAMs in blue, the cells of release 1.0 in grey and the 161 cells that the ECO added in red, drawn larger than they are. The four TDI SRAMs stand in the west column, the two line buffers and two histograms in the second, and the logic east of them. The ECO's read path runs from the median registers of the background unit, in the channel below the second column's middle SRAMs, to the register block at the north edge of the east region, and most of its hold cells sit at the sensor pin registers on the west edge. Sensor pins are on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
 
+![Routed layout of release 1.2, the derivative at KERNEL_WIDTH 5](runs/scatter_classifier_k5_routed.png)
+
+The derivative of release 1.2, drawn by `flow/picture.tcl` from its final DEF (run pd-15), has the floorplan of release 1.0 on a die 23 um wider and 15 um taller.
+
 ## Targets and results
 
 The block is signed off in three releases, each by the same `make signoff`: release 1.0 at `KERNEL_WIDTH` 4, release 1.1 (the band-median registers, an ECO on release 1.0's layout) and release 1.2, the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5 with release 1.1's function, hardened from its RTL with its own outline. The figures of releases 1.1 and 1.2 come from run pd-15 (`make clean` and `make signoff` on a clean checkout), unless the row names another source. Release 1.0's own figures are in runs/pd-15.rst.
@@ -56,7 +60,7 @@ The derivative is made, not edited:
 
 Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-15 has the sha256 @SHA10@ and release 1.1's @SHA11@, @SHACOMMENT@.
 
-**Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14.
+**Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14. It was signed off again in run pd-15.
 
 Release 1.1 was made as a functional ECO on release 1.0's routed layout, which stays as it was signed off:
 
@@ -67,7 +71,7 @@ Release 1.1 was made as a functional ECO on release 1.0's routed layout, which s
 
 Release 1.0's final DEF in run pd-13 has the sha256 31965a45cf27..., as in run pd-11, so release 1.0 rebuilds as it was signed off. Release 1.1's final DEF (e8cd916aed03...) was the same in run pd-13 and in the working build before it.
 
-**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, tagged `v1.0`. It is still built and signed off by the same `make signoff` (runs pd-11 and pd-13), and its release run passed in runs pd-12 and pd-14.
+**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, tagged `v1.0`. It is still built and signed off by the same `make signoff` (runs pd-11, pd-13 and pd-15), and its release run passed in runs pd-12 and pd-14.
 
 The test command that CI runs is `make test`. It runs sign-off's lock, design and bench on release 1.0, whose RTL and bench are locked, and lock, design, bench, mutants and coverage on release 1.1. CI (`.ci/run`) passed on a clean clone of 3ead2ef with an empty HOME in 6 minutes 14 seconds.
 
