@@ -24,3 +24,4 @@ k5-1,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"KERNEL_WIDTH 5 derivative from it
 k5-2,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"the derivative with its 27 planted faults (all caught) and the shift-mode SDC views: SIGNOFF PASS, figures recorded in runs/signoff.csv"
 pd-15,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"three releases from a clean build: 1.0 and 1.1 SIGNOFF PASS with unchanged DEFs; the derivative failed faults (9 of 27 built into build/k5/k5 with make variables inherited from the derivative recipe), every own check passed"
 pd-16,release,+0.781,0,+0.044,0,0,841239,55.1,"release run of the derivative on pd-15's build with d86bdfe's Makefile: SIGNOFF PASS, 27 of 27 faults caught under make"
+pd-17,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"three releases from a clean build of d86bdfe: SIGNOFF PASS for 1.0, 1.1 and the derivative (27 of 27 faults), every own check passed on each, all three final DEFs unchanged; 108 minutes"

@@ -8,11 +8,11 @@ The picture is drawn by `eco/medians/picture.py` from the final DEF of release 1
 
 ![Routed layout of release 1.2, the derivative at KERNEL_WIDTH 5](runs/scatter_classifier_k5_routed.png)
 
-The derivative of release 1.2, drawn by `flow/picture.tcl` from its final DEF (run pd-15), has the floorplan of release 1.0 on a die 23 um wider and 15 um taller.
+The derivative of release 1.2, drawn by `flow/picture.tcl` from its final DEF (run k5-1, whose DEF run pd-17 gave again), has the floorplan of release 1.0 on a die 23 um wider and 15 um taller.
 
 ## Targets and results
 
-The block is signed off in three releases, each by the same `make signoff`: release 1.0 at `KERNEL_WIDTH` 4, release 1.1 (the band-median registers, an ECO on release 1.0's layout) and release 1.2, the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5 with release 1.1's function, hardened from its RTL with its own outline. The figures of releases 1.1 and 1.2 come from run pd-15 (`make clean` and `make signoff` on a clean checkout), unless the row names another source. Release 1.0's own figures are in runs/pd-15.rst.
+The block is signed off in three releases, each by the same `make signoff`: release 1.0 at `KERNEL_WIDTH` 4, release 1.1 (the band-median registers, an ECO on release 1.0's layout) and release 1.2, the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5 with release 1.1's function, hardened from its RTL with its own outline. The figures of releases 1.1 and 1.2 come from run pd-17 (`make clean` and `make signoff` on a clean checkout), unless the row names another source. Release 1.0's own figures are in runs/pd-13.rst, and pd-17 gave the same final DEF.
 
 | Target | Specification | Release 1.1 (`scatter_classifier`) | Release 1.2 (`scatter_classifier_k5`) | Source |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ The block is signed off in three releases, each by the same `make signoff`: rele
 | Testbench | every record and register read matches the model | 12 of 12 runs, and 24 of 24 on the netlists | 12 of 12 runs at width 5, and 24 of 24 on the netlists | sign-off `bench`, `gatesim` |
 | Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
-| Design review findings | a test or run each | band swap caught; release 1.0's 25 planted faults caught in its own sign-off | @K5FAULTS@ | sign-off `faults` |
+| Design review findings | a test or run each | band swap caught; release 1.0's 25 planted faults caught in its own sign-off | release 1.0's 25 faults and release 1.1's band swap, moved onto the derivative's copy, and `fifth_column_zero`: 27 of 27 caught; the three findings of the release 1.2 review each covered (doc/design_review.rst) | sign-off `faults` |
 
 In the Source column, `make *check` stands for `make medians-check` and `make k5-check`.
 
@@ -50,7 +50,7 @@ The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356
 
 ## Status
 
-**Release 1.2.** The design files of release 1.2 are those of commit @COMMIT@, and the annotated tag `v1.2` marks the commit that adds the records of its runs. Release 1.2 is the derivative `scatter_classifier_k5`: the design of release 1.1 at the planned filter width of 5 columns, for a chip that wants the wider kernel, hardened as a separate cell with its own outline so that a chip library can hold both blocks and their views. Its ports, registers and budgets are the block's, and its `INFO` reads 5. It is also the test of the claim that the floorplan, pins, power grid, scan and clock scripts derive everything from the data flow and the outline. They ran unchanged at width 5, and no step needed a script of its own (*Physical design*, section Release 1.2). On a clean checkout of @COMMIT@ with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2 in run pd-15, and every own check passed on each. The release run of the derivative (`make k5-signoff-release`) passed in run @RELRUN@.
+**Release 1.2.** The design files of release 1.2 are those of commit d86bdfe, and the annotated tag `v1.2` marks the commit that adds the records of its runs. Release 1.2 is the derivative `scatter_classifier_k5`: the design of release 1.1 at the planned filter width of 5 columns, for a chip that wants the wider kernel, hardened as a separate cell with its own outline so that a chip library can hold both blocks and their views. Its ports, registers and budgets are the block's, and its `INFO` reads 5. It is also the test of the claim that the floorplan, pins, power grid, scan and clock scripts derive everything from the data flow and the outline. They ran unchanged at width 5, and no step needed a script of its own (*Physical design*, section Release 1.2). On a clean checkout of d86bdfe with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2 in run pd-17, and every own check passed on each. Run pd-15, on the commit before, had failed the derivative's own-check faults, whose make calls inherited the derivative's build folder from the recipe that ran sign-off. The release run of the derivative (`make k5-signoff-release`) passed in run pd-16.
 
 The derivative is made, not edited:
 
@@ -58,9 +58,9 @@ The derivative is made, not edited:
 - `k5/k5.mk` runs every recipe of the release with the derivative's name, design description, build folder (`build/k5/`) and outline (`make k5-place`, `make k5-signoff`, ...). The outline came from the floorplan's own rule on the first synthesis, with `OUTLINE` empty, and is held in `K5_OUTLINE`: die 2387.07 x 1591.38 um, 53.1% starting utilization (run k5-1). The die-area goal of the locked limits is to be set from that value, and until then `make k5-check-start` holds the floorplan to 53.0% within 0.5% and to 1.5:1.
 - `signoff/scatter_classifier_k5.toml` includes the locked limits of the derivative. Its planted faults are release 1.0's and 1.1's moved onto the derivative's copy by `k5/faults.sh`, and one of its own that zeroes the fifth kernel column.
 
-Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-15 has the sha256 @SHA10@ and release 1.1's @SHA11@, @SHACOMMENT@.
+Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-17 has the sha256 31965a45cf27... and release 1.1's e8cd916aed03..., both as in runs pd-11 and pd-13, and the derivative's cf7ddb30e5c5..., as in its first build (run k5-1).
 
-**Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14. It was signed off again in run pd-15.
+**Release 1.1.** The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag `v1.1` marks the commit that adds the records of its runs. It adds the read-only registers `MEDIAN_0` to `MEDIAN_7` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, `make clean` and `make signoff` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (`make signoff-release`, `make medians-signoff-release`) passed in run pd-14. It was signed off again in runs pd-15 and pd-17.
 
 Release 1.1 was made as a functional ECO on release 1.0's routed layout, which stays as it was signed off:
 
@@ -71,11 +71,11 @@ Release 1.1 was made as a functional ECO on release 1.0's routed layout, which s
 
 Release 1.0's final DEF in run pd-13 has the sha256 31965a45cf27..., as in run pd-11, so release 1.0 rebuilds as it was signed off. Release 1.1's final DEF (e8cd916aed03...) was the same in run pd-13 and in the working build before it.
 
-**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, tagged `v1.0`. It is still built and signed off by the same `make signoff` (runs pd-11, pd-13 and pd-15), and its release run passed in runs pd-12 and pd-14.
+**Release 1.0.** The design files of release 1.0 are those of commit df4f90a, tagged `v1.0`. It is still built and signed off by the same `make signoff` (runs pd-11, pd-13, pd-15 and pd-17), and its release run passed in runs pd-12 and pd-14.
 
-The test command that CI runs is `make test`. It runs sign-off's lock, design and bench on release 1.0, whose RTL and bench are locked, and lock, design, bench, mutants and coverage on release 1.1. CI (`.ci/run`) passed on a clean clone of 3ead2ef with an empty HOME in 6 minutes 14 seconds.
+The test command that CI runs is `make test`. It runs sign-off's lock, design and bench on release 1.0, whose RTL and bench are locked, and lock, design, bench, mutants and coverage on releases 1.1 and 1.2. CI (`.ci/run`) also takes release 1.0 and the derivative through placement with equivalence, the early sign-off and the floorplan checks. It passed on a clean clone of d86bdfe with an empty HOME in 9 minutes 46 seconds, on seven cores while a sign-off run used the other eight.
 
-Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, resets released on both sides of a clock edge, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, the scan-enable tree, clock trees, routing, the ECO stage, GDS, the hand-off views and their check, the integration notes, the band-median ECO of release 1.1 with its own sign-off, and a whole sign-off run of both releases that passed. Nothing is open in sign-off, so the project has no signoff/pending or tb/pending.
+Closed: the specification and model, the full RTL at `KERNEL_WIDTH` 4, the testbench with its twelve runs and the long run across the 4096-line wrap, resets released on both sides of a clock edge, mutants and coverage, constraints for both modes, synthesis, floorplan, power grid, scan stitching, placement, the scan-enable tree, clock trees, routing, the ECO stage, GDS, the hand-off views and their check, the integration notes, the band-median ECO of release 1.1 with its own sign-off, the `KERNEL_WIDTH` 5 derivative of release 1.2 from its RTL to its own sign-off, and a whole sign-off run of all three releases that passed. Nothing is open in sign-off, so the project has no signoff/pending or tb/pending.
 
 Open, or not checked:
 
@@ -111,10 +111,10 @@ make k5          # release 1.2: the derivative scatter_classifier_k5 to GDS and 
 make k5-source k5-test k5-signoff k5-signoff-release k5-ci-flow k5-check-start k5-test-long
 make k5-place k5-eq-final k5-scan-shift ... # any stage or check of the release, on the derivative
 make scan-shift x-check clock-tree scan-enable check-final eq-final check-views
-make signoff-release medians-signoff-release # the release bars, on the build that make signoff left
+make signoff-release medians-signoff-release k5-signoff-release # the release bars, on the build that make signoff left
 ```
 
-`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 61 minutes for both releases on eight threads in run pd-13, most of it in the kit's extra DRC rules.
+`make test` is the test command that CI runs. The project needs the `signoff` command, which is the sign-off of this project, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 108 minutes for all three releases on eight threads in run pd-17, most of it in the kit's extra DRC rules.
 
 ## Documents
 
