@@ -72,7 +72,13 @@ load_ff = 50
 figure = "bench_line_cycles"
 max = 528
 
-# Outline 1.5:1, its area fixed from 53% starting utilization after the first synthesis at width 5
+# Outline fixed from the first synthesis at width 5: 2387.07 x 1591.38 um (53.1% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3798000
+max = 3798800
+
+# Outline 1.5:1
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
