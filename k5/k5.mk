@@ -26,12 +26,12 @@ K5_TARGETS := synth floorplan place cts groute route eco gds views picture route
 k5-source: $(K5_SRC)/ready
 
 $(K5_BUILD)/source.sha: FORCE
-	@$(call stamp,$@,$(RELEASE_SOURCES) $(MEDIANS_PATCHES) $(K5_FAULT_SOURCES) k5/source.sh k5/faults.sh,)
+	@$(call stamp,$@,$(RELEASE_SOURCES) $(MEDIANS_PATCHES) $(K5_FAULT_SOURCES) k5/source.sh scripts/move_faults.sh,)
 
 # The sources, and the planted faults of releases 1.0 and 1.1 moved onto the copy with the derivative's own
 $(K5_SRC)/ready: $(K5_BUILD)/source.sha
 	k5/source.sh $(K5_SRC)
-	k5/faults.sh $(K5_SRC) $(K5_BUILD)/faults
+	scripts/move_faults.sh $(K5_SRC) $(K5_BUILD)/faults k5/faults
 	touch $@
 
 # Every stage and check of the release, on the derivative

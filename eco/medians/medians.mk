@@ -111,8 +111,8 @@ $(MEDIANS_VIEWS) &: $(MEDIANS_VIEWS_DIR)/views.sha
 
 # The cells of the release, its SRAMs and the ECO's cells, drawn from the final DEF, since OpenROAD can highlight
 # cells only in its window
-$(MEDIANS_PICTURE): $(MEDIANS_DEF) eco/medians/picture.py
-	PICTURE_DEF=$(MEDIANS_DEF) PICTURE=$@ PICTURE_WIDTH=640 $(PIN) $(PYTHON_EXE) eco/medians/picture.py
+$(MEDIANS_PICTURE): $(MEDIANS_DEF) scripts/marked_picture.py
+	PICTURE_DEF=$(MEDIANS_DEF) PICTURE=$@ PICTURE_WIDTH=640 PICTURE_MARK='^eco_medians_' $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
 
 # FUNCTION CHECKS
 medians-test: $(MEDIANS_SRC)/ready

@@ -6,7 +6,7 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_views = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
-prefix = "eco_medians_"
+marked = re.compile(os.environ["PICTURE_MARK"])
 
 # CELL SIZES
 sizes = {}
@@ -24,12 +24,11 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
 
 # LAYOUT
-# Cells of the release in grey, SRAMs in blue, and the ECO's cells in red, drawn 12 um wide so they show at
-# the picture's scale
+# Cells in grey, SRAMs in blue, and the marked cells in red, drawn 12 um wide so they show at the picture's scale
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "cell", "sram", "eco"], 1)}
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "cell", "sram", "marked"], 1)}
 top.shapes(layers["die"]).insert(db.DBox(*die))
 for name, master, x, y, orientation in placed:
     if master.startswith("sg13g2_fill") or master not in sizes:
@@ -39,8 +38,8 @@ for name, master, x, y, orientation in placed:
         width, height = height, width
     left = float(x) / units
     bottom = float(y) / units
-    kind = "eco" if name.startswith(prefix) else ("sram" if master.startswith("RM_") else "cell")
-    if kind == "eco":
+    kind = "marked" if marked.search(name) else ("sram" if master.startswith("RM_") else "cell")
+    if kind == "marked":
         center_x = left + width / 2
         center_y = bottom + height / 2
         top.shapes(layers[kind]).insert(db.DBox(center_x - 6, center_y - 6, center_x + 6, center_y + 6))
@@ -53,7 +52,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.show_layout(layout, False)
-for kind, colour, dither in [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0), ("eco", 0xe01010, 0)]:
+for kind, colour, dither in [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0), ("marked", 0xe01010, 0)]:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layers[kind] + 1}/0"
     properties.fill_color = colour
@@ -64,4 +63,4 @@ view.max_hier()
 view.zoom_fit()
 width = int(os.environ["PICTURE_WIDTH"])
 view.save_image(os.environ["PICTURE"], width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
-print(f"PICTURE {os.environ['PICTURE']}: {sum(1 for item in placed if item[0].startswith(prefix))} cells of the ECO marked")
+print(f"PICTURE {os.environ['PICTURE']}: {sum(1 for item in placed if marked.search(item[0]))} cells marked")

@@ -3,7 +3,8 @@ set -euo pipefail
 
 src=${1%/}
 out=$2
-fail() { echo "k5 faults: $*" >&2; exit 1; }
+own=$3
+fail() { echo "faults: $*" >&2; exit 1; }
 case $src in /*) fail "$src must be relative to the project's root" ;; esac
 test -d "$src/rtl" || fail "$src holds no sources"
 
@@ -46,8 +47,8 @@ for patch in tests/faults/*.patch eco/medians/faults/*.patch; do
   moved=$((moved + 1))
 done
 
-# DERIVATIVE'S OWN FAULTS
-for patch in k5/faults/*.patch; do
+# THE RELEASE'S OWN FAULTS
+for patch in "$own"/*.patch; do
   test -e "$patch" || continue
   name=$(basename "$patch")
   test ! -e "$out/$name" || fail "two faults named $name"
@@ -63,4 +64,4 @@ for patch in "$out"/*.patch; do
   patch -p$strip -d "$src" --dry-run --fuzz=0 -s < "$patch" > /dev/null || fail "$patch does not apply to $src"
   count=$((count + 1))
 done
-echo "k5 faults: $count patches in $out apply to $src; $moved moved from the releases, ${#adjusted[@]} of them to changed context${adjusted[*]:+ (${adjusted[*]})}"
+echo "faults: $count patches in $out apply to $src; $moved moved from the releases, ${#adjusted[@]} of them to changed context${adjusted[*]:+ (${adjusted[*]})}"
