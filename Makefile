@@ -8,6 +8,11 @@ CPUS ?= 0-7
 OUTLINE ?= 2364.39 1576.26
 KERNEL_WIDTH ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# A release whose floorplan or placement differs names its own script for the stage, and the files it reads.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_INPUTS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -40,6 +45,7 @@ ROUTED_PICTURE := runs/$(TOP)_routed.png
 include tools/tools.mk
 include eco/medians/medians.mk
 include k5/k5.mk
+include spares/spares.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
         scan-enable picture routed-picture pin-table ci-flow signoff block-signoff signoff-release clean FORCE
@@ -71,17 +77,17 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # FLOORPLAN
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl constraints/func.sdc,OUTLINE=$(OUTLINE))
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl constraints/func.sdc $(FLOORPLAN_INPUTS),OUTLINE=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
-	$(call layout,flow/floorplan.tcl,$(NETLIST),$(FLOW_DIR)/floorplan.log)
+	$(call layout,$(FLOORPLAN_SCRIPT),$(NETLIST),$(FLOW_DIR)/floorplan.log)
 
 # PLACEMENT
 $(FLOW_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(PLACE_SCRIPT) flow/scan.tcl constraints/func.sdc $(PLACE_INPUTS),)
 
 $(SPREAD_DB): $(FLOW_DIR)/place.sha
-	$(call layout,flow/place.tcl,$(FLOORPLAN_DB),$(FLOW_DIR)/place.log)
+	$(call layout,$(PLACE_SCRIPT),$(FLOORPLAN_DB),$(FLOW_DIR)/place.log)
 
 # SCAN ENABLE TREE
 $(FLOW_DIR)/scan_enable.sha: $(SPREAD_DB) FORCE
@@ -221,25 +227,29 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 
 # SIGN-OFF
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run: for release 1.0,
-# for release 1.1 (the ECO on its final layout) and for release 1.2 (the KERNEL_WIDTH 5 derivative, built from its
-# RTL). All of them run whatever the others give, and the target fails if any failed.
+# for release 1.1 (the ECO on its final layout), for release 1.2 (the KERNEL_WIDTH 5 derivative, built from its
+# RTL) and for release 1.3 (spare cells and the revision field, built from its RTL on release 1.0's pins). All of
+# them run whatever the others give, and the target fails if any failed.
 signoff:
 	status=0; \
 	$(MAKE) block-signoff || status=1; \
 	$(MAKE) medians-signoff || status=1; \
 	$(MAKE) k5-signoff || status=1; \
+	$(MAKE) spares-signoff || status=1; \
 	exit $$status
 
 # One block: the sign-off command and every own check on its final layout. Sign-off's planted faults call make
 # again from the project's root, so the variables that a derivative's recipes were given are taken off their
 # environment, or the faults' make would build into the derivative's folder twice over.
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u DESIGN -u SIGNOFF_CONFIG -u OUTLINE -u TB_DIR \
-  -u START_UTILIZATION -u PIN_TABLE
+  -u START_UTILIZATION -u PIN_TABLE -u FLOORPLAN_SCRIPT -u FLOORPLAN_INPUTS -u PLACE_SCRIPT -u PLACE_INPUTS -u PIN_DEF
 
+# SIGNOFF_FLAGS adds options to the sign-off run, such as --record after a change that moves its figures.
+SIGNOFF_FLAGS ?=
 block-signoff: $(FINAL_GDS) $(VIEWS)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF_ENV) $(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	$(SIGNOFF_ENV) $(PIN) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) eq-final || status=1; \
@@ -256,7 +266,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD)
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4
@@ -269,12 +279,13 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 and 1.2 run them all.
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.3 run them all.
 test:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test || status=1; \
 	$(MAKE) medians-test || status=1; \
 	$(MAKE) k5-test || status=1; \
+	$(MAKE) spares-test || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -321,10 +332,10 @@ BENCH := $(BENCH_DIR)/scatter_classifier_tb
 
 .PHONY: test-long test-widths
 
-$(BENCH): $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
+$(BENCH): $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv $(TB_DIR)/models/sram_model.v $(TB_DIR)/models/cells.v
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_DIR)/obj \
-	  --top-module scatter_classifier_tb $(RTL) tb/models/sram_model.v tb/models/cells.v $(TB_DIR)/scatter_classifier_tb.sv \
+	  --top-module scatter_classifier_tb $(RTL) $(TB_DIR)/models/sram_model.v $(TB_DIR)/models/cells.v $(TB_DIR)/scatter_classifier_tb.sv \
 	  -o $(abspath $(BENCH)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 test-long: $(BENCH)

@@ -1,0 +1,322 @@
+set prefix MAPPING
+source spares/spare_cells.tcl
+set change $::env(SPARES_CHANGE)
+set revision_gap 5.0
+set input_count {inv 1 nand2 2 nor2 2 xor2 2 a21oi 3 o21ai 3 mux2 3 nand4 4 nor4 4}
+
+# CELL NAMES
+# A change names cells as the RTL does. Synthesis adds a suffix to a register's name ($_DFF_P_ and the like),
+# so a name that matches no cell is also tried with that suffix.
+set suffixed [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Za-z0-9_]+$} [$inst getName] -> base]} {
+    dict lappend suffixed $base $inst
+  }
+}
+
+proc find_cell {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set inst [$::block findInst $escaped]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {[dict exists $::suffixed $escaped] && [llength [dict get $::suffixed $escaped]] == 1} {
+    return [dict get $::suffixed $escaped]
+  }
+  return ""
+}
+
+proc find_pin {reference} {
+  if {![regexp {^(.+)/([A-Za-z0-9_]+)$} $reference -> name pin]} {
+    return ""
+  }
+  set inst [find_cell $name]
+  if {$inst eq ""} {
+    return ""
+  }
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" ? "" : $iterm}]
+}
+
+# Every cell on a net, and on the nets that its buffers and pairs of inverters drive, since a metal change can tap
+# the wire anywhere. Repair puts inverter pairs into long nets, and the net between the two carries the complement,
+# so its own pins are not counted.
+proc signal_cells {net} {
+  set cells {}
+  set visited [dict create]
+  set queue [list $net 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue net true]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$true} {
+        lappend cells $inst
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set output [lindex [lmap other [$inst getITerms] { if {![$other isOutputSignal]} continue; set other }] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet] [expr {[string match sg13g2_inv* $master] ? !$true : $true}]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc nearest {place cells} {
+  set best 1e12
+  foreach cell $cells {
+    set best [expr {min($best, [distance $place [centre $cell]])}]
+  }
+  return $best
+}
+
+# FREE SPARES
+# A spare gate is free while its output is open.
+set free [dict create]
+foreach inst $spare_gates {
+  regexp {^spare_[a-z][0-9]+_([a-z0-9]+)_} [$inst getName] -> type
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict lappend free $type $inst
+  }
+}
+
+# A join is a label, its kind (gate or cells) and the gate's name or the cells that the spare may reach.
+proc join_gaps {place joins} {
+  lmap {label kind value} $joins {
+    if {$kind eq "gate"} {
+      distance $place [centre [dict get $::mapped $value]]
+    } else {
+      nearest $place $value
+    }
+  }
+}
+
+proc farthest {gaps} {
+  expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0.0}
+}
+
+# The free spares of a type with the distance to their farthest join, nearest first
+proc free_spares {type joins} {
+  set found {}
+  if {[dict exists $::free $type]} {
+    foreach spare [dict get $::free $type] {
+      lappend found [list [farthest [join_gaps [centre $spare] $joins]] $spare]
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# CHANGE
+# One line for each new gate, in order:
+#   gate NAME TYPE INPUT... [> CELL/PIN]
+# An input is a gate named on an earlier line or CELL/PIN, the net now on an existing pin. With "> CELL/PIN" the
+# gate's output takes that pin off its net. A line "tie USED OPPOSITE" moves the loads of a revision tie to the tie
+# of the other polarity beside it.
+if {![file exists $change]} {
+  fault "no change at $change"
+  finish
+}
+set mapped [dict create]
+set gate_type [dict create]
+set gate_joins [dict create]
+set order {}
+set mapped_count 0
+set largest {0.0 none}
+set number 0
+foreach line [split [read [open $change]] "\n"] {
+  incr number
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+  if {![llength $words]} {
+    continue
+  }
+  set where "$change line $number"
+
+  # REVISION TIE
+  if {[lindex $words 0] eq "tie"} {
+    if {[llength $words] != 3} {
+      fault "$where: a tie line names the used tie and its opposite"
+      continue
+    }
+    set used [find_cell [lindex $words 1]]
+    set opposite [find_cell [lindex $words 2]]
+    if {$used eq "" || $opposite eq ""} {
+      fault "$where: no cell [lindex $words [expr {$used eq "" ? 1 : 2}]]"
+      continue
+    }
+    set used_net [[$used findITerm [expr {[[$used getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+    set opposite_pin [expr {[[$opposite getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set opposite_net [[$opposite findITerm $opposite_pin] getNet]
+    set gap [distance [centre $used] [centre $opposite]]
+    if {[lsort [list [[$used getMaster] getName] [[$opposite getMaster] getName]]] ne {sg13g2_tiehi sg13g2_tielo}} {
+      fault "$where: [lindex $words 1] and [lindex $words 2] are not ties of opposite polarity"
+    } elseif {$used_net eq "NULL" || [llength [$used_net getITerms]] < 2} {
+      fault "$where: [lindex $words 1] drives nothing to move"
+    } elseif {$opposite_net ne "NULL" && [llength [$opposite_net getITerms]] > 1} {
+      fault "$where: [lindex $words 2] already drives a load"
+    } elseif {$gap > $revision_gap} {
+      fault [format "%s: %s is %.2f um from %s, more than %.1f um" $where [lindex $words 2] $gap [lindex $words 1] \
+        $revision_gap]
+    } else {
+      puts [format "MAPPING tie %s to %s (%s), %.2f um away, loads %d" [lindex $words 1] [lindex $words 2] \
+        [[$opposite getMaster] getName] $gap [expr {[llength [$used_net getITerms]] - 1}]]
+    }
+    continue
+  }
+
+  # GATE
+  set output ""
+  if {[lindex $words end-1] eq ">"} {
+    set output [lindex $words end]
+    set words [lrange $words 0 end-2]
+  }
+  lassign $words keyword gate type
+  set inputs [lrange $words 3 end]
+  if {$keyword ne "gate" || ![dict exists $input_count $type]} {
+    fault "$where: not a gate or tie line"
+    continue
+  }
+  if {[llength $inputs] != [dict get $input_count $type]} {
+    fault "$where: $gate ($type) takes [dict get $input_count $type] inputs, not [llength $inputs]"
+    continue
+  }
+  if {[dict exists $mapped $gate]} {
+    fault "$where: $gate is named twice"
+    continue
+  }
+  lappend order $gate
+  dict set mapped $gate ""
+
+  set joins {}
+  set readable 1
+  foreach input $inputs {
+    if {[dict exists $mapped $input]} {
+      if {[dict get $mapped $input] eq ""} {
+        if {$readable} {
+          puts "MAPPING $gate ($type) is not mapped, since $input has no spare"
+        }
+        set readable 0
+      }
+      lappend joins $input gate $input
+      continue
+    }
+    set iterm [find_pin $input]
+    if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
+      fault "$where: $input is neither an earlier gate nor a connected pin"
+      set readable 0
+      continue
+    }
+    lappend joins $input cells [signal_cells [$iterm getNet]]
+  }
+  if {$output ne ""} {
+    set iterm [find_pin $output]
+    if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
+      fault "$where: $output is not a connected pin"
+      set readable 0
+    } else {
+      lappend joins $output cells [list [$iterm getInst]]
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend joins "old driver [[$other getInst] getName]" cells [list [$other getInst]]
+        }
+      }
+    }
+  }
+  if {!$readable} {
+    continue
+  }
+
+  lassign [lindex [free_spares $type $joins] 0] far spare
+  if {$spare eq "" || $far > $reach} {
+    set closest [expr {$spare eq "" ? "none is free" : [format "the nearest free one, %s, is %.1f um away" \
+      [$spare getName] $far]}]
+    fault "gate $gate ($type) has no free spare of its type within $reach um of the cells it joins ($closest)"
+    continue
+  }
+  dict set mapped $gate $spare
+  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
+  dict set gate_type $gate $type
+  dict set gate_joins $gate $joins
+  incr mapped_count
+}
+
+# REFINEMENT
+# The first choice of each gate cannot see the gates that take its output, so each mapped gate in turn may move to
+# the free spare of its type that brings its farthest join or taker nearest, until no gate moves.
+proc links {gate place} {
+  set gaps [join_gaps $place [dict get $::gate_joins $gate]]
+  dict for {taker joins} $::gate_joins {
+    foreach {label kind value} $joins {
+      if {$kind eq "gate" && $value eq $gate} {
+        lappend gaps [distance $place [centre [dict get $::mapped $taker]]]
+      }
+    }
+  }
+  farthest $gaps
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+  set moves 0
+  foreach gate [dict keys $gate_joins] {
+    set type [dict get $gate_type $gate]
+    set current [dict get $mapped $gate]
+    set best [list [links $gate [centre $current]] $current]
+    foreach spare [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+      set cost [links $gate [centre $spare]]
+      if {$cost < [lindex $best 0] - 0.05} {
+        set best [list $cost $spare]
+      }
+    }
+    set spare [lindex $best 1]
+    if {$spare ne $current} {
+      dict set mapped $gate $spare
+      dict set free $type [concat [lsearch -all -inline -not -exact [dict get $free $type] $spare] [list $current]]
+      incr moves
+    }
+  }
+  if {!$moves} {
+    break
+  }
+}
+
+foreach gate [dict keys $gate_joins] {
+  set spare [dict get $mapped $gate]
+  set joins [dict get $gate_joins $gate]
+  set gaps [join_gaps [centre $spare] $joins]
+  set far [farthest $gaps]
+  if {$far > $reach} {
+    fault [format "gate %s (%s) is %.1f um from a cell it joins once its takers were placed" $gate \
+      [dict get $gate_type $gate] $far]
+  }
+  if {$far > [lindex $largest 0]} {
+    set largest [list $far $gate]
+  }
+  set report [lmap {label kind value} $joins gap $gaps { format "%s %.1f" $label $gap }]
+  puts [format "MAPPING %s (%s) on %s, largest %.1f um: %s" $gate [dict get $gate_type $gate] [$spare getName] $far \
+    [join $report ", "]]
+}
+
+# SUMMARY
+puts "FIGURE spare_mapping_gates $mapped_count"
+puts "FIGURE spare_mapping_unmapped [expr {[llength $order] - $mapped_count}]"
+puts [format "FIGURE spare_mapping_largest_um %.1f" [lindex $largest 0]]
+puts "FIGURE spare_mapping_largest_gate [lindex $largest 1]"
+if {![llength $order]} {
+  fault "$change lists no gate"
+}
+
+finish
