@@ -146,3 +146,37 @@ The plan of the ``KERNEL_WIDTH`` 5 derivative was reviewed by reading it with th
      - medium
      - The first floorplan runs with ``OUTLINE`` empty, and its result is kept in the derivative's own variable (``K5_OUTLINE``). The die-area goal is to get both a minimum and a maximum.
      - ``make k5-check-start``, which reads the floorplan's starting utilization at 53.0% within 0.5% and the 1.5:1 aspect, in ``make signoff`` and CI. The sign-off goals with both bounds.
+
+Review of release 1.3
+---------------------
+
+The plan of the base-layer revision with spare cells was reviewed by reading it with the requirements, the released project and the sign-off command's rules on spares and frozen layouts. The plan was fixed for each finding before the release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The planned release 1.4 change (``STATUS`` bit 3 from a 32-input OR of ``DROPPED_BEATS``: eight NOR4, two NAND4, a NOR2 and an inverter, and a read multiplexer term with its word decode) does not fit. With one NOR4 a cluster, about two clusters lie within 150 um of the read data register, so the eighth NOR4 is 225 to 320 um away.
+     - high
+     - The clusters beside the read data register hold the mix of that change half as much again: at least twelve NOR4, four NAND4 and the two-input gates of the read term within 150 um of the register. One of them sits halfway to the read address registers, where the word decode starts.
+     - The mapping check (``make spares-check-mapping``) maps the release 1.4 change onto free spares on the placed and final layouts, and fails on ``spares/changes/too_many_nor4.txt``, a change that asks for more NOR4 than the region holds (fault ``too_many_nor4``). Its report is in the run record.
+   * - Clusters only in the east region and the four SRAM channels leave the west strip and the gap between the SRAM columns more than 150 um from any cluster between y 663 and 890 um (263.5 um at the centre line). That band holds about 43% of the west pin registers, the skid buffer beside them and ``beat_held``.
+     - medium
+     - Clusters also go in the west strip and the gap, over the whole height. The spare script reports the farthest register, and the reach check holds every register to 150 um.
+     - The reach check (``make spares-check-reach``) on the placed and final layouts, and fault ``no_west_gap_clusters``, which takes the west and gap clusters out of the final DEF.
+   * - Two ties a cluster cannot hold its tied inputs. One cell of each listed type and the flop's D give about 25 tied inputs a cluster, so sign-off's fanout check would find about 200 ties over the library's limit of 8, or repair would give each pin its own tie (about 2,300 ties, 16,700 um2). Adjacent NAND4 and NOR4 inputs on one tie net repeat the rings of wire that the router could not open in release 1.0.
+     - medium
+     - One tie for each eight tied pins, the pins of a cluster dealt to its ties in turn so that neighbouring pins of one gate never share a tie, and a budget of about 18,500 um2.
+     - Sign-off's ``electrical`` (fanout) and ``drc`` checks with the spares in, and the tie check (``make spares-check-ties``) with faults ``spare_input_on_supply`` and ``joined_tie_nets``. The spare counts and area are in the README and the physical notes.
+   * - Every spare flop is in the core domain, also around the AXI register block. A metal fix that adds a settings bit there would use a ``clk`` flop on the core reset, which a core reset alone clears and an AXI reset alone keeps, against the interface's reset rules. Rewired to ``axi_clk``, it would stay in the ``clk`` part of its chain with no lockup latch.
+     - medium
+     - Each spare flop takes the clock and the synchronized reset of the domain that most registers within 150 um of its cluster belong to. The clusters beside the read data register are ``axi_clk`` ones. The scan stitching takes the spare flops with the others, so each lies in its own clock's part of a chain.
+     - The scan chain list (each chain's part by clock, 8 chains flushed by the scan-shift check on the routed netlist), and the reach check's count of ``axi_clk`` spare flops within 150 um of the read data register.
+   * - The floorplan drops every tie net that feeds nothing, with its tie, after the SRAM ties are shared out, so an unused tie kept beside a ``METAL_REV`` bit would be gone before placement.
+     - low
+     - The spare script creates the opposite tie of each ``METAL_REV`` bit after global placement, fixed and abutting the used tie.
+     - The spare script's and the tie check's revision report on the final layout (both polarities of each bit, 1.92 um apart), run ``axi`` reading ``INFO`` as ``KERNEL_WIDTH`` with ``METAL_REV`` 0, and fault ``revision_wrong_tie``, which drives bit 2 from a tie-high cell and is caught by run ``axi``.

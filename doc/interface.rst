@@ -202,9 +202,9 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
    * - 0x00
      - ``INFO``
      - RO
-     - 3:0
-     - ``KERNEL_WIDTH``
-     - Kernel width of this build
+     - 7:0
+     - ``METAL_REV``, ``KERNEL_WIDTH``
+     - Bits 7:4: ``METAL_REV``, the metal revision, 0 in release 1.3 and in every earlier release. Bits 3:0: kernel width of this build.
    * - 0x04
      - ``STATUS``
      - RO
@@ -318,6 +318,44 @@ Settings and frames
 ~~~~~~~~~~~~~~~~~~~
 
 A frame runs with the settings that stand just after the ``clk`` edge that accepts its first beat, so a write whose response has been received before that beat is presented applies to the frame. A write takes effect at the edge that performs it, where ``s_axi_bvalid`` rises. Settings are copied into a frame snapshot at the edge after that acceptance, and into a second snapshot when the beat beginning the frame's line 7 is accepted. Each unit loads its working copy from the second snapshot when the frame's first image line reaches it, which is after every line of the previous frame has left it. The background block length is the exception: a block takes ``BLOCK_LINES`` from the frame that holds the block's first binned line, and keeps it to its end.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells and a revision field, so that a later fix can be made in the metal and via layers alone. Each bit of ``METAL_REV`` is driven by a tie cell, with a tie cell of the other polarity placed beside it, so a metal change can set the field to any value from 0 to 15. A metal revision changes what the chip sees only as follows.
+
+- ``INFO`` bits 7:4 read the revision's ``METAL_REV``.
+- It may add a small function in bits that read 0 before, such as a status bit or a settings bit of a mapped register. The spare cells limit it to gates on existing signals and a few flip-flops in either clock domain, each on its own domain's reset. Every addition is described here with the revision that brings it.
+
+Otherwise the register map keeps its addresses, fields and responses, and the pins, their places, the outline and the ports and budgets of the timing views stay the same. A metal revision adds no port, SRAM or clock.
+
+Release 1.4 is planned as the first metal revision. It sets ``METAL_REV`` to 1 and adds ``STATUS`` bit 3, which reads 1 when ``DROPPED_BEATS`` is not 0.
+
+.. list-table:: ``INFO`` by release
+   :header-rows: 1
+
+   * - Release
+     - ``METAL_REV``
+     - ``KERNEL_WIDTH``
+     - ``INFO``
+   * - 1.0, 1.1
+     - 0
+     - 4
+     - 0x04
+   * - 1.2 (``scatter_classifier_k5``)
+     - 0
+     - 5
+     - 0x05
+   * - 1.3
+     - 0
+     - 4
+     - 0x04
+   * - 1.4, planned
+     - 1
+     - 4
+     - 0x14
+
+Release 1.3 has release 1.1's function and reads as release 1.1 does, so software that needs to tell the two apart cannot use ``INFO``.
 
 Scan (south)
 ------------

@@ -328,6 +328,11 @@ ECO                    ``flow/eco.tcl``                ``scatter_classifier.eco.
 
 Each stage writes its database and a DEF, and make starts again from the first stage whose inputs changed.
 
+Release 1.0's routed layout, drawn by ``flow/picture.tcl`` from its final DEF, which has stayed the same since run pd-11:
+
+.. image:: ../runs/scatter_classifier_routed.png
+   :width: 640
+
 GDS and views
 -------------
 
@@ -451,6 +456,15 @@ No cell of the release is moved, resized or removed, which the ``frozen`` and ``
 configuration hold. In run pd-13, 335 nets of the release had wires that the router redrew, which is recorded
 without a bound.
 
+The picture is drawn from release 1.1's final DEF (run pd-13) by ``scripts/marked_picture.py``: the SRAMs in
+blue, release 1.0's cells in grey and the 161 cells that the ECO added in red, drawn larger than they are. The
+read path runs from the median registers, in the channel below the second column's middle SRAMs, to the register
+block at the north of the east region, and most of its hold cells sit at the sensor pin registers on the west
+edge.
+
+.. image:: ../runs/scatter_classifier_medians.png
+   :width: 640
+
 Release 1.2: the KERNEL_WIDTH 5 derivative
 ------------------------------------------
 
@@ -510,3 +524,110 @@ IR drop                               0.15%           0.13%
 The worst setup path of the derivative is in the segmenter (``current_primary[2]`` to ``u_table.read_target[12]``)
 and the worst hold at the fast corner is on ``scan_in[5]``. The whole flow from synthesis to the views takes about
 two minutes on eight threads.
+
+Release 1.3: spare cells and the revision field
+-----------------------------------------------
+
+Release 1.3 is a base-layer revision of ``scatter_classifier``: release 1.1's function at ``KERNEL_WIDTH`` 4,
+built from its RTL, with the ``METAL_REV`` field in ``INFO`` and spare cells in the layout, so that a later fix
+can be made in metal and via layers alone. It keeps release 1.0's die, core, rows, SRAM places and pin places, so
+the chip top takes it in place of releases 1.0 and 1.1 with no change. ``spares/source.sh`` makes its sources
+under ``build/spares/src/``, and ``spares/spares.mk`` runs each recipe of the release with its design description
+and build folder (``make spares-place``, ``make spares-signoff`` and so on).
+
+Two stages have scripts of their own, and each runs release 1.0's script unchanged with one step added:
+
+- ``spares/floorplan.tcl`` runs release 1.0's floorplan and then moves every pin to its shape in release 1.0's
+  final DEF. It fails on a pin that the DEF lacks or that it cannot read. The pin placer is not trusted to repeat
+  release 1.0's order, which it did not at width 5.
+- ``spares/place.tcl`` runs release 1.0's placement with ``spares/spares.tcl`` hooked to the end of global
+  placement, ahead of the scan stitching, so that the chains take in the spare flops.
+
+The outline and every SRAM place are release 1.0's, since they follow from the same ``OUTLINE``. Synthesis gave
+614,412 um2 of cells, 6,056 um2 more than release 1.0, for the median read path and the four revision ties, and the
+floorplan reads 53.1% starting utilization.
+
+Spare cells
+~~~~~~~~~~~
+
+``spares/spares.tcl`` finds the SRAMs, the registers with their clock domains and resets, the scan-enable net and
+the read data register by query, and works in four steps.
+
+- The regions that hold rows beside registers are cut into tiles whose corners lie within 140 um of the tile's
+  centre, which leaves 10 um of the 150 um reach for the cluster's own size. A tile with no register within 150 um
+  of its centre gets no cluster.
+- Each cluster holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a NAND4, a NOR4 and
+  one scan flop, in rows of at most 30 um, so that a cluster fits the 50 um west strip. Tiles with over half
+  again the mean count of placed cells get one more NAND2, NOR2, AOI21 and OAI21.
+- Three clusters beside the read data register hold the planned release 1.4 change half as much again: four NOR4,
+  two NAND4, two NAND2, two NOR2, two inverters, an AOI21 and an OAI21 each. Two sit at the register's centroid
+  and one halfway to the read address registers, where the word decode starts.
+- The inputs of each cluster are dealt in turn to ties of its own, one tie for each eight pins, so that
+  neighbouring pins of one gate never share a tie. The spare flop's D is tied low, its clock and reset are those
+  of the domain that most registers within 150 um belong to, and its scan enable joins the scan-enable net.
+
+Every spare cell is fixed, and the gates, ties and tie nets are kept from repair. The flops are not, since the
+tree builder must balance them as sinks. Each ``METAL_REV`` tie is fixed where global placement put it, with a
+tie of the other polarity abutting it.
+
+========================================  ===================================================
+Item (run spares-2)                       Value
+========================================  ===================================================
+Clusters                                  68: east 31, channels 24, west strip 5, gap 5, read register 3
+Spare cells                               1,238: 136 INV, 150 NAND2, 150 NOR2, 82 AOI21, 82 OAI21,
+                                          65 MUX2, 65 XOR2, 71 NAND4, 77 NOR4, 68 scan flops, 292 ties
+Area                                      14,577 um2, 0.40 points of the core
+Spare flops                               64 on ``clk``, 4 on ``axi_clk``
+Farthest register from a cluster          140.0 um (final), 140.2 um (placed), limit 150 um
+Within 150 um of the read data register   15 NOR4, 9 NAND4, 14 NAND2, 14 NOR2, 12 INV
+``METAL_REV`` ties                        each bit's tie-low with a tie-high 1.92 um away
+Utilization of the routed block           55.5% (40,927 cells, 817,500 um2)
+========================================  ===================================================
+
+The spares came to 14,577 um2 against the 18,500 um2 planned, because the reach rule gave 68 clusters where the
+plan counted about 100. The chains hold 1,000 and 1,001 flops, the spare flops included, and the scan-enable tree
+1,152 buffers.
+
+Three own checks judge the placed and the final layout (``make spares-checks-placed``, ``make
+spares-checks-final``), each seen to fail on a damaged copy:
+
+- the reach check holds every register to 150 um from the centre of its nearest cluster
+- the tie check holds every spare input and the flops' D to a tie of the cluster, never a rail, with at most 8
+  pins a tie and neighbouring pins on different ties, spare outputs open, and both ties of each revision bit
+- the mapping check maps a listed change onto the nearest free spares, and fails when a gate has no free spare of
+  its type within 150 um of the cells it joins
+
+The release 1.4 change (``spares/changes/status_dropped_beats.txt``: ``STATUS`` bit 3 from a zero test of
+``DROPPED_BEATS``, its word decode and read term, and ``METAL_REV`` 1) maps its 18 gates on both layouts, at most
+139.5 um from a cell they join (``status_3_low``, the NAND4 of the read term). Eight of its nine NOR4 go to the
+read register's clusters and the ninth to ``spare_e25``. The path that the change lengthens, from the ``DROPPED_BEATS``
+counter to the read data register, has +5.757 ns of setup slack at the slow corner and +0.111 ns of hold slack at
+the fast corner on the final layout (``make spares-read-path``).
+
+Layout
+~~~~~~
+
+Global routing ended with no overflow, the tightest gcell at 92% at the mouth of the west column's lower channel,
+as in release 1.0, and detailed routing with no marker.
+
+.. image:: ../runs/scatter_classifier_spares_routed.png
+   :width: 640
+
+====================================  ==============  ==============
+Figure (run spares-2, sign-off)       Release 1.1     Release 1.3
+====================================  ==============  ==============
+Setup WNS, slow corner                +0.770 ns       +0.654 ns
+Hold WNS, fast corner                 +0.027 ns       +0.024 ns
+Clock insertion, slow and fast        1.930, 0.830    1.860, 0.780 ns
+Clock skew, slow and fast (own)       0.190, 0.100    0.190, 0.090 ns
+SRAM clock pin ahead, worst           none            0.035 ns
+Scan chains                           991 to 992      1,000 to 1,001
+Scan-enable tree                      1,144 buffers   1,153 buffers, 6 deep
+Power, slow corner                    68.2 mW         68.8 mW
+IR drop                               0.15%           0.17%
+====================================  ==============  ==============
+
+The worst setup path of release 1.3 is in the filter's adder tree (``g_level[8].g_cut.held[40]`` to ``sum[23]``),
+where release 1.1 kept its release 1.0 layout with an SRAM read path worst, and the worst hold is at the fast corner
+in shift mode, from ``axi_rst_n`` into its synchronizer's first stage. The 68 spare flops add 68 clock sinks to 7,935, and the tree's skew and
+insertion stay as in release 1.1.

@@ -120,6 +120,11 @@ Settings
 
 The settings registers are in the ``axi_clk`` domain. The core reads them at two copy points (*Interface of scatter_classifier*, Settings and frames), both on ``clk`` edges that are also ``axi_clk`` edges or between them, as synchronous paths of one ``clk`` period. The filter loads its coefficients and shift when the first image line of a frame becomes the centre row of the filter's multipliers. The segmenter loads its threshold, and the size estimator its K, I0 and class limits, when the first image line of a frame reaches the segmenter. At that point the last blob of the previous frame has been retired at least six lines earlier.
 
+Revision field
+--------------
+
+From release 1.3 ``INFO`` reads ``METAL_REV`` in bits 7:4 and ``KERNEL_WIDTH`` in bits 3:0 (*Interface of scatter_classifier*, section Metal revisions). ``METAL_REV`` is read-only and 0 in release 1.3. The register block takes each of its bits from a ``revision_tie`` instance of its own (``g_revision[i].u_bit``), which holds one tie cell of the kit, tie-low for 0 and tie-high for 1, as the localparam ``METAL_REV`` of ``axi_registers`` selects. The four cells must be kept through synthesis and placement, and a tie of the other polarity is placed beside each after global placement, so a metal change alone can move any bit. A constant in the RTL would be folded into the read multiplexer and leave nothing to rewire.
+
 Units
 -----
 
@@ -181,7 +186,7 @@ Every unit from the input stage to the segmenter passes one beat per ``advance``
    * - ``u_registers``
      - ``axi_registers``
      - ``axi_clk``
-     - AXI4-Lite slave, settings registers, reads of status and counters, and from release 1.1 of the band medians.
+     - AXI4-Lite slave, settings registers, reads of status and counters, from release 1.1 of the band medians, and from release 1.3 the revision field.
 
 Labels between filter and segmenter. With the output beat of column c of segmenter line L, the filter gives ``label_up`` (the label that the segmenter wrote for column c of line L - 1) and ``label_up_right`` (the same for column c + 1, or 0 when c is 511). The segmenter returns the label of column c of line L on ``label_write`` at the ``advance`` edge at which it takes column c + ``LABEL_DELAY`` from the filter (columns counted on across line ends), and the filter writes it into the ``line0`` word of column c. A label is 8 bits: bit 5 valid, bit 4 set for a run name, bits 3:0 the entry or name, bits 7:6 zero. Labels of lines that are not image lines are 0.
 

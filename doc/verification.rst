@@ -733,7 +733,7 @@ Release 1.2, ``scatter_classifier_k5``, is release 1.1's design at ``KERNEL_WIDT
 Planted faults
 ~~~~~~~~~~~~~~
 
-The source step calls k5/faults.sh after k5/source.sh. It moves release 1.0's patches from tests/faults/ and release 1.1's ``band_swap`` onto the copy, and writes them to build/k5/faults/. Each patch is applied to a scratch copy of the sources and written out again as a diff, so it carries the copy's paths, context and line numbers. ``short_record_queue`` needed fuzz, because release 1.1 added lines to sc_pkg.sv after its change. The script requires the changed lines of every patch to be those of its release. Every patch, including the derivative's own from k5/faults/, must then apply to the copy in a dry run without fuzz, or the source step fails. We saw it fail on a copy of the sources with another ``QUEUE_DEPTH`` line and on a patch of the derivative whose context did not match.
+The source step calls scripts/move_faults.sh after k5/source.sh (release 1.3 uses it too). It moves release 1.0's patches from tests/faults/ and release 1.1's ``band_swap`` onto the copy, and writes them to build/k5/faults/. Each patch is applied to a scratch copy of the sources and written out again as a diff, so it carries the copy's paths, context and line numbers. ``short_record_queue`` needed fuzz, because release 1.1 added lines to sc_pkg.sv after its change. The script requires the changed lines of every patch to be those of its release. Every patch, including the derivative's own from k5/faults/, must then apply to the copy in a dry run without fuzz, or the source step fails. We saw it fail on a copy of the sources with another ``QUEUE_DEPTH`` line and on a patch of the derivative whose context did not match.
 
 The own-check fault scripts in tests/faults/ take the damaged file and, where they need one, the instance as optional arguments. Without arguments they damage release 1.0's files exactly as before, which we confirmed byte for byte on copies of those files. Every instance, pin and library name that they use was found in the derivative's files as well.
 
@@ -863,3 +863,98 @@ What is not tested
 - A proof that the damaged netlist of ``or_for_and`` differs. The equivalence check fails on it, but with an undecided verdict.
 - The derivative's bench in the four-state simulator. Sign-off runs it in Verilator, and its ``gatesim`` check runs every run on the synthesized and routed netlists (24 of 24 in runs k5-1 and k5-2). Of the faults only ``clear_on_advance`` is judged by gate simulation.
 - Release 1.0's own checks on its files with the rewritten fault scripts. The damage was compared byte for byte instead.
+
+Release 1.3: spare cells and the revision field
+-----------------------------------------------
+
+Release 1.3 is release 1.1's function at ``KERNEL_WIDTH`` 4, built again from its RTL with spare cells and the revision field. ``make spares-source`` builds its sources in build/spares/src/ from release 1.0's rtl/, model/ and tb/ with release 1.1's patches and then the patches of spares/ in name order (model.patch, revision.patch, tb.patch), and writes the cases there with the patched model. The planted faults of releases 1.0 and 1.1 are moved onto the copy as for release 1.2, and the release's own are taken from spares/faults/. ``make spares-test`` runs sign-off's lock, design, bench, mutants and coverage on the copy, with release 1.1's twelve runs.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``INFO`` must read ``KERNEL_WIDTH`` in bits 3:0 and ``METAL_REV`` in bits 7:4 (*Interface of scatter_classifier*, section Metal revisions). We check it in three places.
+
+- The model names the field as the constant ``METAL_REV``, 0 in this release, and reads ``INFO`` as ``METAL_REV`` x 16 + ``KERNEL_WIDTH``. Its new test reads ``INFO`` at widths 4, 5 and 6, sees a write refused with SLVERR, and reads 0x14 with ``METAL_REV`` set to 1. All 26 tests pass. The test failed on copies of the model with ``METAL_REV`` 1 and with the field left out of the read.
+- The testbench holds every ``R`` and ``N`` read of ``INFO`` to its own ``KERNEL_WIDTH`` 4 and ``METAL_REV`` 0, before the comparison with the model, and fails with a message of its own. Run ``axi`` reads ``INFO`` three times (at reset, after a refused write, and at address 0x02), and fails if it reads it at no point. We saw that check fail on a copy of the case with its ``INFO`` reads taken out. ``kernel_w4`` reads ``INFO`` once.
+- The planted fault below drives one bit from the wrong tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - What it plants
+     - Caught by
+   * - ``revision_wrong_tie``
+     - ``METAL_REV`` bit 2 is driven by a tie-high cell in build/spares/src/rtl/axi_registers.sv.
+     - ``axi``: the first read of ``INFO`` returns 0x44 for 0x04.
+
+With the fault applied to a copy of the sources, ``signoff run signoff/scatter_classifier_spares.toml --only bench`` failed both ``axi`` runs and ``kernel_w4`` at their first ``INFO`` read::
+
+   INFO reads 00000044 rresp 0, but METAL_REV 0 in bits 7:4 and KERNEL_WIDTH 4 in bits 3:0 give 00000004 rresp 0
+
+The other nine runs passed, and all twelve passed on the clean copy. Sign-off's faults check, run on this fault alone, passed it in 48 s.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``make spares-test`` on commit 44495f0 passed in about 260 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3
+     - Release 1.1
+   * - bench
+     - 12 of 12 runs, ``bench_line_cycles`` 528
+     - 12 of 12 runs, 528
+   * - coverage
+     - 99.637% of lines (1,098 of 1,102), 99.434% of branches (527 of 530)
+     - 99.6%, 99.4%
+   * - mutants
+     - 28 of 30 over all modules, 19 of 20 in control logic
+     - 28 of 30, 19 of 20
+
+The points not covered and the three survivors are those of release 1.1. The tie-high arm of ``revision_tie`` is switched off by ``METAL_REV`` 0 and is not counted, so no exclusion is needed. With ``--seed 2`` and ``--seed 3`` the mutant check caught 25 of 30 over all modules and 17 of 20 in control logic, with the survivors that release 1.1 leaves at those seeds. No mutant of the revision field was drawn at any of the three seeds.
+
+Spare cell checks
+~~~~~~~~~~~~~~~~~
+
+Three checks of our own read the placed and the final layout (``make spares-checks-placed``,
+``make spares-checks-final``, the latter in ``make signoff``). Each fails on a damaged copy, planted by sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Rule
+     - Fault and its failing line
+   * - reach
+     - every register within 150 um of the centre of a spare cluster
+     - ``no_west_gap_clusters``: the west strip and gap clusters taken out of the final DEF, ``REACH FAIL 325 registers, the farthest 396.5 um from a spare cluster``
+   * - ties
+     - each spare input and flop D on a tie of its own cluster, never a supply, at most 8 pins a tie, neighbouring pins on different ties, outputs open, both ties of each ``METAL_REV`` bit within 5 um
+     - ``spare_input_on_supply``: ``TIES FAIL spare_e1_nand2_0/A is on the supply net VSS``; ``joined_tie_nets``: ``TIES FAIL spare_e1_tie_0 drives 16 pins, more than 8``
+   * - mapping
+     - each gate of a listed change on a free spare of its type within 150 um of every cell it joins
+     - ``too_many_nor4``: a zero test of four counters, ``MAPPING FAIL gate lines_zero_0 (nor4) has no free spare of its type within 150.0 um``
+
+The mapping check takes a new gate's existing inputs as the register's output net followed through buffers and
+the inverter pairs that repair adds, since a metal change can tap that wire anywhere. It maps the gates in the
+order listed onto the spare that brings its farthest join nearest, and then lets each gate move to the free spare
+that brings its farthest input or taker nearest, until none moves. On the release 1.4 change this brought the
+largest distance from 148.7 to 139.5 um on the final layout of run spares-2.
+
+In run spares-2 sign-off caught all 31 planted faults: release 1.0's 25, release 1.1's band swap,
+``revision_wrong_tie`` and the four above. Each fault names the cases or the layout files that it needs, since
+``make signoff`` reaches this release with over 3 GB in the project, and sign-off's copies then leave out large
+built files (run spares-1).
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- A ``METAL_REV`` other than 0 in the RTL. The testbench cannot override the design's parameters. The model test covers the field's place, and the fault shows a tie-high bit reading as 1.
+- The revision ties on the synthesized and routed netlists, and the opposite tie beside each bit, which exists only in the layout. The tie check sees both ties of each bit on the final layout, and the routed-netlist equivalence check proves the used ties.
+- A spare gate in simulation, and the release 1.4 change itself. The mapping check measures straight lines to the nearest pin, not routed wire, and a greedy failure would not prove that a change cannot fit.

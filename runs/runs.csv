@@ -25,3 +25,7 @@ k5-2,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"the derivative with its 27 plante
 pd-15,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"three releases from a clean build: 1.0 and 1.1 SIGNOFF PASS with unchanged DEFs; the derivative failed faults (9 of 27 built into build/k5/k5 with make variables inherited from the derivative recipe), every own check passed"
 pd-16,release,+0.781,0,+0.044,0,0,841239,55.1,"release run of the derivative on pd-15's build with d86bdfe's Makefile: SIGNOFF PASS, 27 of 27 faults caught under make"
 pd-17,sign-off,+0.781,0,+0.044,0,0,841239,55.1,"three releases from a clean build of d86bdfe: SIGNOFF PASS for 1.0, 1.1 and the derivative (27 of 27 faults), every own check passed on each, all three final DEFs unchanged; 108 minutes"
+spares-1,sign-off,+0.770,0,+0.054,0,0,-,-,"release 1.3 from its RTL with 68 spare clusters on release 1.0's pins: frozen and every other check passed but faults (7 of 27: copies of a project over 3 GB lacked the cases and databases) and record (no row yet)"
+spares-2,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 with a read-term cluster halfway to the read address registers, each fault naming the files it needs: SIGNOFF PASS with 31 of 31 faults, every own check and the spare checks passed, figures recorded in runs/signoff.csv"
+spares-3,release,+0.654,0,+0.024,0,0,817500,55.5,"release run of release 1.3 on the build of spares-2: SIGNOFF PASS, 31 of 31 faults, record 17 of 17"
+pd-18,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of 87c12c3: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 15 min"

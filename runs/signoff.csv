@@ -29,6 +29,21 @@ scatter_classifier-medians,setup_slack_ns,0.770426
 scatter_classifier-medians,synth_cells,33025
 scatter_classifier-medians,timed_endpoints,36200
 scatter_classifier-medians,wire_length_um,2.31869e+06
+scatter_classifier-spares,bench_line_cycles,528
+scatter_classifier-spares,cell_area_um2,817500
+scatter_classifier-spares,core_area_um2,3.64134e+06
+scatter_classifier-spares,die_area_um2,3.72689e+06
+scatter_classifier-spares,die_aspect_ratio,1.5
+scatter_classifier-spares,excepted_endpoints,8
+scatter_classifier-spares,exceptions,8
+scatter_classifier-spares,hold_slack_ns,0.023675
+scatter_classifier-spares,max_delays_ns,4.25
+scatter_classifier-spares,period_ns,8.51
+scatter_classifier-spares,power_mw,68.7633
+scatter_classifier-spares,setup_slack_ns,0.653586
+scatter_classifier-spares,synth_cells,33143
+scatter_classifier-spares,timed_endpoints,36472
+scatter_classifier-spares,wire_length_um,2.38236e+06
 scatter_classifier_k5,bench_line_cycles,528
 scatter_classifier_k5,cell_area_um2,841239
 scatter_classifier_k5,core_area_um2,3.71292e+06

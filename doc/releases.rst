@@ -1,0 +1,87 @@
+Release notes
+=============
+
+The block is released as four configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 18 10
+
+   * - Release
+     - Content
+     - Design commit
+     - Runs
+     - Tag
+   * - 1.3
+     - ``scatter_classifier`` with spare cells and the ``METAL_REV`` field, release 1.1's function, built from its RTL on release 1.0's outline and pins
+     - 6f8ee34
+     - spares-1, spares-2, spares-3, pd-18
+     - ``v1.3``
+   * - 1.2
+     - ``scatter_classifier_k5``, release 1.1's function at ``KERNEL_WIDTH`` 5, built from its RTL with its own outline
+     - d86bdfe
+     - k5-1, k5-2, pd-15, pd-16, pd-17, pd-18
+     - ``v1.2``
+   * - 1.1
+     - band-median registers, a functional ECO on release 1.0's final layout
+     - 3ead2ef
+     - medians-1, medians-2, pd-13, pd-14, pd-18
+     - ``v1.1``
+   * - 1.0
+     - the block at ``KERNEL_WIDTH`` 4
+     - df4f90a
+     - pd-1 to pd-12, pd-18
+     - ``v1.0``
+
+Release 1.3
+-----------
+
+Release 1.3 is the next base-layer revision of ``scatter_classifier``: release 1.1's function at ``KERNEL_WIDTH`` 4, built from its RTL through the whole flow, with spare cells designed into the layout and the metal-programmable ``METAL_REV`` field in ``INFO`` bits 7:4, 0 in this release. It keeps release 1.0's die, rows, SRAM places and pin places, read from release 1.0's final DEF, so the chip top takes it in place of releases 1.0 and 1.1 with no change. Its first use is planned as release 1.4, a metal-only fix that sets ``METAL_REV`` to 1 and adds ``STATUS`` bit 3 (``DROPPED_BEATS`` not 0). The design files of release 1.3 are those of commit 6f8ee34, and the annotated tag ``v1.3`` marks the commit that adds the records of its runs. Runs spares-1 to spares-3 and pd-18 were made on an earlier machine, from commits that were lost with it before they landed, and the same files were committed again as 6f8ee34. On a clean checkout with an empty build folder, ``make clean`` and ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3 in run pd-18 (2 hours 15 minutes), every own check passed on each, and the final DEFs of releases 1.0 to 1.2 were unchanged. The release run of release 1.3 (``make spares-signoff-release``) passed in run spares-3.
+
+The release is made, not edited:
+
+- ``spares/source.sh`` makes its sources under ``build/spares/src/`` from release 1.0's ``rtl/``, ``model/`` and ``tb/`` with release 1.1's patches and the release's own: the revision field in the RTL (``revision_tie``, one tie cell a bit), the model and the testbench. The planted faults of releases 1.0 and 1.1 are moved onto the copy by ``scripts/move_faults.sh``.
+- ``spares/spares.mk`` runs every recipe of the release with its design description and build folder. Its floorplan and placement scripts run release 1.0's and add one step each: the pins moved to their places in release 1.0's final DEF, and the spare cells put in after global placement by ``spares/spares.tcl`` (*Physical design*, section Release 1.3).
+- ``signoff/scatter_classifier_spares.toml`` includes the block's locked limits unchanged. Its ``[frozen]`` table holds ports, pins, pin order and outline to release 1.0's final DEF, and it plants 31 faults: release 1.0's 25, release 1.1's band swap, ``revision_wrong_tie`` and four of the spare checks.
+- The reach, tie and mapping checks (``make spares-checks-placed``, ``make spares-checks-final``) judge the spares, and the mapping check maps the release 1.4 change (``spares/changes/status_dropped_beats.txt``) onto free spares within 150 um.
+
+Run spares-1 signed off every check of the first layout but the planted faults, whose copies lacked the cases and databases of a project over 3 GB. Run spares-2 passed with every fault caught and recorded the figures.
+
+Releases 1.0, 1.1 and 1.2 are built and signed off as before. The locked limits of release 1.2 now hold its die area between 3,798,000 and 3,798,800 um2.
+
+Release 1.2
+-----------
+
+The design files of release 1.2 are those of commit d86bdfe, and the annotated tag ``v1.2`` marks the commit that adds the records of its runs. Release 1.2 is the derivative ``scatter_classifier_k5``: the design of release 1.1 at the planned filter width of 5 columns, for a chip that wants the wider kernel, hardened as a separate cell with its own outline so that a chip library can hold both blocks and their views. Its ports, registers and budgets are the block's, and its ``INFO`` reads 5. It is also the test of the claim that the floorplan, pins, power grid, scan and clock scripts derive everything from the data flow and the outline. They ran unchanged at width 5, and no step needed a script of its own (*Physical design*, section Release 1.2). On a clean checkout of d86bdfe with an empty build folder, ``make clean`` and ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2 in run pd-17, and every own check passed on each. Run pd-15, on the commit before, had failed the derivative's own-check faults, whose make calls inherited the derivative's build folder from the recipe that ran sign-off. The release run of the derivative (``make k5-signoff-release``) passed in run pd-16.
+
+The derivative is made, not edited:
+
+- ``k5/source.sh`` makes its sources under ``build/k5/src/`` from release 1.0's ``rtl/``, ``model/`` and ``tb/`` with release 1.1's patches. It sets the ``KERNEL_WIDTH`` default to 5, renames the top module and the ``dut`` of all three testbenches, points the testbench at its own cases and has the model regenerate every case at width 5. The step fails if the copy still names release 1.1's folder or the old module, or if a run's case does not write all five coefficient columns.
+- ``k5/k5.mk`` runs every recipe of the release with the derivative's name, design description, build folder (``build/k5/``) and outline (``make k5-place``, ``make k5-signoff``, ...). The outline came from the floorplan's own rule on the first synthesis, with ``OUTLINE`` empty, and is held in ``K5_OUTLINE``: die 2387.07 x 1591.38 um, 53.1% starting utilization (run k5-1). The locked limits now hold the die area between 3,798,000 and 3,798,800 um2, and ``make k5-check-start`` still holds the floorplan to 53.0% within 0.5% and to 1.5:1.
+- ``signoff/scatter_classifier_k5.toml`` includes the locked limits of the derivative. Its planted faults are release 1.0's and 1.1's moved onto the derivative's copy by ``scripts/move_faults.sh``, and one of its own that zeroes the fifth kernel column.
+
+Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-17 has the sha256 31965a45cf27... and release 1.1's e8cd916aed03..., both as in runs pd-11 and pd-13, and the derivative's cf7ddb30e5c5..., as in its first build (run k5-1).
+
+Release 1.1
+-----------
+
+The design files of release 1.1 are those of commit 3ead2ef, and the annotated tag ``v1.1`` marks the commit that adds the records of its runs. It adds the read-only registers ``MEDIAN_0`` to ``MEDIAN_7`` at 0xE0 + 4b, each the background median of its band as the background unit applies it, with the change of medians given in port terms (*Interface*, section Band medians). Release 1.0 answers those addresses with SLVERR. On a clean checkout of 3ead2ef with an empty build folder, ``make clean`` and ``make signoff`` gave SIGNOFF PASS for release 1.0 and for release 1.1 in run pd-13, and the project's own checks passed on both. The release runs of both configurations (``make signoff-release``, ``make medians-signoff-release``) passed in run pd-14. It was signed off again in runs pd-15 and pd-17.
+
+Release 1.1 was made as a functional ECO on release 1.0's routed layout, which stays as it was signed off:
+
+- Release 1.0's ``rtl/``, ``model/``, ``tb/``, ``flow/`` and ``constraints/`` are unchanged. The RTL, model, testbench and case changes are patches in ``eco/medians/``, which make applies to a copy in ``build/medians/src/``.
+- The ECO starts from release 1.0's final DEF, its SDC and its scan chain list, copied aside once the release is built. The patched RTL is synthesized with the release's settings, as the reference of the equivalence checks.
+- The edit is the read path alone: a band multiplexer, one bin-to-edge conversion and the decode, in front of the D pins of read data bits 14:0 and of the response's SLVERR bit. It was synthesized on its own (119 cells) and stitched in by ``eco/medians/edit.tcl``, which finds every object by query. Every cell of release 1.0 stays locked, the new cells are placed between the median registers and the register block, and only the changed nets lose their wires. The repair stage pads hold over the whole block, puts the fill back and writes the views.
+- The ECO's sign-off configuration, ``signoff/scatter_classifier_medians.toml``, includes the same limits and holds the layout to its start with a ``[frozen]`` table (ports, pins, pin order, outline, clock tree, placement) and goals of 0 cells removed, moved and resized. Nothing is listed under ``except``.
+
+Release 1.0's final DEF in run pd-13 has the sha256 31965a45cf27..., as in run pd-11, so release 1.0 rebuilds as it was signed off. Release 1.1's final DEF (e8cd916aed03...) was the same in run pd-13 and in the working build before it.
+
+Release 1.0
+-----------
+
+The design files of release 1.0 are those of commit df4f90a, tagged ``v1.0``. It is still built and signed off by the same ``make signoff`` (runs pd-11, pd-13, pd-15 and pd-17), and its release run passed in runs pd-12 and pd-14.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 607f28d. Its synthesized standard cells take 608,356 um2 (32,462 cells with the SRAMs), and with the scan flops and the eight SRAMs the 53% utilization and the 1.5:1 rectangle give a die of 2364.39 x 1576.26 um, which the Makefile's ``OUTLINE`` holds and the limits' goals bound. An RTL change from here on names, in its commit, the report, review or failing test that calls for it. None has been made since.
