@@ -42,6 +42,13 @@ define timing
 $(PIN) laypnr -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
 endef
 
+# DATABASE READS
+# $(call read_database,SCRIPT,LOG) runs a script that reads a layout database, which only the place-and-route
+# tool can open.
+define read_database
+$(PIN) laypnr -exit $1 > $2 2>&1 || { tail -20 $2; exit 1; }
+endef
+
 # EQUIVALENCE
 # $(call equivalence,NETLIST,STAGES,DIR[,RTL]), against the release's RTL or the files RTL. The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. The scan outputs are taken off both sides, and
