@@ -610,6 +610,19 @@ Layout
 Global routing ended with no overflow, the tightest gcell at 92% at the mouth of the west column's lower channel,
 as in release 1.0, and detailed routing with no marker.
 
+The congestion map (``make spares-pictures``, ``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py``)
+draws the global route database before detailed routing. Each 7.2 um gcell is coloured by the share of its
+signal tracks on Metal2 to TopMetal1 that are no longer free: blue below 60%, green to 75%, yellow to 85%,
+orange to 95% and red above. The router counts the tracks under obstructions and its layer adjustments as used,
+so the SRAMs (white outlines) read 74 to 92% and the median gcell outside them 51%. In run spares-4, whose layout
+is that of run spares-2, no gcell outside the SRAMs reached 95%, 51 of 48,324 reached 85% and 1,310 reached 75%.
+The fullest was 87.9% at (1551.6, 370.8) um, at the east mouth of the channel between the two lower SRAMs of the
+east column. The busiest areas are the logic north of the middle SRAM pairs and the segmenter in the east region.
+No spare cell lies in a gcell at 85% or more, and the fullest gcell under a spare reads 83%.
+
+.. image:: ../runs/scatter_classifier_spares_congestion.png
+   :width: 656
+
 .. image:: ../runs/scatter_classifier_spares_routed.png
    :width: 640
 

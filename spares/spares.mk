@@ -57,14 +57,24 @@ spares-test: $(SPARES_SRC)/ready
 # PICTURES
 # The spare clusters and revision ties marked in red on the placed and the final layouts
 SPARES_PICTURES := runs/$(TOP)_spares_placed.png runs/$(TOP)_spares_routed.png
+SPARES_CONGESTION := runs/$(TOP)_spares_congestion.png
 .PHONY: spares-pictures
-spares-pictures: $(SPARES_PICTURES)
+spares-pictures: $(SPARES_PICTURES) $(SPARES_CONGESTION)
 
 runs/$(TOP)_spares_placed.png: $(SPARES_BUILD)/flow/$(TOP).scan_enable.def scripts/marked_picture.py
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 PICTURE_MARK='^(spare_|revision_tie_)' $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
 
 runs/$(TOP)_spares_routed.png: $(SPARES_BUILD)/final/$(TOP).def scripts/marked_picture.py
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 PICTURE_MARK='^(spare_|revision_tie_)' $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
+
+# CONGESTION MAP
+# The global route's track usage by gcell, drawn before detailed routing, with a summary of the fullest gcells
+$(SPARES_CONGESTION): $(SPARES_BUILD)/flow/$(TOP).groute.odb scripts/congestion_map.tcl scripts/congestion_map.py
+	CONGESTION_DB=$< CONGESTION_CSV=$(SPARES_BUILD)/flow/congestion.csv CONGESTION_MACROS=$(SPARES_BUILD)/flow/macros.csv \
+	  $(call read_database,scripts/congestion_map.tcl,$(SPARES_BUILD)/flow/congestion_map.log)
+	CONGESTION_CSV=$(SPARES_BUILD)/flow/congestion.csv CONGESTION_MACROS=$(SPARES_BUILD)/flow/macros.csv CONGESTION_PICTURE=$@ \
+	  $(PIN) $(PYTHON_EXE) scripts/congestion_map.py > $(SPARES_BUILD)/flow/congestion.txt
+	cat $(SPARES_BUILD)/flow/congestion.txt
 
 # DROPPED_BEATS READ PATH
 # Its slack on the final layout, for the planned metal fix that lengthens it
