@@ -29,3 +29,4 @@ spares-1,sign-off,+0.770,0,+0.054,0,0,-,-,"release 1.3 from its RTL with 68 spar
 spares-2,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 with a read-term cluster halfway to the read address registers, each fault naming the files it needs: SIGNOFF PASS with 31 of 31 faults, every own check and the spare checks passed, figures recorded in runs/signoff.csv"
 spares-3,release,+0.654,0,+0.024,0,0,817500,55.5,"release run of release 1.3 on the build of spares-2: SIGNOFF PASS, 31 of 31 faults, record 17 of 17"
 pd-18,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of 87c12c3: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 15 min"
+spares-4,release,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 rebuilt on a new machine with the same final DEF, congestion map drawn (no gcell outside the SRAMs at 95%), release run SIGNOFF PASS with 31 of 31 faults and record 17 of 17"
