@@ -15,28 +15,28 @@ The block is released as four configurations, each built and signed off by the s
    * - 1.3
      - ``scatter_classifier`` with spare cells and the ``METAL_REV`` field, release 1.1's function, built from its RTL on release 1.0's outline and pins
      - 6f8ee34
-     - spares-1, spares-2, spares-3, pd-18
+     - spares-1 to spares-4, pd-18, pd-19
      - ``v1.3``
    * - 1.2
      - ``scatter_classifier_k5``, release 1.1's function at ``KERNEL_WIDTH`` 5, built from its RTL with its own outline
      - d86bdfe
-     - k5-1, k5-2, pd-15, pd-16, pd-17, pd-18
+     - k5-1, k5-2, pd-15, pd-16, pd-17, pd-18, pd-19
      - ``v1.2``
    * - 1.1
      - band-median registers, a functional ECO on release 1.0's final layout
      - 3ead2ef
-     - medians-1, medians-2, pd-13, pd-14, pd-18
+     - medians-1, medians-2, pd-13, pd-14, pd-18, pd-19
      - ``v1.1``
    * - 1.0
      - the block at ``KERNEL_WIDTH`` 4
      - df4f90a
-     - pd-1 to pd-12, pd-18
+     - pd-1 to pd-12, pd-18, pd-19
      - ``v1.0``
 
 Release 1.3
 -----------
 
-Release 1.3 is the next base-layer revision of ``scatter_classifier``: release 1.1's function at ``KERNEL_WIDTH`` 4, built from its RTL through the whole flow, with spare cells designed into the layout and the metal-programmable ``METAL_REV`` field in ``INFO`` bits 7:4, 0 in this release. It keeps release 1.0's die, rows, SRAM places and pin places, read from release 1.0's final DEF, so the chip top takes it in place of releases 1.0 and 1.1 with no change. Its first use is planned as release 1.4, a metal-only fix that sets ``METAL_REV`` to 1 and adds ``STATUS`` bit 3 (``DROPPED_BEATS`` not 0). The design files of release 1.3 are those of commit 6f8ee34, and the annotated tag ``v1.3`` marks the commit that adds the records of its runs. Runs spares-1 to spares-3 and pd-18 were made on an earlier machine, from commits that were lost with it before they landed, and the same files were committed again as 6f8ee34. On a clean checkout with an empty build folder, ``make clean`` and ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3 in run pd-18 (2 hours 15 minutes), every own check passed on each, and the final DEFs of releases 1.0 to 1.2 were unchanged. The release run of release 1.3 (``make spares-signoff-release``) passed in run spares-3.
+Release 1.3 is the next base-layer revision of ``scatter_classifier``: release 1.1's function at ``KERNEL_WIDTH`` 4, built from its RTL through the whole flow, with spare cells designed into the layout and the metal-programmable ``METAL_REV`` field in ``INFO`` bits 7:4, 0 in this release. It keeps release 1.0's die, rows, SRAM places and pin places, read from release 1.0's final DEF, so the chip top takes it in place of releases 1.0 and 1.1 with no change. Its first use is planned as release 1.4, a metal-only fix that sets ``METAL_REV`` to 1 and adds ``STATUS`` bit 3 (``DROPPED_BEATS`` not 0). The design files of release 1.3 are those of commit 6f8ee34, and the annotated tag ``v1.3`` marks the commit that adds the records of its runs. Runs spares-1 to spares-3 and pd-18 were made on an earlier machine, from commits that were lost with it before they landed, and the same files were committed again as 6f8ee34. On a clean checkout with an empty build folder, ``make clean`` and ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3 in run pd-18 (2 hours 15 minutes), every own check passed on each, and the final DEFs of releases 1.0 to 1.2 were unchanged. The release run of release 1.3 (``make spares-signoff-release``) passed in run spares-3. On the new machine, run pd-19 repeated the clean sign-off of all four releases on commit d703b5f with the same result and the same four final DEFs, and the release run passed again in run spares-4.
 
 The release is made, not edited:
 

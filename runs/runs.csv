@@ -30,3 +30,4 @@ spares-2,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 with a read-term 
 spares-3,release,+0.654,0,+0.024,0,0,817500,55.5,"release run of release 1.3 on the build of spares-2: SIGNOFF PASS, 31 of 31 faults, record 17 of 17"
 pd-18,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of 87c12c3: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 15 min"
 spares-4,release,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 rebuilt on a new machine with the same final DEF, congestion map drawn (no gcell outside the SRAMs at 95%), release run SIGNOFF PASS with 31 of 31 faults and record 17 of 17"
+pd-19,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of d703b5f on a new machine: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 47 min beside other runs"

@@ -8,7 +8,7 @@ Release 1.3's final DEF (run spares-2), drawn by `scripts/marked_picture.py`: SR
 
 ## Targets and results
 
-Release 1.3 is `scatter_classifier` itself, so its targets are the block's. Release 1.2 is the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5. The figures of release 1.3 come from run spares-2 and those of release 1.2 from run pd-17, unless the row names another source. The same design files gave SIGNOFF PASS for all four releases from a clean `make clean` and `make signoff` in run pd-18, with every own check passing and every final DEF as before. That run's commit was lost with its machine before it landed, and the files were committed again as 6f8ee34.
+Release 1.3 is `scatter_classifier` itself, so its targets are the block's. Release 1.2 is the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5. The figures of release 1.3 come from run spares-2 and those of release 1.2 from run pd-17, unless the row names another source. On a clean checkout of d703b5f, `make clean` and `make signoff` gave SIGNOFF PASS for all four releases in run pd-19, with every own check passing and every final DEF as before.
 
 | Target | Specification | Release 1.3 (`scatter_classifier`) | Release 1.2 (`scatter_classifier_k5`) | Source |
 |---|---|---|---|---|
@@ -42,12 +42,12 @@ In the Source column, `make *-check` stands for `make spares-check` and `make k5
 
 | Release | Content | Design commit | Sign-off runs | Tag |
 |---|---|---|---|---|
-| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-3 (release run), pd-18 | `v1.3` |
-| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-18 | `v1.2` |
-| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-18 | `v1.1` |
-| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-18 | `v1.0` |
+| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-4 (release run), pd-19 | `v1.3` |
+| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-19 | `v1.2` |
+| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19 | `v1.1` |
+| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19 | `v1.0` |
 
-Every release is signed off with nothing pending, so the project has no signoff/pending or tb/pending. Release 1.0's final DEF has the sha256 31965a45cf27..., release 1.1's e8cd916aed03..., release 1.2's cf7ddb30e5c5... and release 1.3's 920782255199..., the same in run pd-18 as in the runs that signed each off. The release history and what each release changed are in *Release notes*, and the layouts of releases 1.0 to 1.2 in *Physical design*.
+Every release is signed off with nothing pending, so the project has no signoff/pending or tb/pending. Release 1.0's final DEF has the sha256 31965a45cf27..., release 1.1's e8cd916aed03..., release 1.2's cf7ddb30e5c5... and release 1.3's 920782255199..., the same in run pd-19 as in the runs that signed each off. The release history and what each release changed are in *Release notes*, and the layouts of releases 1.0 to 1.2 in *Physical design*.
 
 ## Open items
 
@@ -82,7 +82,7 @@ make signoff-release medians-signoff-release k5-signoff-release spares-signoff-r
 make model-test test-long test-widths
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, about 14 minutes). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 15 minutes for all four releases on eight threads in run pd-18, most of it in the kit's extra DRC rules.
+`make test` is the test command that CI runs (`.ci/run`, about 14 minutes). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 15 minutes for all four releases on eight threads in run pd-18, and 2 hours 47 minutes in run pd-19 beside other runs, most of it in DRC with the kit's extra rules.
 
 ## Documents
 
