@@ -1,6 +1,5 @@
 set prefix MAPPING
 source spares/spare_cells.tcl
-set change $::env(SPARES_CHANGE)
 set revision_gap 5.0
 set input_count {inv 1 nand2 2 nor2 2 xor2 2 a21oi 3 o21ai 3 mux2 3 nand4 4 nor4 4}
 
@@ -80,19 +79,82 @@ proc nearest {place cells} {
 }
 
 # FREE SPARES
-# A spare gate is free while its output is open.
 set free [dict create]
 foreach inst $spare_gates {
   regexp {^spare_[a-z][0-9]+_([a-z0-9]+)_} [$inst getName] -> type
-  set used 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-      set used 1
-    }
-  }
-  if {!$used} {
+  if {[is_free $inst]} {
     dict lappend free $type $inst
   }
+}
+
+# MODE
+# SPARES_MAPPING=report maps no change and lists the free spares near the read data register for the next one.
+# SPARES_MAP names the file for the edit, which is removed first, so that a failing run leaves no stale result.
+set mode [expr {[info exists ::env(SPARES_MAPPING)] ? $::env(SPARES_MAPPING) : ""}]
+set map_file [expr {[info exists ::env(SPARES_MAP)] ? $::env(SPARES_MAP) : ""}]
+if {$mode ni {"" change report}} {
+  fault "SPARES_MAPPING is $mode, not change or report"
+  finish
+}
+if {$map_file ne ""} {
+  file delete $map_file
+  if {$mode eq "report"} {
+    fault "SPARES_MAP is written only when a change is mapped, not in report mode"
+    finish
+  }
+}
+
+# REPORT
+# Each free spare with its distance to the nearest of the 32 read data flops
+if {$mode eq "report"} {
+  set read_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrb* [[$inst getMaster] getName]]
+        && [regexp {^u_registers\.s_axi_rdata\\?\[[0-9]+\\?\]} [$inst getName]]} {
+      lappend read_flops $inst
+    }
+  }
+  if {[llength $read_flops] != 32} {
+    fault "the read data register has [llength $read_flops] flops, not 32"
+    finish
+  }
+  set read_places [lmap flop $read_flops { centre $flop }]
+
+  set near_count [dict create]
+  foreach type $spare_types {
+    set near {}
+    foreach spare [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+      set place [centre $spare]
+      set best {1e12 ""}
+      foreach flop $read_flops flop_place $read_places {
+        set gap [distance $place $flop_place]
+        if {$gap < [lindex $best 0]} {
+          set best [list $gap $flop]
+        }
+      }
+      if {[lindex $best 0] <= $reach} {
+        lappend near [list {*}$best $spare $place]
+      }
+    }
+    dict set near_count $type [llength $near]
+    foreach item [lrange [lsort -real -index 0 $near] 0 2] {
+      lassign $item gap flop spare place
+      puts [format "MAPPING free %s (%s) at %.2f %.2f um, %.1f um from %s" [$spare getName] $type {*}$place $gap \
+        [$flop getName]]
+    }
+  }
+
+  set total 0
+  dict for {type count} $near_count {
+    puts "FIGURE spare_free_near_read_data_$type $count"
+    incr total $count
+  }
+  puts "FIGURE spare_free_near_read_data $total"
+  if {!$total} {
+    fault "no free spare gate is within $reach um of the read data register"
+  }
+  finish
+  exit
 }
 
 # A join is a label, its kind (gate or cells) and the gate's name or the cells that the spare may reach.
@@ -127,13 +189,16 @@ proc free_spares {type joins} {
 # An input is a gate named on an earlier line or CELL/PIN, the net now on an existing pin. With "> CELL/PIN" the
 # gate's output takes that pin off its net. A line "tie USED OPPOSITE" moves the loads of a revision tie to the tie
 # of the other polarity beside it.
+set change $::env(SPARES_CHANGE)
 if {![file exists $change]} {
   fault "no change at $change"
   finish
 }
 set mapped [dict create]
+set map_lines {}
 set gate_type [dict create]
 set gate_joins [dict create]
+set gate_far [dict create]
 set order {}
 set mapped_count 0
 set largest {0.0 none}
@@ -174,6 +239,7 @@ foreach line [split [read [open $change]] "\n"] {
     } else {
       puts [format "MAPPING tie %s to %s (%s), %.2f um away, loads %d" [lindex $words 1] [lindex $words 2] \
         [[$opposite getMaster] getName] $gap [expr {[llength [$used_net getITerms]] - 1}]]
+      lappend map_lines [list tie {*}[lrange $words 1 2]]
     }
     continue
   }
@@ -199,6 +265,7 @@ foreach line [split [read [open $change]] "\n"] {
     continue
   }
   lappend order $gate
+  lappend map_lines [list gate $gate]
   dict set mapped $gate ""
 
   set joins {}
@@ -305,6 +372,7 @@ foreach gate [dict keys $gate_joins] {
   if {$far > [lindex $largest 0]} {
     set largest [list $far $gate]
   }
+  dict set gate_far $gate $far
   set report [lmap {label kind value} $joins gap $gaps { format "%s %.1f" $label $gap }]
   puts [format "MAPPING %s (%s) on %s, largest %.1f um: %s" $gate [dict get $gate_type $gate] [$spare getName] $far \
     [join $report ", "]]
@@ -317,6 +385,27 @@ puts [format "FIGURE spare_mapping_largest_um %.1f" [lindex $largest 0]]
 puts "FIGURE spare_mapping_largest_gate [lindex $largest 1]"
 if {![llength $order]} {
   fault "$change lists no gate"
+}
+
+# RESULT FOR THE EDIT
+# One line for each line of the change, in its order, a gate with its spare's centre and farthest join:
+#   gate NAME TYPE SPARE X_UM Y_UM FARTHEST_UM
+#   tie USED OPPOSITE
+if {$map_file ne "" && !$faults} {
+  set out [open $map_file.part w]
+  foreach line $map_lines {
+    lassign $line keyword gate
+    if {$keyword eq "tie"} {
+      puts $out [join $line]
+      continue
+    }
+    set spare [dict get $mapped $gate]
+    puts $out [format "gate %s %s %s %.2f %.2f %.1f" $gate [dict get $gate_type $gate] [$spare getName] \
+      {*}[centre $spare] [dict get $gate_far $gate]]
+  }
+  close $out
+  file rename -force $map_file.part $map_file
+  puts "MAPPING wrote [llength $map_lines] lines to $map_file"
 }
 
 finish

@@ -13,13 +13,35 @@ if {![llength $registers]} {
   finish
 }
 
+# CLUSTERS WITH A FREE GATE
+# A cluster whose gates are all in use can take no further change, so it does not count for reach.
+set free_clusters [dict create]
+foreach inst $spare_gates {
+  if {[is_free $inst]} {
+    regexp {^spare_([a-z][0-9]+)_} [$inst getName] -> cluster
+    dict set free_clusters $cluster 1
+  }
+}
+set reach_centres [dict create]
+dict for {cluster cluster_centre} $cluster_centres {
+  if {[dict exists $free_clusters $cluster]} {
+    dict set reach_centres $cluster $cluster_centre
+  } else {
+    puts "REACH spare_$cluster has no free spare gate left"
+  }
+}
+if {![dict size $reach_centres]} {
+  fault "no spare cluster has a free gate"
+  finish
+}
+
 # NEAREST CLUSTER
 set farthest {-1.0 "" ""}
 set beyond 0
 foreach register $registers {
   set place [centre $register]
   set nearest {1e12 ""}
-  dict for {cluster cluster_centre} $cluster_centres {
+  dict for {cluster cluster_centre} $reach_centres {
     set gap [distance $place $cluster_centre]
     if {$gap < [lindex $nearest 0]} {
       set nearest [list $gap $cluster]
@@ -33,7 +55,7 @@ foreach register $registers {
   }
 }
 lassign $farthest gap register cluster
-puts [format "REACH %d registers, %d clusters" [llength $registers] [dict size $cluster_centres]]
+puts [format "REACH %d registers, %d clusters" [llength $registers] [dict size $reach_centres]]
 if {$beyond} {
   fault [format "%d registers, the farthest %.1f um from a spare cluster, over the %.1f um reach" $beyond $gap $reach]
 }

@@ -3,6 +3,17 @@ source spares/spare_cells.tcl
 set fanout_limit 8
 set revision_gap 5.0
 
+# EXPECTED METAL_REV
+set metal_rev 0
+if {[info exists ::env(SPARES_METAL_REV)] && $::env(SPARES_METAL_REV) ne ""} {
+  set metal_rev $::env(SPARES_METAL_REV)
+}
+if {![regexp {^[0-9]+$} $metal_rev] || [scan $metal_rev %d] > 15} {
+  fault "SPARES_METAL_REV is $metal_rev, not a value from 0 to 15"
+  finish
+}
+set metal_rev [scan $metal_rev %d]
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -33,12 +44,55 @@ proc tie_of {iterm cluster} {
   return [lindex $drivers 0]
 }
 
+# True when a pin sits on a net with one driver, a port or a cell other than a tie
+proc on_logic {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [is_supply $net]} {
+    return 0
+  }
+  set drivers [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} continue; set bterm }]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [$other getInst]
+    }
+  }
+  expr {[llength $drivers] == 1 && ![string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]}
+}
+
+proc has_load {inst} {
+  set net [[output_of $inst] getNet]
+  expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+# USED SPARES
+# A gate whose output drives a load and whose inputs have all left their ties for logic nets is in use. Any other
+# gate is checked as a free spare below, so that a half-made connection fails on its output or its inputs.
+set used_gates [dict create]
+foreach inst $spare_gates {
+  if {[is_free $inst]} {
+    continue
+  }
+  set left_behind 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && ![$iterm isOutputSignal] && ![on_logic $iterm]} {
+      incr left_behind
+    }
+  }
+  if {!$left_behind} {
+    dict set used_gates $inst 1
+    puts "TIES [$inst getName] is used, driving [[[output_of $inst] getNet] getName]"
+  }
+}
+
 # TIED INPUTS
-# Every signal input of a spare gate, pins in the order of the cell's LEF, and the flop's D
+# Every signal input of a free spare gate, pins in the order of the cell's LEF, and the flop's D
 set type_count [dict create]
 foreach inst $spare_gates {
   regexp {^spare_([a-z][0-9]+)_([a-z0-9]+)_} [$inst getName] -> cluster type
   dict incr type_count $type
+  if {[dict exists $used_gates $inst]} {
+    continue
+  }
   set previous ""
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
@@ -80,7 +134,10 @@ foreach flop $spare_flops {
 }
 
 # TIE LOADS
+# A tie whose loads have all moved to logic is counted, not failed. It keeps its output net, so that the netlist
+# keeps the cell.
 set tie_count 0
+set unloaded_ties 0
 foreach tie $spare_ties {
   incr tie_count
   set net [[$tie findITerm L_LO] getNet]
@@ -96,6 +153,9 @@ foreach tie $spare_ties {
       incr loads
     }
   }
+  if {$loads == 0} {
+    incr unloaded_ties
+  }
   if {$loads > $fanout_limit} {
     fault "[$tie getName] drives $loads pins, more than $fanout_limit"
   }
@@ -106,7 +166,8 @@ foreach tie $spare_ties {
 
 # REVISION TIES
 # Each METAL_REV bit's tie must feed bit 4 + n of the read data register through the read multiplexer, with a
-# free tie of the other polarity beside it.
+# free tie of the other polarity beside it. A metal change may move the load to either tie, so the used one is the
+# tie with a load. With both or neither loaded, the tie of the RTL is taken as used, so that the checks below fail.
 set read_flops [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_registers\.s_axi_rdata\\\[([0-9]+)\\\]} [$inst getName] -> bit]} {
@@ -145,15 +206,21 @@ proc feeds {net target} {
 }
 
 set largest_gap 0.0
+set unloaded_revision_ties 0
 for {set bit 0} {$bit < 4} {incr bit} {
-  set used [$block findInst "u_registers.g_revision\\\[$bit\\\].u_bit.g_low.u_cell"]
-  if {$used eq "NULL"} {
-    set used [$block findInst "u_registers.g_revision\\\[$bit\\\].u_bit.g_high.u_cell"]
+  set rtl_tie [$block findInst "u_registers.g_revision\\\[$bit\\\].u_bit.g_low.u_cell"]
+  if {$rtl_tie eq "NULL"} {
+    set rtl_tie [$block findInst "u_registers.g_revision\\\[$bit\\\].u_bit.g_high.u_cell"]
   }
   set opposite [$block findInst revision_tie_${bit}_opposite]
-  if {$used eq "NULL" || $opposite eq "NULL"} {
+  if {$rtl_tie eq "NULL" || $opposite eq "NULL"} {
     fault "METAL_REV bit $bit lacks its used tie or its opposite tie"
     continue
+  }
+  set used $rtl_tie
+  if {![has_load $rtl_tie] && [has_load $opposite]} {
+    set used $opposite
+    set opposite $rtl_tie
   }
   set used_master [[$used getMaster] getName]
   set opposite_master [[$opposite getMaster] getName]
@@ -179,6 +246,16 @@ for {set bit 0} {$bit < 4} {incr bit} {
       set sound 0
     }
   }
+  if {[[output_of $opposite] getNet] ne "NULL" && ![has_load $opposite]} {
+    incr unloaded_revision_ties
+  }
+  set value [expr {$used_master eq "sg13g2_tiehi"}]
+  set expected [expr {($metal_rev >> $bit) & 1}]
+  if {$value != $expected} {
+    fault "METAL_REV bit $bit reads $value from [$used getName] ($used_master), not $expected as METAL_REV $metal_rev\
+      needs"
+    set sound 0
+  }
   if {!$sound} {
     continue
   }
@@ -203,5 +280,8 @@ dict for {clock count} $clock_count {
   puts "FIGURE spare_flops_$clock $count"
 }
 puts [format "FIGURE metal_rev_tie_gap_um %.2f" $largest_gap]
+puts "FIGURE spare_gates_used [dict size $used_gates]"
+puts "FIGURE spare_ties_unloaded $unloaded_ties"
+puts "FIGURE metal_rev_ties_unloaded $unloaded_revision_ties"
 
 finish

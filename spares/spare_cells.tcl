@@ -41,6 +41,21 @@ proc distance {a b} {
   expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A spare gate is free while its output is open, on no net or alone on its own net
+proc is_free {inst} {
+  set net [[output_of $inst] getNet]
+  expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}
+}
+
 # The port that clocks a pin, followed back through buffers, inverters and clock gates, or nothing
 proc clock_port {iterm} {
   set net [$iterm getNet]
