@@ -46,6 +46,7 @@ include tools/tools.mk
 include eco/medians/medians.mk
 include k5/k5.mk
 include spares/spares.mk
+include eco/rev1/rev1.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
         scan-enable picture routed-picture pin-table ci-flow signoff block-signoff signoff-release clean FORCE
@@ -228,14 +229,16 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # SIGN-OFF
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run: for release 1.0,
 # for release 1.1 (the ECO on its final layout), for release 1.2 (the KERNEL_WIDTH 5 derivative, built from its
-# RTL) and for release 1.3 (spare cells and the revision field, built from its RTL on release 1.0's pins). All of
-# them run whatever the others give, and the target fails if any failed.
+# RTL), for release 1.3 (spare cells and the revision field, built from its RTL on release 1.0's pins) and for
+# release 1.4 (metal revision 1 on release 1.3's final layout). All of them run whatever the others give, and the
+# target fails if any failed.
 signoff:
 	status=0; \
 	$(MAKE) block-signoff || status=1; \
 	$(MAKE) medians-signoff || status=1; \
 	$(MAKE) k5-signoff || status=1; \
 	$(MAKE) spares-signoff || status=1; \
+	$(MAKE) rev1-signoff || status=1; \
 	exit $$status
 
 # One block: the sign-off command and every own check on its final layout. Sign-off's planted faults call make
@@ -266,7 +269,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD)
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD) $(REV1_BUILD)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4
@@ -279,13 +282,14 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.3 run them all.
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.4 run them all.
 test:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test || status=1; \
 	$(MAKE) medians-test || status=1; \
 	$(MAKE) k5-test || status=1; \
 	$(MAKE) spares-test || status=1; \
+	$(MAKE) rev1-test || status=1; \
 	exit $$status
 
 # OWN CHECKS
