@@ -180,3 +180,29 @@ The plan of the base-layer revision with spare cells was reviewed by reading it 
      - low
      - The spare script creates the opposite tie of each ``METAL_REV`` bit after global placement, fixed and abutting the used tie.
      - The spare script's and the tie check's revision report on the final layout (both polarities of each bit, 1.92 um apart), run ``axi`` reading ``INFO`` as ``KERNEL_WIDTH`` with ``METAL_REV`` 0, and fault ``revision_wrong_tie``, which drives bit 2 from a tie-high cell and is caught by run ``axi``.
+
+Review of release 1.4
+---------------------
+
+The plan of the metal-only revision (``STATUS`` bit 3 from ``DROPPED_BEATS`` and ``METAL_REV`` 1 on release 1.3's spares) was reviewed by reading it with the requirements, the released project, release 1.1's edit and its run records, and the sign-off command's rules on frozen layouts and ECOs. The plan was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Routing the edit as release 1.1 did cannot hold the other wires. That edit ran an incremental global route, removed the wires of the touched nets and detail-routed over Metal1 to TopMetal1. It redrew 287 nets in one run and 335 in another and moved a Metal5 and TopMetal1 ``clk`` trunk, which cut the west pin registers' hold from 27 to 17 ps. Done so on release 1.3, the rerouted count goes far past the changed nets, the trunk breaks the held layers, and release 1.3's hold margin of +0.024 ns cannot be repaired without a cell. Routing the changed nets whole would also drop their existing wires.
+     - high
+     - The new branches are routed in a scratch session read from the start DEF, with every net's existing wiring held as fixed shapes. Each branch is routed alone from its spare pin to a pin already on its net, with Metal4 as the top layer, and only the new wires are spliced into a copy of the start DEF. A tie's wire to a pin that left it is removed.
+     - Sign-off's ``frozen`` check with Via4, Metal5, TopVia1 and TopMetal1 held and ``nets_rerouted`` at most 81, the nets whose connections the edit changes. Hold at both corners in both modes. The count of nets rerouted and the west pin registers' hold before and after in run rev1-1.
+   * - ``cells_added`` at most 0 fails on the tie-high twin of ``METAL_REV`` bit 0. The twin is placed with no connection, and the frozen check's netlist comparison counts only cells with a connected pin. It is not counted at the start but is once it drives ``INFO`` bit 4, so ``cells_added`` is 1 and sign-off fails. A tie whose last load leaves would likewise count as removed.
+     - medium
+     - ``cells_added`` at most 1, with the reason beside the goal, since the base layers show that no cell was created. A tie that loses every load, and bit 0's tie-low, keep their output nets, so no cell leaves the netlist. The tie check counts such ties instead of failing them.
+     - Sign-off's ``frozen`` check and goals on release 1.4 (``cells_added`` at most 1, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at most 0), and the cells counted as added or removed, listed in run rev1-1.
+   * - The mapping check fails on release 1.4's final layout. Run on the change list after the change is made, it finds bit 0's tie-low driving nothing and the twin already loaded and exits 1, so ``make signoff`` fails. Without a change list it fails with no gate listed.
+     - low
+     - A report mode (``SPARES_MAPPING=report``) maps no change. It lists the free spares by type within 150 um of the read data register and fails only when it cannot read the layout or finds no free spare there.
+     - The mapping check in report mode (``make rev1-check-mapping-report``) on release 1.4's final layout, with its list in run rev1-1, and fault ``no_register_block_spares``, which removes the 185 spare cells within 150 um of the read data register and makes the check fail.

@@ -204,13 +204,13 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
      - RO
      - 7:0
      - ``METAL_REV``, ``KERNEL_WIDTH``
-     - Bits 7:4: ``METAL_REV``, the metal revision, 0 in release 1.3 and in every earlier release. Bits 3:0: kernel width of this build.
+     - Bits 7:4: ``METAL_REV``, the metal revision, 1 in release 1.4 and 0 in every earlier release. Bits 3:0: kernel width of this build.
    * - 0x04
      - ``STATUS``
      - RO
-     - 2:0
+     - 3:0
      - 0
-     - Bit 0: histogram clear done. Bit 1: ``FRAMING_ERRORS`` is not 0. Bit 2: ``DROPPED_RUNS`` is not 0.
+     - Bit 0: histogram clear done. Bit 1: ``FRAMING_ERRORS`` is not 0. Bit 2: ``DROPPED_RUNS`` is not 0. Bit 3: ``DROPPED_BEATS`` is not 0, from release 1.4 (Metal revisions). Before release 1.4 bit 3 reads 0.
    * - 0x08
      - ``BLOCK_LINES``
      - RW
@@ -329,7 +329,21 @@ From release 1.3 the block carries spare cells and a revision field, so that a l
 
 Otherwise the register map keeps its addresses, fields and responses, and the pins, their places, the outline and the ports and budgets of the timing views stay the same. A metal revision adds no port, SRAM or clock.
 
-Release 1.4 is planned as the first metal revision. It sets ``METAL_REV`` to 1 and adds ``STATUS`` bit 3, which reads 1 when ``DROPPED_BEATS`` is not 0.
+Release 1.4 is the first metal revision. It is made on release 1.3's spare cells in the metal and via layers up to Metal4, and the chip sees it only in the two registers below.
+
+.. list-table:: Metal revisions
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - ``METAL_REV``
+     - Releases
+     - Change seen at the ports
+   * - 0
+     - 1.0 to 1.3
+     - None. This is the base design. Up to release 1.2 bits 7:4 of ``INFO`` are unused bits that read 0, and from release 1.3 they are the revision field.
+   * - 1
+     - 1.4
+     - ``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads 0x14.
 
 .. list-table:: ``INFO`` by release
    :header-rows: 1
@@ -350,12 +364,40 @@ Release 1.4 is planned as the first metal revision. It sets ``METAL_REV`` to 1 a
      - 0
      - 4
      - 0x04
-   * - 1.4, planned
+   * - 1.4
      - 1
      - 4
      - 0x14
 
 Release 1.3 has release 1.1's function and reads as release 1.1 does, so software that needs to tell the two apart cannot use ``INFO``.
+
+STATUS bit 3
+~~~~~~~~~~~~
+
+In release 1.4 ``STATUS`` bit 3 is formed in the read multiplexer from ``DROPPED_BEATS`` as bits 1 and 2 are formed from their counters. A read takes it from the counter as it stands at the edge at which ``s_axi_rvalid`` rises, the same edge at which a read of ``DROPPED_BEATS`` takes its value. Bit 3 therefore follows the counter and its reset and has no state of its own. Software cannot clear it, because only a core reset clears the counter.
+
+In normal operation bit 3 reads 0 from the end of a core reset until the first beat is dropped, and 1 from then on, through any number of later frames, until the next core reset. The table gives what it reads around resets and at the wrap of the counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Situation
+     - Bit 3 reads
+   * - Read during a core reset
+     - As for a counter (Core reset and a read of ``STATUS``, a counter or a median). With ``s_axi_rvalid`` rising at ``clk`` edge 1 or 2 after the fall of ``rst_n``, or before the fall, the value from before the reset. At edge 3 either that value or 0. At edge 4 or later, until the core leaves reset, 0.
+   * - Read presented in the first ``axi_clk`` cycle after ``rst_n`` rises
+     - 0, whether or not the core has left reset by the read's ``s_axi_rvalid`` edge
+   * - First read after a core reset ends
+     - 0 until a beat is dropped again. No beat can be accepted before ``pix_ready`` rises at the end of the histogram clear, so bit 3 reads 0 for at least the 512 cycles of the clear.
+   * - Read during an AXI reset
+     - No read completes
+   * - Read presented in the first ``axi_clk`` cycle after ``axi_rst_n`` rises
+     - The read waits for its ready and returns bit 3 as the counter stands at its ``s_axi_rvalid`` edge, so 1 if a beat has been dropped since the last core reset. An AXI reset alone never changes bit 3, because the counter is in the core domain.
+   * - ``DROPPED_BEATS`` wraps from 2^32 - 1 to 0
+     - 0, and 1 again from the next dropped beat
+
+A read of ``STATUS`` at the edge that counts a dropped beat returns the value before that beat, as for a counter (Where requests meet).
 
 Scan (south)
 ------------

@@ -958,3 +958,160 @@ What is not tested
 - A ``METAL_REV`` other than 0 in the RTL. The testbench cannot override the design's parameters. The model test covers the field's place, and the fault shows a tie-high bit reading as 1.
 - The revision ties on the synthesized and routed netlists, and the opposite tie beside each bit, which exists only in the layout. The tie check sees both ties of each bit on the final layout, and the routed-netlist equivalence check proves the used ties.
 - A spare gate in simulation, and the release 1.4 change itself. The mapping check measures straight lines to the nearest pin, not routed wire, and a greedy failure would not prove that a change cannot fit.
+
+Release 1.4: STATUS bit 3, metal revision 1
+-------------------------------------------
+
+Release 1.4 is release 1.3 with ``STATUS`` bit 3 reading ``DROPPED_BEATS`` is not 0 and ``METAL_REV`` set to 1 (*Interface of scatter_classifier*, section STATUS bit 3). ``make rev1-source`` builds its sources in build/rev1/src/ from release 1.3's source copy with eco/rev1/rtl.patch, model.patch and tb.patch, and writes the cases there with the patched model. The step fails unless the copy's testbench reads its own cases, ``METAL_REV`` is 1 and bit 3 is the counter test. ``make rev1-test`` runs sign-off's lock, design, bench, mutants and coverage on the copy, with release 1.3's twelve runs.
+
+Model
+~~~~~
+
+The model sets ``METAL_REV`` to 1, widens the ``STATUS`` field mask to 0xF and reads bit 3 as ``DROPPED_BEATS`` mod 2^32 not 0, so it clears again at the wrap. The revision test now reads ``INFO`` as 0x10 plus the width at widths 4, 5 and 6, also after an AXI reset and a core reset, and reads 4 with ``METAL_REV`` patched to 0. A new group of tests, ``DroppedBeatsStatus``, covers bit 3:
+
+- set by beats before a frame start, and kept by a later frame start and a whole line after it
+- kept through an AXI reset, an access met by an AXI reset, and an AXI reset at a frame start
+- cleared by a core reset, with reads across the reset at offsets -1, 0, 1 and 3, and set again by a beat dropped after a core reset at a frame start
+- 1, 0 and 1 around the wrap of the counter from 2^32 - 1 to 0
+
+All 30 tests pass.
+
+Testbench
+~~~~~~~~~
+
+The testbench keeps its own record of whether a beat has been accepted before the first frame start since ``rst_n`` rose, and clears it while ``rst_n`` is low. Every ``STATUS`` read is held to that record before the comparison with the model, and fails with a message of its own. A beat may be accepted beside the read, so the record at the edge where ``s_axi_rvalid`` rose and the record at the start of the read are both accepted.
+
+- In a core reset bit 3 must read 0 when the read data was loaded 4 or more ``clk`` edges after ``rst_n`` fell (``RESET_ACTS``). Data loaded 1 to 3 edges after the fall is left to the model, which allows the old value or 0.
+- The first ``STATUS`` read after a core reset that met dropped beats must read 0.
+- The first ``STATUS`` read after an AXI reset that met dropped beats, with no core reset since, must read 1.
+- Every ``INFO`` read must give 0x14 (``METAL_REV`` 1, ``KERNEL_WIDTH`` 4).
+
+The cases ``axi``, ``framing``, ``core_reset`` and ``axi_reset`` gained ``STATUS`` reads in the patched model, and each fails unless it has seen its states. ``axi_reset`` now begins with 45 beats before any frame start, an AXI reset and a read in the first cycle after it, and ``core_reset`` reads ``STATUS`` at offset -1 of a core reset that meets 75 dropped beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - States it must see
+     - Reads of bit 3 seen in ``make rev1-test``
+   * - ``axi``
+     - 0 before any beat is dropped, 1 after dropped beats
+     - 1, 2, 0, 0, 0, and 3 reads of ``INFO``
+   * - ``framing``
+     - 1 after dropped beats, 0 first after a core reset
+     - 1, 2, 0, 1, 0
+   * - ``core_reset``
+     - 1 after dropped beats, 0 first after a core reset, 0 inside a core reset
+     - 4, 2, 1, 2, 0
+   * - ``axi_reset``
+     - 1 after dropped beats, 1 first after an AXI reset
+     - 0, 5, 0, 0, 4
+   * - ``kernel_w4``
+     - ``INFO`` 0x14
+     - 1, 0, 0, 0, 0, and 1 read of ``INFO``
+
+The five counts are the reads of 0 before a drop, of 1 after drops, of 0 in a core reset, of 0 first after a core reset and of 1 first after an AXI reset. ``axi`` at 40% back-pressure gave the same counts as ``axi``, and the other six runs each read bit 3 once, as 0 before any beat was dropped.
+
+The checks were seen to fail on bad inputs, each made on a scratch copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Runs that fail
+   * - Bit 3 tied to 0
+     - ``axi``, ``framing``, ``core_reset``, ``axi_reset``
+   * - Bit 3 not cleared by a core reset
+     - ``core_reset``, ``framing``
+   * - Bit 3 cleared by an AXI reset
+     - ``axi_reset``
+   * - ``METAL_REV`` 0
+     - ``axi``, ``kernel_w4``
+   * - Release 1.3's cases
+     - ``axi``, ``core_reset``, for states not seen
+
+Results
+~~~~~~~
+
+``make rev1-test`` on the RTL of release 1.4 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.4
+     - Release 1.3
+   * - lock, design
+     - 2 of 2, 14 of 14
+     - pass
+   * - bench
+     - 12 of 12 runs, ``bench_line_cycles`` 528
+     - 12 of 12 runs, 528
+   * - coverage
+     - 99.637% of lines (1,098 of 1,102), 99.434% of branches (527 of 530)
+     - the same
+   * - mutants
+     - 28 of 30 (93.3%) over all modules, 19 of 20 (95%) in control logic
+     - the same
+
+The points not covered are those of release 1.3, and the three survivors are release 1.0's, as before. No mutant was drawn in the new logic, so the bad inputs above stand in for it.
+
+Spare cell checks
+~~~~~~~~~~~~~~~~~
+
+The three spare checks were changed so that they also read a layout in which spares are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Check
+     - Change
+     - Seen to fail
+   * - ties
+     - Takes the expected value as ``SPARES_METAL_REV`` (0 for release 1.3, 1 for release 1.4) and holds the loaded tie of each ``METAL_REV`` bit to it. Accepts a used spare, one whose inputs are all on logic nets and whose output drives logic. A tie left with no load keeps its net and is counted, not failed. Reports ``spare_gates_used``, ``spare_ties_unloaded`` and ``metal_rev_ties_unloaded``. On release 1.3's layout it prints the same lines as before and those three figures at 0.
+     - With ``SPARES_METAL_REV`` 1 on release 1.3's DEF (``METAL_REV bit 0 reads 0 from ...g_low.u_cell (sg13g2_tielo), not 1 as METAL_REV 1 needs``), and on fault ``revision_left_at_0``, which moves ``INFO`` bit 4's load back to the tie-low.
+   * - reach
+     - Counts only clusters that still have a free gate.
+     - Not yet seen to fail on this change.
+   * - mapping
+     - Writes its result to the file named by ``SPARES_MAP``, which the edit reads, so that the check and the edit cannot disagree. In report mode (``SPARES_MAPPING=report``) it maps no change and lists the free spares within 150 um of the read data register, and fails when it finds none or cannot read the layout.
+     - On fault ``no_register_block_spares``, which removes the 185 spare cells within 150 um of the read data register.
+
+In report mode the check found 130 free spare gates near the read data register on release 1.3's layout and 112 on release 1.4's edited layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - inv
+     - nand2
+     - nor2
+     - a21oi
+     - o21ai
+     - mux2
+     - xor2
+     - nand4
+     - nor4
+   * - Free
+     - 15
+     - 21
+     - 20
+     - 13
+     - 13
+     - 6
+     - 6
+     - 9
+     - 9
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- Sign-off's planted faults on release 1.4. They have not been run yet.
+- The bench on netlists. It was run on the RTL only so far, and the runs on the synthesized and routed netlists come from the release's sign-off.
+- The spare checks on release 1.4's final layout, which also come from the sign-off.
+- The wrap of ``DROPPED_BEATS`` in simulation, which takes 2^32 dropped beats. Only the model test reaches it.
+- Read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls. The testbench leaves it to the model's allowance of the old value or 0.
+- The reach check's new rule on a layout whose clusters near a register have no free gate left.
