@@ -46,13 +46,25 @@ for name, master, x, y, orientation in placed:
     else:
         top.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
 
+# NEW WIRES
+# Segments listed in PICTURE_WIRES, in um, drawn 3 um wide in orange
+wires = []
+if os.environ.get("PICTURE_WIRES"):
+    layers["wire"] = layout.layer(5, 0)
+    for line in open(os.environ["PICTURE_WIRES"]):
+        x1, y1, x2, y2 = (float(value) for value in line.split()[1:5])
+        wires.append(line)
+        top.shapes(layers["wire"]).insert(db.DBox(min(x1, x2) - 1.5, min(y1, y2) - 1.5, max(x1, x2) + 1.5,
+                                                  max(y1, y2) + 1.5))
+
 # PICTURE
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.show_layout(layout, False)
-for kind, colour, dither in [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0), ("marked", 0xe01010, 0)]:
+colours = [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0), ("marked", 0xe01010, 0)]
+for kind, colour, dither in colours + ([("wire", 0xff8c00, 0)] if wires else []):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layers[kind] + 1}/0"
     properties.fill_color = colour
@@ -63,4 +75,5 @@ view.max_hier()
 view.zoom_fit()
 width = int(os.environ["PICTURE_WIDTH"])
 view.save_image(os.environ["PICTURE"], width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
-print(f"PICTURE {os.environ['PICTURE']}: {sum(1 for item in placed if marked.search(item[0]))} cells marked")
+print(f"PICTURE {os.environ['PICTURE']}: {sum(1 for item in placed if marked.search(item[0]))} cells marked"
+      + (f", {len(wires)} wire segments" if wires else ""))

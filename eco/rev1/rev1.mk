@@ -143,11 +143,13 @@ $(REV1_FLOW)/pass5/spliced.def: $(REV1_FLOW)/route.sha
 	$(call rev1_repair,$(REV1_FLOW)/pass4,$(REV1_FLOW)/pass5)
 	$(call rev1_pass,$(REV1_FLOW)/pass5,4)
 
-# SPLICE
-# Only the new wires join the start's
+# FINAL LAYOUT
+# The pass with the fewest violations left, the earliest of equals
 $(REV1_DEF): $(REV1_FLOW)/pass5/spliced.def
 	mkdir -p $(REV1_FINAL)
-	cp $< $@
+	best=$$(for log in $(REV1_FLOW)/pass*/check.log; do \
+	  echo "$$(awk '/^ROUTE/ {print $$2}' $$log) $$(dirname $$log)"; done | sort -s -n -k1,1 | head -1); \
+	echo "ROUTE final layout from $${best#* }, $${best%% *} violations left"; cp $${best#* }/spliced.def $@
 	sha256sum $@
 
 rev1-route: $(REV1_DEF)
@@ -210,8 +212,12 @@ rev1-paths: $(REV1_VIEWS)
 # The used spares and the new wiring marked on the final layout
 rev1-picture: runs/$(TOP)_rev1_routed.png
 
-runs/$(TOP)_rev1_routed.png: $(REV1_DEF) scripts/marked_picture.py
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 PICTURE_MARK='^(spare_|revision_tie_)' $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
+REV1_USED := $(shell awk '$$1 == "gate" {print $$4} $$1 == "tie" {print $$3}' $(REV1_MAP) 2>/dev/null | paste -sd'|')
+
+runs/$(TOP)_rev1_routed.png: $(REV1_DEF) scripts/marked_picture.py eco/rev1/new_wires.py
+	python3 eco/rev1/new_wires.py $(REV1_START)/$(TOP).def $(REV1_DEF) $(REV1_FLOW)/new_wires.txt
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 PICTURE_MARK='^($(REV1_USED))$$' PICTURE_WIRES=$(REV1_FLOW)/new_wires.txt \
+	  $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
 
 # OWN CHECKS
 # Release 1.3's scripts on the revision's layout, views and netlists. The scan chains are release 1.3's, since the

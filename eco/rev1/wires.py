@@ -183,6 +183,17 @@ def crosses(item, box):
     return in_box(item["points"][0], box, 0)
 
 
+def over_pin(item, box):
+    """A Metal2 wire or via over a pin, which would leave the pin's new net no room for a via."""
+    if item["kind"] == "via":
+        return item["top"] == "Metal2" and in_box(item["points"][0], box, 100)
+    if item["layer"] != "Metal2" or item["kind"] != "segment":
+        return False
+    (x1, y1), (x2, y2) = item["points"]
+    return (min(x1, x2) - 100 <= box[2] and max(x1, x2) + 100 >= box[0] and min(y1, y2) - 100 <= box[3]
+            and max(y1, y2) + 100 >= box[1])
+
+
 def cut_segments(elements):
     """Segments cut where another element meets them inside, so that every end is a junction."""
     pieces = []
@@ -219,11 +230,12 @@ def ends_of(item):
 
 
 def prune(paths, pins, left, widths, vias):
-    """Cuts every element on a pin that left the net, then every segment or via with an end that meets nothing."""
+    """Cuts every element on or over a pin that left the net, then every segment or via with an end that meets
+    nothing."""
     elements = [element(path, vias) for path in paths]
     tolerance = {layer: width // 2 for layer, width in widths.items()}
     pieces = cut_segments(elements)
-    alive = [not any(crosses(piece, box) for box in left) for piece in pieces]
+    alive = [not any(crosses(piece, box) or over_pin(piece, box) for box in left) for piece in pieces]
 
     # Pieces of one segment meet only at their shared ends, or each would hold up the other
     def touched(point, layer, own):
@@ -415,8 +427,12 @@ def command_splice(pruned_def, branch_def, branches, tech_lef, out_def, skip="-"
 def command_repair(plan, branches, report, changed_nets, out_plan, skip):
     text = open(report).read()
     named = set()
+    alone = set()
     for sources in re.findall(r"srcs: (.*)", text):
-        named.update(source.split(":", 1)[1] for source in sources.split() if source.startswith("net:"))
+        nets = [source.split(":", 1)[1] for source in sources.split() if source.startswith("net:")]
+        named.update(nets)
+        if len(sources.split()) == 1:
+            alone.update(nets)
     by_net = {}
     for line in open(branches):
         words = line.split()
@@ -432,11 +448,12 @@ def command_repair(plan, branches, report, changed_nets, out_plan, skip):
         if not words or words[1] not in named:
             continue
         left_out.extend(by_net.get(words[1], []))
-        if words[0] == "branch":
-            alternatives = words[5:]
-            if not alternatives:
-                fail(f"{words[1]} has no other pin to take its branch")
-            again.append(" ".join(words[:3] + [alternatives[0], "0.0"] + alternatives[1:]))
+        # A fault of the net's own wires alone, or a branch with no other pin to go to, has the net routed whole
+        if words[0] == "branch" and words[5:] and words[1] not in alone:
+            again.append(" ".join(words[:3] + [words[5], "0.0"] + words[6:]))
+        elif words[0] == "branch":
+            again.append(f"route {words[1]}")
+            left_out.append(words[1])
         else:
             again.append(line.strip())
     open(out_plan, "w").write("".join(f"{line}\n" for line in again))
