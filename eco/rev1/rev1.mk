@@ -159,11 +159,10 @@ rev1-route: $(REV1_DEF)
 REV1_DB := $(REV1_FLOW)/$(TOP).final.odb
 
 $(REV1_FLOW)/final.sha: $(REV1_DEF) FORCE
-	@$(call stamp,$@,$< eco/medians/start.tcl,)
+	@$(call stamp,$@,$< eco/rev1/final.tcl,)
 
 $(REV1_DB): $(REV1_FLOW)/final.sha
-	ECO_OUT=$(REV1_FLOW) START_DEF=$(REV1_DEF) $(call layout,eco/medians/start.tcl,,$(REV1_FLOW)/final.log)
-	mv $(REV1_FLOW)/$(TOP).start.odb $@
+	REV1_FLOW=$(REV1_FLOW) REV1_DEF=$(REV1_DEF) $(call layout,eco/rev1/final.tcl,,$(REV1_FLOW)/final.log)
 
 $(REV1_GDS): $(REV1_DEF) flow/gds.py
 	FINAL_DEF=$(REV1_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(REV1_FINAL)/gds.log 2>&1 \
