@@ -134,6 +134,13 @@ proc signal_nets {net} {
   return $found
 }
 
+# A spare may join a net only below the library's fanout limit, since no buffer can be added
+set fanout_limit 8
+
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+}
+
 proc nearest_pin {net place} {
   set best {1e12 ""}
   foreach iterm [$net getITerms] {
@@ -206,10 +213,13 @@ foreach line [split [read [open $::env(REV1_CHANGE)]] "\n"] {
       set join {1e12 ""}
       foreach candidate [signal_nets $named] {
         set reach [nearest_pin $candidate $place]
-        if {[lindex $reach 0] < [lindex $join 0]} {
+        if {[loads $candidate] < $fanout_limit && [lindex $reach 0] < [lindex $join 0]} {
           set join $reach
           set net $candidate
         }
+      }
+      if {[lindex $join 1] eq ""} {
+        fail "every net that carries $input has $fanout_limit loads already"
       }
     }
     set tie_net [$pin getNet]
