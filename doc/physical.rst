@@ -644,3 +644,46 @@ The worst setup path of release 1.3 is in the filter's adder tree (``g_level[8].
 where release 1.1 kept its release 1.0 layout with an SRAM read path worst, and the worst hold is at the fast corner
 in shift mode, from ``axi_rst_n`` into its synchronizer's first stage. The 68 spare flops add 68 clock sinks to 7,935, and the tree's skew and
 insertion stay as in release 1.1.
+
+Release 1.4: metal revision 1
+-----------------------------
+
+Release 1.4 is the first metal revision of release 1.3. It adds ``STATUS`` bit 3 (``DROPPED_BEATS`` is not 0) and
+sets ``METAL_REV`` to 1, on release 1.3's spares and in the interconnect alone: every cell, its place and
+orientation, the fill, the clock tree and every wire on Via4 and above are release 1.3's. ``eco/rev1/rev1.mk`` runs
+the release's steps on release 1.3's final database and DEF, copied aside as the start (``make rev1``).
+
+Edit
+~~~~
+
+``eco/rev1/edit.tcl`` reads the change list (``spares/changes/status_dropped_beats.txt``) and the mapping check's
+result on the start layout, so that the edit uses exactly the spares that the check chose. For each of the 18
+gates it moves the spare's inputs from their ties to the named nets, gives the output a net of its own, and moves
+``s_axi_rdata[3]``'s D pin to the last gate. The load of ``METAL_REV`` bit 0 moves to its tie-high twin. No cell is
+created, deleted, moved, resized or swapped. An input named by a register's pin joins the nearest net that carries
+the signal in its own polarity and has fewer than 8 loads (the library's fanout limit), since no buffer can be
+added. The edit changes 81 nets: 32 counter nets, 6 ``read_word`` and 1 ``read_address_held`` nets (buffered copies),
+the old D net, 18 new gate outputs, 21 spare tie nets and bit 0's two nets.
+
+Routing
+~~~~~~~
+
+The router moves the wires of untouched nets on a routed database, so the new wiring is made apart from it:
+
+- ``eco/rev1/wires.py prune`` cuts, on each net that lost a pin, the wires on the pin, the Metal2 over it and
+  everything that then leads nowhere, and plans a branch for each group of pins that the net's wires no longer
+  join. A net with no wire left is routed whole.
+- ``eco/rev1/route.tcl`` reads the pruned DEF in a scratch session, makes every other net special with its wires as
+  special shapes, and routes the plan on Metal1 to Metal4, antennas mended with metal alone.
+- ``wires.py splice`` adds only the new wires to the pruned DEF, and the router's rule check judges the whole
+  layout. Up to four more passes route again the nets that the check names, a branch to the next pin of its net.
+  The final layout is the pass with the fewest violations.
+
+Via4, Metal5, TopVia1 and TopMetal1 keep their masks, so the revision changes seven masks: Metal1, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4.
+
+.. image:: ../runs/scatter_classifier_rev1_routed.png
+   :width: 640
+
+The picture marks the 18 used spares and the tie-high twin in red and the new wires in orange, drawn wider than
+they are (``make rev1-picture``).

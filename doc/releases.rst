@@ -1,7 +1,7 @@
 Release notes
 =============
 
-The block is released as four configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
+The block is released as five configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,11 @@ The block is released as four configurations, each built and signed off by the s
      - Design commit
      - Runs
      - Tag
+   * - 1.4
+     - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
+     - e390589
+     - rev1-1 to rev1-4
+     - ``v1.4``
    * - 1.3
      - ``scatter_classifier`` with spare cells and the ``METAL_REV`` field, release 1.1's function, built from its RTL on release 1.0's outline and pins
      - 6f8ee34
@@ -32,6 +37,33 @@ The block is released as four configurations, each built and signed off by the s
      - df4f90a
      - pd-1 to pd-12, pd-18, pd-19
      - ``v1.0``
+
+Release 1.4
+-----------
+
+Release 1.4 is metal revision 1 of release 1.3, ordered as a chip that has taped out release 1.3 would order it.
+``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads ``METAL_REV`` 1. The change is 18 spare
+gates of release 1.3 joined by new wires, and ``METAL_REV`` bit 0 moved to its tie-high twin. Every cell, the clock
+tree and every layer from Via4 up are release 1.3's, so seven masks change. The design files are those of commit
+e390589, and the annotated tag ``v1.4`` marks the commit that adds the records of its runs.
+
+The release is an edit, not a build:
+
+- ``eco/rev1/source.sh`` makes its sources under ``build/rev1/src/`` from release 1.3's with the patches of
+  ``eco/rev1/`` (RTL, model, testbench), and moves release 1.3's planted faults onto them.
+- ``eco/rev1/rev1.mk`` copies release 1.3's final database and DEF aside as the start, runs the mapping check on it,
+  the edit (``eco/rev1/edit.tcl``), the pruning and splicing of wires (``eco/rev1/wires.py``) around routing in
+  scratch sessions (``eco/rev1/route.tcl``), and builds the final database, GDS and views.
+- ``signoff/scatter_classifier_rev1.toml`` includes the block's locked limits unchanged. Its ``[frozen]`` table
+  holds ports, pins, pin order, outline, base layers and clock tree to release 1.3's final DEF, and Via4, Metal5,
+  TopVia1 and TopMetal1 unchanged, with at most 81 nets rerouted and one cell counted as added. It plants release
+  1.3's faults on the release's copy and three of its own.
+- The tie check holds ``METAL_REV`` to 1 and accepts used spares, the reach check counts only clusters with a free
+  gate, and the mapping check lists the spares left near the read data register (112).
+
+Run rev1-1 built the edit and closed its routing, run rev1-2 signed off a first layout that failed only the fanout
+check, and run rev1-3 signed off the release. Run rev1-4 is its release run. ``make signoff`` now runs all five
+releases in three lanes, but a clean run of it was not made for this release.
 
 Release 1.3
 -----------

@@ -1075,7 +1075,7 @@ The three spare checks were changed so that they also read a layout in which spa
      - With ``SPARES_METAL_REV`` 1 on release 1.3's DEF (``METAL_REV bit 0 reads 0 from ...g_low.u_cell (sg13g2_tielo), not 1 as METAL_REV 1 needs``), and on fault ``revision_left_at_0``, which moves ``INFO`` bit 4's load back to the tie-low.
    * - reach
      - Counts only clusters that still have a free gate.
-     - Not yet seen to fail on this change.
+     - On a copy of release 1.4's edited layout with every gate of the west strip and gap clusters joined: ten clusters named as having no free gate, then ``REACH FAIL 325 registers, the farthest 398.1 um from a spare cluster``.
    * - mapping
      - Writes its result to the file named by ``SPARES_MAP``, which the edit reads, so that the check and the edit cannot disagree. In report mode (``SPARES_MAPPING=report``) it maps no change and lists the free spares within 150 um of the read data register, and fails when it finds none or cannot read the layout.
      - On fault ``no_register_block_spares``, which removes the 185 spare cells within 150 um of the read data register.
@@ -1114,4 +1114,3 @@ What is not tested
 - The spare checks on release 1.4's final layout, which also come from the sign-off.
 - The wrap of ``DROPPED_BEATS`` in simulation, which takes 2^32 dropped beats. Only the model test reaches it.
 - Read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls. The testbench leaves it to the model's allowance of the old value or 0.
-- The reach check's new rule on a layout whose clusters near a register have no free gate left.

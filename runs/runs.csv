@@ -31,3 +31,6 @@ spares-3,release,+0.654,0,+0.024,0,0,817500,55.5,"release run of release 1.3 on 
 pd-18,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of 87c12c3: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 15 min"
 spares-4,release,+0.654,0,+0.024,0,0,817500,55.5,"release 1.3 rebuilt on a new machine with the same final DEF, congestion map drawn (no gcell outside the SRAMs at 95%), release run SIGNOFF PASS with 31 of 31 faults and record 17 of 17"
 pd-19,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build of d703b5f on a new machine: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 (31 of 31 faults), every own check passed on each, all four final DEFs as before; 2 h 47 min beside other runs"
+rev1-1,route,-,-,-,-,0 (router check),-,-,"release 1.4 edit and routing in scratch sessions: 81 nets changed, three passes to 0 router violations, 81 rerouted on Metal1 to Metal4 only"
+rev1-2,sign-off,-,-,-,-,0,817500,55.5,"first layout: fanout failed at two read_word copies with 9 loads; DRC, LVS, antennas passed; stopped in the planted faults"
+rev1-3,sign-off,+0.654,0,+0.024,-,0,817500,55.5,"SIGNOFF FAIL: every check passed but 2 of 34 planted faults (clear_on_advance names release 1.3 rebuild, early_sram_clock command exited 2); own checks passed; figures recorded"

@@ -29,6 +29,21 @@ scatter_classifier-medians,setup_slack_ns,0.770426
 scatter_classifier-medians,synth_cells,33025
 scatter_classifier-medians,timed_endpoints,36200
 scatter_classifier-medians,wire_length_um,2.31869e+06
+scatter_classifier-rev1,bench_line_cycles,528
+scatter_classifier-rev1,cell_area_um2,817500
+scatter_classifier-rev1,core_area_um2,3.64134e+06
+scatter_classifier-rev1,die_area_um2,3.72689e+06
+scatter_classifier-rev1,die_aspect_ratio,1.5
+scatter_classifier-rev1,excepted_endpoints,8
+scatter_classifier-rev1,exceptions,8
+scatter_classifier-rev1,hold_slack_ns,0.023756
+scatter_classifier-rev1,max_delays_ns,4.25
+scatter_classifier-rev1,period_ns,8.51
+scatter_classifier-rev1,power_mw,68.7651
+scatter_classifier-rev1,setup_slack_ns,0.653585
+scatter_classifier-rev1,synth_cells,33194
+scatter_classifier-rev1,timed_endpoints,36472
+scatter_classifier-rev1,wire_length_um,2.38675e+06
 scatter_classifier-spares,bench_line_cycles,528
 scatter_classifier-spares,cell_area_um2,817500
 scatter_classifier-spares,core_area_um2,3.64134e+06

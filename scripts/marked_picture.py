@@ -63,8 +63,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.show_layout(layout, False)
-colours = [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0), ("marked", 0xe01010, 0)]
-for kind, colour, dither in colours + ([("wire", 0xff8c00, 0)] if wires else []):
+# Marked cells are drawn over the wires
+colours = [("die", 0x000000, 1), ("cell", 0xb0b0b0, 0), ("sram", 0x4060c0, 0)]
+colours += [("wire", 0xff8c00, 0)] if wires else []
+for kind, colour, dither in colours + [("marked", 0xe01010, 0)]:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layers[kind] + 1}/0"
     properties.fill_color = colour
