@@ -15,8 +15,8 @@ The block is released as five configurations, each built and signed off by the s
    * - 1.4
      - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
      - e390589
-     - rev1-1 to rev1-4
-     - ``v1.4``
+     - rev1-1 to rev1-3
+     - not yet tagged
    * - 1.3
      - ``scatter_classifier`` with spare cells and the ``METAL_REV`` field, release 1.1's function, built from its RTL on release 1.0's outline and pins
      - 6f8ee34
@@ -45,7 +45,7 @@ Release 1.4 is metal revision 1 of release 1.3, ordered as a chip that has taped
 ``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads ``METAL_REV`` 1. The change is 18 spare
 gates of release 1.3 joined by new wires, and ``METAL_REV`` bit 0 moved to its tie-high twin. Every cell, the clock
 tree and every layer from Via4 up are release 1.3's, so seven masks change. The design files are those of commit
-e390589, and the annotated tag ``v1.4`` marks the commit that adds the records of its runs.
+e390589. It is not signed off yet and has no tag: run rev1-3 missed two planted faults of its configuration.
 
 The release is an edit, not a build:
 
@@ -62,7 +62,7 @@ The release is an edit, not a build:
   gate, and the mapping check lists the spares left near the read data register (112).
 
 Run rev1-1 built the edit and closed its routing, run rev1-2 signed off a first layout that failed only the fanout
-check, and run rev1-3 signed off the release. Run rev1-4 is its release run. ``make signoff`` now runs all five
+check, and run rev1-3 passed every check but two misconfigured planted faults. The release run has not been made. ``make signoff`` now runs all five
 releases in three lanes, but a clean run of it was not made for this release.
 
 Release 1.3
