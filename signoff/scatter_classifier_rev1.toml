@@ -145,7 +145,7 @@ needs = ["build/rev1/src/tests/cases/*.stim", "build/rev1/src/tests/cases/*.expe
 
 [[fault]]
 patch = "build/rev1/faults/clear_on_advance.patch"
-build = "make spares-synth"
+build = "make rev1-synth"
 fails = "gatesim:synth/case=core_reset"
 needs = ["build/rev1/src/tests/cases/*.stim", "build/rev1/src/tests/cases/*.expect"]
 
@@ -339,3 +339,14 @@ says = "MAPPING FAIL no free spare gate is within 150.0 um of the read data regi
 needs = ["build/rev1/synth/scatter_classifier.v", "build/rev1/synth/stages/*", "build/rev1/start/*",
          "build/rev1/flow/*", "build/rev1/flow/pass*/*", "build/rev1/final/*", "build/rev1/views/*",
          "build/spares/final/*", "build/spares/flow/scatter_classifier.eco.odb", "build/spares/flow/scan_chains.txt"]
+
+# A pin shape of the abstract view moved: the view no longer equals release 1.3's
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 eco/rev1/faults/moved_lef_pin.py build/rev1/views/scatter_classifier.lef"
+command = "make rev1-check-lef"
+says = "LEF FAIL 1 statements only in"
+needs = ["build/rev1/synth/scatter_classifier.v", "build/rev1/synth/stages/*", "build/rev1/start/*",
+         "build/rev1/flow/*", "build/rev1/flow/pass*/*", "build/rev1/final/*", "build/rev1/views/*",
+         "build/spares/final/*", "build/spares/flow/scatter_classifier.eco.odb", "build/spares/flow/scan_chains.txt",
+         "build/spares/views/scatter_classifier.lef"]

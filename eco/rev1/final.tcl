@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_def $::env(REV1_DEF)
+read_def $::env(REV1_ROUTED)
 
 # SUPPLY CONNECTIONS
 # The grid's rules as they stand in the power grid stage, since a DEF carries the nets but not the rules

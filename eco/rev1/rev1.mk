@@ -144,12 +144,19 @@ $(REV1_FLOW)/pass5/spliced.def: $(REV1_FLOW)/route.sha
 	$(call rev1_pass,$(REV1_FLOW)/pass5,4)
 
 # FINAL LAYOUT
-# The pass with the fewest violations left, the earliest of equals
-$(REV1_DEF): $(REV1_FLOW)/pass5/spliced.def
-	mkdir -p $(REV1_FINAL)
+# The pass with the fewest violations left, the earliest of equals. The database and views are made from the flow's
+# copy and the hand-off DEF is a copy of it, as in every other release, so that a check on a damaged hand-off DEF
+# reads the views of the layout as routed.
+REV1_ROUTED := $(REV1_FLOW)/$(TOP).routed.def
+
+$(REV1_ROUTED): $(REV1_FLOW)/pass5/spliced.def
 	best=$$(for log in $(REV1_FLOW)/pass*/check.log; do \
 	  echo "$$(awk '/^ROUTE/ {print $$2}' $$log) $$(dirname $$log)"; done | sort -s -n -k1,1 | head -1); \
 	echo "ROUTE final layout from $${best#* }, $${best%% *} violations left"; cp $${best#* }/spliced.def $@
+
+$(REV1_DEF): $(REV1_ROUTED)
+	mkdir -p $(REV1_FINAL)
+	cp $< $@
 	sha256sum $@
 
 rev1-route: $(REV1_DEF)
@@ -158,11 +165,11 @@ rev1-route: $(REV1_DEF)
 # The spliced DEF read into a database, which the views and timing reports start from
 REV1_DB := $(REV1_FLOW)/$(TOP).final.odb
 
-$(REV1_FLOW)/final.sha: $(REV1_DEF) FORCE
+$(REV1_FLOW)/final.sha: $(REV1_ROUTED) FORCE
 	@$(call stamp,$@,$< eco/rev1/final.tcl,)
 
 $(REV1_DB): $(REV1_FLOW)/final.sha
-	REV1_FLOW=$(REV1_FLOW) REV1_DEF=$(REV1_DEF) $(call layout,eco/rev1/final.tcl,,$(REV1_FLOW)/final.log)
+	REV1_FLOW=$(REV1_FLOW) REV1_ROUTED=$(REV1_ROUTED) $(call layout,eco/rev1/final.tcl,,$(REV1_FLOW)/final.log)
 
 $(REV1_GDS): $(REV1_DEF) flow/gds.py
 	FINAL_DEF=$(REV1_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(REV1_FINAL)/gds.log 2>&1 \
@@ -223,7 +230,8 @@ runs/$(TOP)_rev1_routed.png: $(REV1_DEF) scripts/marked_picture.py eco/rev1/new_
 # edit adds no register. The spare checks hold METAL_REV to 1, and the mapping check lists the spares left near the
 # read data register, since the change itself is made.
 REV1_CHECK_TARGETS := rev1-clock-tree rev1-scan-enable rev1-eq-final rev1-check-final rev1-scan-shift rev1-x-check \
-                      rev1-check-views rev1-check-reach rev1-check-ties rev1-check-mapping-report rev1-wires
+                      rev1-check-views rev1-check-lef rev1-check-reach rev1-check-ties rev1-check-mapping-report \
+                      rev1-wires
 
 .PHONY: rev1-checks $(REV1_CHECK_TARGETS)
 
@@ -253,6 +261,13 @@ rev1-x-check: $(REV1_NETLIST)
 
 rev1-check-views: $(REV1_DEF) $(REV1_VIEWS)
 	$(call views_check,$(REV1_DEF),$(REV1_VIEWS_DIR),$(REV1_CHECKS))
+
+# The abstract view against release 1.3's, statement by statement in any order, since the edit changes no pin,
+# outline or obstruction above Metal4
+rev1-check-lef: $(REV1_VIEWS)
+	mkdir -p $(REV1_CHECKS)
+	python3 scripts/compare_lef.py $(SPARES_BUILD)/views/$(TOP).lef $(REV1_VIEWS_DIR)/$(TOP).lef > $(REV1_CHECKS)/lef.txt; \
+	  status=$$?; cat $(REV1_CHECKS)/lef.txt; exit $$status
 
 rev1-check-reach: $(REV1_DEF)
 	$(call spares_check,reach,$(REV1_DEF))
