@@ -7,7 +7,7 @@ text = open(path).read()
 found = re.search(r"\n\s*PIN clk\s*\n", text)
 assert found, "the view has no clk pin"
 pin = found.end()
-rect = re.compile(r"RECT ([-0-9.]+) ")
+rect = re.compile(r"RECT\s+([-0-9.]+) ")
 found = rect.search(text, pin)
 assert found, "the clk pin has no shape in the view"
 moved = f"RECT {float(found.group(1)) + 0.005:.3f} "
