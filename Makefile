@@ -231,25 +231,25 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # 1.0, 1.1 (the ECO on its final layout), 1.2 (the KERNEL_WIDTH 5 derivative, built from its RTL), 1.3 (spare cells
 # and the revision field, built from its RTL on release 1.0's pins) and 1.4 (metal revision 1 on release 1.3's
 # final layout). Release 1.0's layout comes first, since releases 1.1, 1.3 and 1.4 start from it, and release 1.3's
-# before release 1.4. Then three lanes run side by side, with the same thread count: release 1.4 on the main
-# cores, and releases 1.2 and 1.1, and 1.0 and 1.3, on LANE_CPUS. Every release runs whatever the others give, and
-# the target fails if any failed.
+# before release 1.4. Then three lanes run side by side, with the same thread count: releases 1.4 and 1.3 on the
+# main cores, and releases 1.2 and 1.1, and release 1.0, on LANE_CPUS. No lane waits for another's sign-off, every
+# release runs whatever the others give, and the target fails if any failed.
 LANE_CPUS ?= 8-14
 
-.PHONY: signoff-lanes signoff-spares-built signoff-lane-revision signoff-lane-derivatives signoff-lane-base \
-        signoff-lane-spares
+.PHONY: signoff-lanes signoff-lane-revision signoff-lane-derivatives signoff-lane-base
 
 signoff:
 	$(MAKE) gds
+	$(MAKE) spares
 	$(MAKE) -k -j3 signoff-lanes
 
-signoff-lanes: signoff-lane-revision signoff-lane-derivatives signoff-lane-spares
+signoff-lanes: signoff-lane-revision signoff-lane-derivatives signoff-lane-base
 
-signoff-spares-built:
-	$(MAKE) spares
-
-signoff-lane-revision: signoff-spares-built
-	$(MAKE) rev1-signoff
+signoff-lane-revision:
+	status=0; \
+	$(MAKE) rev1-signoff || status=1; \
+	$(MAKE) spares-signoff || status=1; \
+	exit $$status
 
 signoff-lane-derivatives:
 	status=0; \
@@ -259,9 +259,6 @@ signoff-lane-derivatives:
 
 signoff-lane-base:
 	$(MAKE) CPUS=$(LANE_CPUS) block-signoff
-
-signoff-lane-spares: signoff-spares-built signoff-lane-base
-	$(MAKE) CPUS=$(LANE_CPUS) spares-signoff
 
 # One block: the sign-off command and every own check on its final layout. Sign-off's planted faults call make
 # again from the project's root, so the variables that a derivative's recipes were given are taken off their

@@ -55,6 +55,8 @@ reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Inter
 # Each patch puts back the failing case of one finding of the design review. The clear after reset is judged
 # twice: by the RTL bench, whose core_reset case follows the reset with a frame at a far higher background, and
 # by gate simulation of the synthesized netlist from random memory contents.
+# A project of over 3 GB is copied for each fault without its built files of over 1 MB, so every fault names what
+# its runs and checks read: the generated cases, and the netlists, databases, layout and views of the build.
 [[fault]]
 patch = "tests/faults/histogram_forward_by_bin.patch"
 fails = "bench:run/case=histogram"
@@ -139,39 +141,46 @@ name = "cut_scan_enable"
 build = "python3 tests/faults/cut_scan_enable.py"
 command = "make scan-enable"
 says = "SCAN_EN FAIL not every scan enable pin is timed"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "early_sram_clock"
 build = "python3 tests/faults/early_sram_clock.py"
 command = "make clock-tree"
 says = "CLOCK FAIL u_filter.u_line0.u_macro/A_CLK is"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "turned_sram"
 build = "python3 tests/faults/turned_sram.py"
 command = "make check-final"
 says = "CHECK FAIL u_filter.u_line0.u_macro is placed"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "scan_input_tied"
 build = "python3 tests/faults/scan_input_tied.py"
 command = "make scan-shift"
 says = "FIGURE scan_chains_flushed 7"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "or_for_and"
 build = "python3 tests/faults/or_for_and.py"
 command = "make eq-final"
 says = "eq-final] Error"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "bvalid_without_reset"
 build = "python3 tests/faults/bvalid_without_reset.py"
 command = "make x-check"
 says = "s_axi_bvalid unknown in clk cycle"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]
 
 [[fault]]
 name = "fast_view_slow_delays"
 build = "python3 tests/faults/fast_view_slow_delays.py"
 command = "make check-views"
 says = "VIEWS FAIL fast corner:"
+needs = ["build/synth/scatter_classifier.v", "build/synth/stages/*", "build/flow/*", "build/final/*", "build/views/*"]

@@ -83,6 +83,9 @@ figure = "nets_rerouted"
 
 # PLANTED FAULTS
 # The patch works on the patched copy of the RTL under the build folder.
+# A project of over 3 GB is copied for each fault without its built files of over 1 MB, so every fault names what
+# its runs and checks read: the generated cases, and the netlists, databases, layout and views of the build.
 [[fault]]
 patch = "eco/medians/faults/band_swap.patch"
 fails = "bench:run/case=histogram"
+needs = ["build/medians/src/tests/cases/*.stim", "build/medians/src/tests/cases/*.expect"]
