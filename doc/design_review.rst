@@ -206,3 +206,7 @@ The plan of the metal-only revision (``STATUS`` bit 3 from ``DROPPED_BEATS`` and
      - low
      - A report mode (``SPARES_MAPPING=report``) maps no change. It lists the free spares by type within 150 um of the read data register and fails only when it cannot read the layout or finds no free spare there.
      - The mapping check in report mode (``make rev1-check-mapping-report``) on release 1.4's final layout, with its list in run rev1-1, and fault ``no_register_block_spares``, which removes the 185 spare cells within 150 um of the read data register and makes the check fail.
+
+On release 1.4's final layout (``caecc095611d...``), runs pd-20, pd-21 and rev1-4 passed each check named above:
+``frozen`` with 81 nets rerouted and one cell counted as added, hold at both corners in both modes (+0.024 ns),
+the mapping report with 112 free spare gates, and fault ``no_register_block_spares`` caught.

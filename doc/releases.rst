@@ -14,9 +14,9 @@ The block is released as five configurations, each built and signed off by the s
      - Tag
    * - 1.4
      - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
-     - e390589
-     - rev1-1 to rev1-3
-     - not yet tagged
+     - b53e535
+     - rev1-1 to rev1-4, pd-20, pd-21
+     - ``v1.4``
    * - 1.3
      - ``scatter_classifier`` with spare cells and the ``METAL_REV`` field, release 1.1's function, built from its RTL on release 1.0's outline and pins
      - 6f8ee34
@@ -45,7 +45,7 @@ Release 1.4 is metal revision 1 of release 1.3, ordered as a chip that has taped
 ``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads ``METAL_REV`` 1. The change is 18 spare
 gates of release 1.3 joined by new wires, and ``METAL_REV`` bit 0 moved to its tie-high twin. Every cell, the clock
 tree and every layer from Via4 up are release 1.3's, so seven masks change. The design files are those of commit
-e390589. It is not signed off yet and has no tag: run rev1-3 missed two planted faults of its configuration.
+b53e535, and the annotated tag ``v1.4`` marks the commit that adds the records of its runs.
 
 The release is an edit, not a build:
 
@@ -57,13 +57,19 @@ The release is an edit, not a build:
 - ``signoff/scatter_classifier_rev1.toml`` includes the block's locked limits unchanged. Its ``[frozen]`` table
   holds ports, pins, pin order, outline, base layers and clock tree to release 1.3's final DEF, and Via4, Metal5,
   TopVia1 and TopMetal1 unchanged, with at most 81 nets rerouted and one cell counted as added. It plants release
-  1.3's faults on the release's copy and three of its own.
+  1.3's faults on the release's copy and four of its own.
 - The tie check holds ``METAL_REV`` to 1 and accepts used spares, the reach check counts only clusters with a free
   gate, and the mapping check lists the spares left near the read data register (112).
 
 Run rev1-1 built the edit and closed its routing, run rev1-2 signed off a first layout that failed only the fanout
-check, and run rev1-3 passed every check but two misconfigured planted faults. The release run has not been made. ``make signoff`` now runs all five
-releases in three lanes, but a clean run of it was not made for this release.
+check, and run rev1-3 passed every check but two misconfigured planted faults. Commit 16ba779 mended both: the
+views are made from the flow's copy of the routed DEF, so a damaged hand-off DEF no longer rebuilds them, and
+``clear_on_advance`` rebuilds release 1.4's netlist. It also added the LEF comparison with release 1.3's
+(``make rev1-check-lef``) and its planted fault. In run pd-20, a clean ``make clean`` and ``make signoff`` of
+b53e535, release 1.4 gave SIGNOFF PASS with 35 of 35 faults and every own check, and all five final DEFs were
+as before, but releases 1.0 and 1.2 missed planted faults whose copies lacked built files (sign-off leaves files of
+over 1 MB out of the copies of a project over 3 GB). Commit 1e00c1b names those files in each fault, and run
+pd-21 gave SIGNOFF PASS for all five releases on it. The release run of release 1.4 passed in run rev1-4.
 
 Release 1.3
 -----------

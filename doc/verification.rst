@@ -1106,11 +1106,32 @@ In report mode the check found 130 free spare gates near the read data register 
      - 9
      - 9
 
+Views and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rev1-check-lef`` compares release 1.4's abstract view with release 1.3's statement by statement, each read
+with its macro, pin or obstruction and layer, as multisets, since the view writer orders pins and shapes by the
+database it reads (``scripts/compare_lef.py``). It prints ``LEF SAME`` with the counts, and fails on a difference, a
+file that can't be read or a view with no macro. Fault ``moved_lef_pin`` moves one shape of the ``clk`` pin by one
+manufacturing grid, and the check fails on it with the two statements named.
+
+The release's database and views are made from the flow's copy of the routed DEF
+(``build/rev1/flow/scatter_classifier.routed.def``), and the hand-off DEF is a copy of it, as the other releases
+write their hand-off DEF beside their database. So a check run on a damaged hand-off DEF reads the views of the
+layout as routed. In run rev1-3 the views were made from the hand-off DEF itself: fault ``early_sram_clock``, which
+moves an SRAM clock pin onto the ``clk`` port's net in that DEF, made the check's make rebuild the database and
+views first, and the clock check never printed its failure. On a copy of run pd-20's build the check now fails at
+once with ``CLOCK FAIL u_filter.u_line0.u_macro/A_CLK is 1.712 ns ahead of its registers at the slow corner``.
+
+Sign-off plants 35 faults on release 1.4: release 1.3's 31 on the release's copy and four of its own
+(``status_without_read_address_held``, ``revision_left_at_0``, ``no_register_block_spares`` and
+``moved_lef_pin``). All 35 were caught in runs pd-20 and pd-21 and in the release run rev1-4. The same runs ran the
+bench on the synthesized and routed netlists (gate simulation, 24 of 24) and the spare checks on release 1.4's
+final layout: reach 140.0 um, ties with ``METAL_REV`` 1 and 18 used spares, and 112 free spare gates near the read
+data register.
+
 What is not tested
 ~~~~~~~~~~~~~~~~~~
 
-- Sign-off's planted faults on release 1.4. They have not been run yet.
-- The bench on netlists. It was run on the RTL only so far, and the runs on the synthesized and routed netlists come from the release's sign-off.
-- The spare checks on release 1.4's final layout, which also come from the sign-off.
 - The wrap of ``DROPPED_BEATS`` in simulation, which takes 2^32 dropped beats. Only the model test reaches it.
 - Read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls. The testbench leaves it to the model's allowance of the old value or 0.

@@ -38,8 +38,10 @@ fast corner against release 1.3's +0.041 ns (``make rev1-paths``). The worst new
 Both missed faults are faults of the configuration, not of the design. ``clear_on_advance`` still names release
 1.3's rebuild (``make spares-synth``) instead of ``make rev1-synth``, so its patch never reached the netlist that
 gate simulation ran. ``early_sram_clock`` damages the final DEF, and the command's make then stopped (exit 2)
-before the clock check ran, which was not looked into. Both stay open, and release 1.4 is not signed off.
+before the clock check ran, which was not looked into here. Release 1.4 was not signed off by this run.
 
-Run rev1-2, on the first layout (``375c607a3499...``), failed the fanout check at two ``read_word`` copies with nine
-loads and passed DRC, LVS and antennas. It was stopped in its planted faults, after the edit script was changed under
-it. Its log is not kept in the repository.
+Commit 16ba779 mended both: ``clear_on_advance`` rebuilds release 1.4's netlist, and the database and views are
+made from the flow's copy of the routed DEF. The check's make had rebuilt them from the damaged hand-off DEF
+before the clock check could read it. Runs pd-20, rev1-4 and pd-21 caught both faults.
+
+Run rev1-2, before it, is recorded in runs/rev1-2.rst.

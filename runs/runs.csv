@@ -34,3 +34,6 @@ pd-19,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"four releases from a clean build
 rev1-1,route,-,-,-,-,0 (router check),-,-,"release 1.4 edit and routing in scratch sessions: 81 nets changed, three passes to 0 router violations, 81 rerouted on Metal1 to Metal4 only"
 rev1-2,sign-off,-,-,-,-,0,817500,55.5,"first layout: fanout failed at two read_word copies with 9 loads; DRC, LVS, antennas passed; stopped in the planted faults"
 rev1-3,sign-off,+0.654,0,+0.024,-,0,817500,55.5,"SIGNOFF FAIL: every check passed but 2 of 34 planted faults (clear_on_advance names release 1.3 rebuild, early_sram_clock command exited 2); own checks passed; figures recorded"
+pd-20,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"five releases from a clean build of b53e535: release 1.4 SIGNOFF PASS (35 of 35 faults) with every own check, all five final DEFs as before; releases 1.0 and 1.2 missed faults whose copies lacked built files over 1 MB, 1.3 not started, 1.1 stopped"
+rev1-4,release,+0.654,0,+0.024,-,0,817500,55.5,"release run of release 1.4 on run pd-20's build: SIGNOFF PASS, 35 of 35 faults, record 17 of 17, nothing pending; new paths at least +5.398 ns setup and +0.461 ns hold"
+pd-21,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"five releases from a clean build of 1e00c1b: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3 and 1.4, every own check passed on each, all five final DEFs as before; 1 h 46 min"

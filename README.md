@@ -1,53 +1,55 @@
 # scatter_classifier
 
-One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC, which carries four of these blocks, one per 512-column tap of the TDI sensor. The block sums the eight TDI stages of every column, removes the background with per-band histogram medians, runs a 5-row matched filter, segments the filtered image into 8-connected blobs and sends one 128-bit record per blob with its intensity, size, peak, bounding box and diameter class. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs. Release 1.3 is the current base layer: release 1.1's function with spare cells and a metal-programmable revision field, on release 1.0's die and pins.
+One tap of the darkfield defect-scatter classifier of an EUV mask-blank inspection ASIC, which carries four of these blocks, one per 512-column tap of the TDI sensor. The block sums the eight TDI stages of every column, removes the background with per-band histogram medians, runs a 5-row matched filter, segments the filtered image into 8-connected blobs and sends one 128-bit record per blob with its intensity, size, peak, bounding box and diameter class. It is hardened flat in IHP SG13G2 at 117.5 MHz with eight two-port 512x32 SRAMs. Release 1.4 is the current revision: release 1.3 (release 1.1's function with spare cells and a metal-programmable revision field, on release 1.0's die and pins) with `STATUS` bit 3 added on its spares in Metal1 to Metal4 alone.
 
-![Routed layout of release 1.3, spare clusters in red](runs/scatter_classifier_spares_routed.png)
+![Routed layout of release 1.4, used spares in red and new wires in orange](runs/scatter_classifier_rev1_routed.png)
 
-Release 1.3's final DEF (run spares-2), drawn by `scripts/marked_picture.py`: SRAMs in blue, logic in grey, and the 68 spare clusters and four revision tie pairs in red, drawn larger than they are. Sensor pins are on the west edge, records on the east, AXI4-Lite on the north, clocks and resets at the southeast corner and scan on the south.
+Release 1.4's final DEF (run rev1-1), drawn by `scripts/marked_picture.py`: SRAMs in blue, logic in grey, the 18 used spares and bit 0's tie-high twin in red and the new wires in orange, drawn larger than they are. Sensor pins are west, records east, AXI4-Lite north, clocks and resets at the southeast corner and scan south.
 
 ## Targets and results
 
-Release 1.3 is `scatter_classifier` itself, so its targets are the block's. Release 1.2 is the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5. The figures of release 1.3 come from run spares-2 and those of release 1.2 from run pd-17, unless the row names another source. On a clean checkout of d703b5f, `make clean` and `make signoff` gave SIGNOFF PASS for all four releases in run pd-19, with every own check passing and every final DEF as before.
+Release 1.4 is `scatter_classifier` itself, so its targets are the block's; release 1.2 is the derivative `scatter_classifier_k5` at `KERNEL_WIDTH` 5. The figures come from run pd-21, in which `make clean` and `make signoff` on a clean checkout of 1e00c1b gave SIGNOFF PASS for all five releases with every own check passing, unless the row names another run.
 
-| Target | Specification | Release 1.3 (`scatter_classifier`) | Release 1.2 (`scatter_classifier_k5`) | Source |
+| Target | Specification | Release 1.4 (`scatter_classifier`) | Release 1.2 (`scatter_classifier_k5`) | Source |
 |---|---|---|---|---|
 | Core clock, setup, slow corner | 8.51 ns | +0.654 ns (filter adder tree) | +0.781 ns (segmenter) | sign-off `slack` |
 | Hold, every mode and corner | 0 ns or better | +0.024 ns (fast, `shift`, `axi_rst_n` into its synchronizer) | +0.044 ns (fast, `scan_in[5]`) | sign-off `slack` |
 | Line rate with records ready | at most 528 cycles a line | 528 cycles | 528 cycles at width 5 | sign-off `bench`, `+case=workload` |
-| Size | about 31,000 cells; ceiling 62,000 planned (67,000 for the derivative) | 31,873 logic cells, 40,927 placed, spares apart | 34,528 logic cells, 42,563 placed | sign-off `size`, `placement` |
-| Outline and pins | 1.5 : 1 from 53% starting utilization | release 1.0's die 2364.39 x 1576.26 um and its pins, unchanged | die 2387.07 x 1591.38 um, its own pin order | sign-off `frozen`, `goals` |
-| Starting utilization | 53% | 53.1% at the floorplan, 55.5% routed | 53.1%, 55.1% routed | floorplan log, sign-off `placement` |
-| Clock insertion | at most 2.7 ns | 1.860 ns slow, 0.780 ns fast, spare flops counted | 1.840 ns, 0.780 ns | `make spares-clock-tree`, `make k5-clock-tree` |
+| Size | about 31,000 cells; ceiling 62,000 planned (67,000 for the derivative) | 31,965 logic cells, 40,927 placed, spares apart | 34,528 logic cells, 42,563 placed | sign-off `size`, `placement` |
+| Outline and pins | 1.5 : 1 from 53% starting utilization | release 1.0's die (2364.39 x 1576.26 um) and pins | die 2387.07 x 1591.38 um, its own pin order | sign-off `frozen`, `goals` |
+| Starting utilization | 53% | 53.1% at release 1.3's floorplan, 55.5% routed | 53.1%, 55.1% routed | floorplan log, sign-off `placement` |
+| Clock insertion | at most 2.7 ns | 1.850 ns slow, 0.780 ns fast, spare flops counted | 1.840 ns, 0.780 ns | `make rev1-clock-tree`, `make k5-clock-tree` |
 | Clock skew | at most 0.6 ns | 0.190 ns slow, 0.090 ns fast | 0.200 ns, 0.080 ns | the same |
-| SRAM clock pins ahead of their registers | at most 0.1 ns | 0.035 ns | 0.044 ns | the same |
-| Power, sustained workload, slow corner | | 68.8 mW (SRAMs 48.4, clock network 4.9) | 69.4 mW | sign-off `power` |
+| SRAM clock pins ahead of their registers | at most 0.1 ns | 0.040 ns | 0.044 ns | the same |
+| Power, sustained workload, slow corner | | 68.8 mW | 69.4 mW | sign-off `power` |
 | Static IR drop | 3% a rail | 0.17% | 0.13% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean, the kit's extra rules included | clean | sign-off `drc`, `lvs`, `antenna` |
 | Scan | 8 chains within 10% | 1,000 and 1,001 flops, all flushed on the routed netlist | 1,018 and 1,019, all flushed | `make *-scan-shift`, `make *-check-final` |
 | Scan enable | a buffer tree | 1,153 buffers, 6 deep | 1,176 buffers, 6 deep | `make *-scan-enable` |
-| Spare cells | every register within 150 um of a cluster | 68 clusters, 1,238 cells (292 ties, 64 `clk` and 4 `axi_clk` flops), 14,577 um2; farthest register 140.0 um | none | `make spares-checks-final` |
-| Release 1.4 change on spares | maps within 150 um | 18 gates mapped, at most 139.5 um; `DROPPED_BEATS` read path +5.757 ns | | `make spares-check-mapping`, `make spares-read-path` |
-| Hand-off views | agree with the block | within 2.2 ps at both corners; LEF pins release 1.0's | within 2.7 ps | `make *-check-views` |
+| Metal-only revision | base layers, Via4 and above as release 1.3's | 18 spares used; 81 nets changed, 81 rerouted, on Metal1 to Metal4 and Via1 to Via3 (7 masks); 1 tie counted as added, none removed, moved or resized | none | sign-off `frozen`, `goals`, `make rev1-wires` |
+| New paths, both corners and modes | met | +5.398 ns setup (slow), +0.461 ns hold (fast), counter to `s_axi_rdata[3]` | | `make rev1-paths`, run rev1-4 |
+| Spare cells | every register within 150 um of a free spare | farthest register 140.0 um; 112 free gates near the read data register | none | `make rev1-check-reach`, `rev1-check-mapping-report` |
+| Hand-off views | agree with the block | within 2.2 ps at both corners; LEF the same as release 1.3's | within 2.7 ps | `make *-check-views`, `make rev1-check-lef` |
 | Routed netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | `make *-eq-final` |
 | Unknown outputs after reset | none | 0 | 0 | `make *-x-check` |
 | Testbench | every record and register read matches the model | 12 of 12 runs, 24 of 24 on the netlists | the same at width 5 | sign-off `bench`, `gatesim` |
 | Mutants | 85% and 70% caught | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.6%, 99.4% | 99.6%, 99.4% | sign-off `coverage` |
-| Planted faults and review findings | a test or run each | 31 of 31 caught | 27 of 27 caught | sign-off `faults`, doc/design_review.rst |
+| Planted faults and review findings | a test or run each | 35 of 35 caught | 27 of 27 caught | sign-off `faults`, doc/design_review.rst |
 
-In the Source column, `make *-check` stands for `make spares-check` and `make k5-check`. The sustained run with random back-pressure is the testbench's `backpressure` case, run twice by sign-off: `rec_ready` low in 50% of cycles and `pix_valid` low in 20% (seed 1), and 85% and 5% (seed 2). Each sends three frames of 82 lines, and all 125 records and the counters read at the end match the model, so no column is lost (*Verification*, section Sustained run with back-pressure).
+In the Source column, `make *-check` stands for `make rev1-check` and `make k5-check`. The back-pressure runs (the testbench's `backpressure` case, run twice by sign-off: `rec_ready` low in 50% and `pix_valid` low in 20% of cycles, then 85% and 5%) each send three frames of 82 lines, and all 125 records and the final counters match the model (*Verification*, section Sustained run with back-pressure).
 
 ## Releases
 
 | Release | Content | Design commit | Sign-off runs | Tag |
 |---|---|---|---|---|
-| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-4 (release run), pd-19 | `v1.3` |
-| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-19 | `v1.2` |
-| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19 | `v1.1` |
-| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19 | `v1.0` |
+| 1.4 | metal revision 1 of release 1.3: `STATUS` bit 3 and `METAL_REV` 1 on its spares | b53e535 | pd-20, rev1-4 (release run), pd-21 | `v1.4` |
+| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-4 (release run), pd-19, pd-21 | `v1.3` |
+| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-19, pd-21 | `v1.2` |
+| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19, pd-21 | `v1.1` |
+| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19, pd-21 | `v1.0` |
 
-Every release is signed off with nothing pending, so the project has no signoff/pending or tb/pending. Release 1.0's final DEF has the sha256 31965a45cf27..., release 1.1's e8cd916aed03..., release 1.2's cf7ddb30e5c5... and release 1.3's 920782255199..., the same in run pd-19 as in the runs that signed each off. The release history and what each release changed are in *Release notes*, and the layouts of releases 1.0 to 1.2 in *Physical design*.
+Every release is signed off with nothing pending, so the project has no signoff/pending or tb/pending. The final DEFs have the sha256 31965a45cf27... (1.0), e8cd916aed03... (1.1), cf7ddb30e5c5... (1.2), 920782255199... (1.3) and caecc095611d... (1.4), the same in run pd-21 as in the runs that signed each off. What each release changed is in *Release notes*, and each layout in *Physical design*.
 
 ## Open items
 
@@ -57,40 +59,32 @@ Every release is signed off with nothing pending, so the project has no signoff/
 - Sign-off's RTL comparison leaves 13 compare points of the size estimator to random cycles; `make *eq-final` proves each routed netlist in full.
 - The synchronizers release at the second edge in every zero-delay run, and a torn counter read cannot be planted in simulation.
 - `KERNEL_WIDTH` 6 is run only by the kernel case (`make test-widths`) and is not laid out.
-- The units' own working copies of the settings look redundant beside the second settings snapshot; the RTL is frozen, so they stay.
+- The units' own copies of the settings look redundant beside the second snapshot; the RTL is frozen, so they stay.
 - The timing models treat a gate's inputs that carry one signal as switching together, so OpenROAD reads hold at `s_axi_wvalid` and `s_axi_awvalid` up to 41 ps easier than the models give.
 - The SRAM's fast view is at -55 C and the cells' at -40 C; the extra 0.1 ns of hold margin at the SRAM inputs is assumed to cover it.
 - Release 1.1: 335 nets were redrawn by the router (nets rerouted unbounded), the median window's late bound is met only with a flowing pipeline, and resets that meet a median read are not tried.
 - Release 1.2: its pin order is the pin placer's, not release 1.0's; `or_for_and` is caught only by an undecided equivalence run; its bench was not run in the four-state simulator.
-- Release 1.3: the mapping check measures straight lines from cell centres to the nearest pin of a net, not routed wire, and maps greedily with local moves, so its 10.5 um of margin is an estimate and a failure would not prove that a change cannot fit.
-- Release 1.3: the release 1.4 change itself was neither built nor timed; no spare gate was simulated, and a metal-only ECO has not been run in this flow.
+- Release 1.3: the mapping check measures straight lines, not routed wire, and maps greedily, so its margin is an estimate and a failure would not prove that a change cannot fit.
 - Release 1.3: 68 clusters and 14,577 um2 of spares, against about 100 and 18,500 um2 planned; only 2 of the 4 `axi_clk` spare flops lie within 150 um of the read data register.
-- Release 1.3: the tie check expects `METAL_REV` 0, so release 1.4 must change it; spares are found by the `spare_` name prefix.
-- CI reads release 1.3's pins from release 1.0's floorplan DEF, where they stand exactly as in its final DEF, which only `make signoff` builds.
+- Release 1.3: the spare checks find spares by the `spare_` name prefix.
+- CI reads release 1.3's pins from release 1.0's floorplan DEF, where they stand as in its final DEF, which only `make signoff` builds.
+- Release 1.4: three signal nets and four tie nets were routed again whole, so their old wires are not kept; the wrap of `DROPPED_BEATS` is run only in the model.
+- Release 1.4: its views, from a database read from its DEF, read the clock 4 to 7 ps earlier than release 1.3's.
 
 ## Use
 
 ```
-make test          # sign-off's function checks: lock, design and bench for release 1.0, and mutants and coverage for releases 1.1 to 1.3
-make signoff       # every stage to GDS and views, sign-off and the own checks, for all four releases
+make test          # sign-off's function checks (lock, design, bench, mutants, coverage) on releases 1.0 to 1.4
+make signoff       # every stage to GDS and views, sign-off and the own checks, for all five releases
 make ci-flow       # release 1.0 through placement with equivalence, early sign-off and the floorplan check
-make spares        # release 1.3 to GDS and views (build/spares/); spares-<stage or check> for any other target
-make spares-checks-placed spares-checks-final spares-read-path spares-pictures
-make medians       # release 1.1 (build/medians/); medians-signoff, medians-checks, medians-test
-make k5            # release 1.2 (build/k5/); k5-<stage or check>
-make signoff-release medians-signoff-release k5-signoff-release spares-signoff-release
-make model-test test-long test-widths
+make spares rev1   # releases 1.3 and 1.4 (build/spares/, build/rev1/); spares-* and rev1-* for a stage or check
+make medians k5    # releases 1.1 and 1.2 (build/medians/, build/k5/); medians-* and k5-* likewise
+make signoff-release medians-signoff-release k5-signoff-release spares-signoff-release rev1-signoff-release
+make model-test test-long test-widths spares-pictures rev1-paths rev1-picture
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, about 14 minutes). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 15 minutes for all four releases on eight threads in run pd-18, and 2 hours 47 minutes in run pd-19 beside other runs, most of it in DRC with the kit's extra rules.
+`make test` is the test command that CI runs (`.ci/run`, CITIME). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 1 hour 46 minutes for all five releases in run pd-21, most of it in DRC with the kit's extra rules.
 
 ## Documents
 
-- doc/specification.rst: the design and its function, bit for bit
-- doc/interface.rst: ports, registers, record format, resets, metal revisions
-- doc/physical.rst: floorplan, pins, power grid, clocks, constraints, and the layout of each release
-- doc/verification.rst: the test plan and the project's own checks
-- doc/design_review.rst: review findings and the runs that cover them
-- doc/integration.rst: the hand-off views, their check, and what the chip top must provide
-- doc/releases.rst: what each release changed, and its runs
-- runs/: the records of the runs
+doc/specification.rst (the design and its function, bit for bit), doc/interface.rst (ports, registers, record format, resets, metal revisions), doc/physical.rst (floorplan, pins, power grid, clocks, constraints, each release's layout), doc/verification.rst (test plan and own checks), doc/design_review.rst (review findings and the runs that cover them), doc/integration.rst (hand-off views and what the chip top must provide), doc/releases.rst (each release and its runs) and runs/ (the run records).
