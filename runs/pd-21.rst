@@ -37,3 +37,7 @@ release 1.3's and the wire comparison with its start::
 All five final DEFs are those of the runs that first signed each release off (pd-11, pd-13, k5-1, spares-2 and
 rev1-1), and the figures of release 1.4 are those of run pd-20. The DRC check, with the kit's extra rules, took 29
 to 43 minutes a release, with three releases checked at once.
+
+CI (``.ci/run``) on a clean clone of commit d4460a5, which adds the records of this run, with an empty HOME,
+passed in 18 minutes 41 seconds (1,121 s) on seven cores (8 to 14), with the rest of the machine idle. It runs
+release 1.4's function checks (lock, design, bench, mutants and coverage) beside those of the other releases.

@@ -83,7 +83,7 @@ make signoff-release medians-signoff-release k5-signoff-release spares-signoff-r
 make model-test test-long test-widths spares-pictures rev1-paths rev1-picture
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, CITIME). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 1 hour 46 minutes for all five releases in run pd-21, most of it in DRC with the kit's extra rules.
+`make test` is the test command that CI runs (`.ci/run`, 18 min 41 s on seven cores). The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 1 hour 46 minutes for all five releases in run pd-21, most of it in DRC with the kit's extra rules.
 
 ## Documents
 
