@@ -13,6 +13,10 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
 PLACE_SCRIPT ?= flow/place.tcl
 PLACE_INPUTS ?=
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_INPUTS ?=
+GROUTE_SCRIPT ?= flow/global_route.tcl
+GROUTE_INPUTS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -47,6 +51,7 @@ include eco/medians/medians.mk
 include k5/k5.mk
 include spares/spares.mk
 include eco/rev1/rev1.mk
+include f130/f130.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
         scan-enable picture routed-picture pin-table ci-flow signoff block-signoff signoff-release clean FORCE
@@ -105,17 +110,17 @@ $(REPORT): $(FLOW_DIR)/report.sha
 
 # CLOCK TREES
 $(FLOW_DIR)/cts.sha: $(PLACED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/cts.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(CTS_SCRIPT) constraints/func.sdc $(CTS_INPUTS),)
 
 $(CTS_DB): $(FLOW_DIR)/cts.sha
-	$(call layout,flow/cts.tcl,$(PLACED_DB),$(FLOW_DIR)/cts.log)
+	$(call layout,$(CTS_SCRIPT),$(PLACED_DB),$(FLOW_DIR)/cts.log)
 
 # ROUTING
 $(FLOW_DIR)/groute.sha: $(CTS_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/global_route.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(GROUTE_SCRIPT) constraints/func.sdc $(GROUTE_INPUTS),)
 
 $(GROUTE_DB): $(FLOW_DIR)/groute.sha
-	$(call layout,flow/global_route.tcl,$(CTS_DB),$(FLOW_DIR)/groute.log)
+	$(call layout,$(GROUTE_SCRIPT),$(CTS_DB),$(FLOW_DIR)/groute.log)
 
 $(FLOW_DIR)/route.sha: $(GROUTE_DB) FORCE
 	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/route.tcl constraints/func.sdc,)
@@ -171,11 +176,13 @@ early: $(PLACED_DB)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DB)
-	PLACED_DEF=$(PLACED_DEF) $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(PLACED_DEF) CAPTURE_REACH="$(CAPTURE_REACH)" $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 	$(if $(START_UTILIZATION),$(MAKE) check-start)
 
 # The floorplan's starting utilization and aspect, where START_UTILIZATION gives the target and tolerance
 START_UTILIZATION ?=
+# A release that places its SRAM read data capture registers by the pins gives their greatest distance in CAPTURE_REACH
+CAPTURE_REACH ?=
 check-start: $(FLOORPLAN_DB)
 	test -n "$(START_UTILIZATION)" || { echo "check-start: no START_UTILIZATION"; exit 1; }
 	FLOORPLAN_DEF=$(FLOW_DIR)/$(TOP).floorplan.def START_UTILIZATION="$(START_UTILIZATION)" \
@@ -183,11 +190,16 @@ check-start: $(FLOORPLAN_DB)
 
 # CHECKS OF A FINAL LAYOUT
 # Each takes the final DEF, the views folder and the checks folder, so that release 1.0 and its ECO run the same.
-check_final = PLACED_DEF=$1 $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
+check_final = PLACED_DEF=$1 CAPTURE_REACH="$(CAPTURE_REACH)" $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# A release whose SRAM clock pins lead by design gives the window in CLOCK_LEAD and the other sinks' skew bar in
+# CLOCK_SINK_SKEW; every other release holds them to at most 0.1 ns ahead.
+CLOCK_LEAD ?=
+CLOCK_SINK_SKEW ?=
 define clock_tree_check
 mkdir -p $3 && rm -f $3/clock_tree.txt
-CLOCK_DEF=$1 CLOCK_SPEF=$2/$(TOP).spef FIGURE=$3/clock_tree.txt $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
+CLOCK_DEF=$1 CLOCK_SPEF=$2/$(TOP).spef FIGURE=$3/clock_tree.txt CLOCK_LEAD="$(CLOCK_LEAD)" CLOCK_SINK_SKEW="$(CLOCK_SINK_SKEW)" \
+  $(PIN) openroad -no_init -exit scripts/clock_tree.tcl
 endef
 
 # The shift mode holds scan_en high, so its own check times it as the tester switches it
@@ -264,7 +276,8 @@ signoff-lane-base:
 # again from the project's root, so the variables that a derivative's recipes were given are taken off their
 # environment, or the faults' make would build into the derivative's folder twice over.
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u DESIGN -u SIGNOFF_CONFIG -u OUTLINE -u TB_DIR \
-  -u START_UTILIZATION -u PIN_TABLE -u FLOORPLAN_SCRIPT -u FLOORPLAN_INPUTS -u PLACE_SCRIPT -u PLACE_INPUTS -u PIN_DEF
+  -u START_UTILIZATION -u PIN_TABLE -u FLOORPLAN_SCRIPT -u FLOORPLAN_INPUTS -u PLACE_SCRIPT -u PLACE_INPUTS -u PIN_DEF \
+  -u CTS_SCRIPT -u CTS_INPUTS -u GROUTE_SCRIPT -u GROUTE_INPUTS -u CLOCK_LEAD -u CLOCK_SINK_SKEW -u CAPTURE_REACH
 
 # SIGNOFF_FLAGS adds options to the sign-off run, such as --record after a change that moves its figures.
 SIGNOFF_FLAGS ?=
@@ -288,7 +301,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD) $(REV1_BUILD)
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD) $(REV1_BUILD) $(F130_BUILD)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4

@@ -80,9 +80,52 @@ foreach inst $macros {
     [expr {[$box xMax] + $side}] [expr {[$box yMax] + $north}]]
 }
 
+# SRAM READ DATA CAPTURE REGISTERS
+# Where CAPTURE_REACH is given, each DOUT pin with a load drives one register's D pin with no logic in front, whose
+# D pin lies within CAPTURE_REACH um of the DOUT pin along x and y. Those registers alone may stand in the keep-outs.
+set capture [dict create]
+if {[info exists ::env(CAPTURE_REACH)] && $::env(CAPTURE_REACH) ne ""} {
+  set reach $::env(CAPTURE_REACH)
+  set farthest 0.0
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match {[AB]_DOUT*} $pin] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {![llength $loads] && ![llength [$net getBTerms]]} {
+        continue
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] || [[$load getMTerm] getName] ne "D"
+          || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+        fault "[$inst getName]/$pin drives [llength $loads] pins, not one register's D pin alone"
+        continue
+      }
+      set a [$iterm getBBox]
+      set b [$load getBBox]
+      set distance [um [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]]
+      set farthest [expr {max($farthest, $distance)}]
+      dict set capture [[$load getInst] getName] 1
+      puts [format "CHECK capture %s/%s %s %.1f um" [$inst getName] $pin [[$load getInst] getName] $distance]
+      if {$distance > $reach} {
+        fault [format "[[$load getInst] getName] stands %.1f um from [$inst getName]/$pin, over %.1f um" $distance $reach]
+      }
+    }
+  }
+  puts [format "CHECK %d read data capture registers, the farthest %.1f um from its pin" [dict size $capture] $farthest]
+  if {![dict size $capture]} {
+    fault "no SRAM DOUT pin drives a register"
+  }
+}
+
 # KEEP-OUTS
 set inside 0
 foreach inst $cells {
+  if {[dict exists $capture [$inst getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]

@@ -3,9 +3,23 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # LIMITS
+# Every release: insertion at most 2.7 ns and skew at most 0.6 ns over all sinks. The SRAM clock pins lie at most
+# 0.1 ns ahead of their registers, unless CLOCK_LEAD gives a designed lead: then each pin leads the mean arrival at
+# its SRAM's read data capture registers by that window at the slow corner, lags them at neither corner and leads by
+# at most the window's top at the fast one, and the other sinks keep within CLOCK_SINK_SKEW of each other.
 set insertion_limit 2.7
 set skew_limit 0.6
 set lead_limit 0.1
+set lead_window {}
+set sink_skew_limit {}
+if {[info exists ::env(CLOCK_LEAD)] && [string trim $::env(CLOCK_LEAD)] ne ""} {
+  set lead_window $::env(CLOCK_LEAD)
+  set sink_skew_limit $::env(CLOCK_SINK_SKEW)
+  if {[llength $lead_window] != 2 || ![string is double -strict $sink_skew_limit]} {
+    puts "CLOCK FAIL unread bars: CLOCK_LEAD '$lead_window', CLOCK_SINK_SKEW '$sink_skew_limit'"
+    exit 1
+  }
+}
 
 # DESIGN
 define_corners slow fast
@@ -33,6 +47,10 @@ foreach pin [concat $sinks $sram_pins] {
   dict set unique [get_full_name $pin] $pin
 }
 set sinks [dict values $unique]
+set sram_names [dict create]
+foreach pin $sram_pins {
+  dict set sram_names [get_full_name $pin] 1
+}
 if {[llength $sram_pins] != 16 || [llength $sinks] < 1000} {
   puts "CLOCK FAIL found [llength $sinks] sinks and [llength $sram_pins] SRAM clock pins"
   exit 1
@@ -78,6 +96,9 @@ proc cone {pins direction} {
   }
   return [dict values $found]
 }
+proc capture_registers {cell} {
+  cone [get_pins -of_objects $cell -filter "direction == output && name =~ *_DOUT*"] out
+}
 proc port_registers {cell port} {
   set inputs [get_pins -of_objects $cell -filter "direction == input && name =~ ${port}_*"]
   set outputs [get_pins -of_objects $cell -filter "direction == output && name =~ ${port}_DOUT*"]
@@ -105,6 +126,23 @@ foreach corner {slow fast} {
   }
   dict set figures clock_insertion_${corner}_ns $insertion
   dict set figures clock_skew_${corner}_ns $skew
+  if {[llength $lead_window]} {
+    set register_times {}
+    dict for {name time} $times {
+      if {![dict exists $sram_names $name]} {
+        lappend register_times $time
+      }
+    }
+    set sink_skew [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    puts [format "CLOCK %s corner: %d sinks but the SRAM clock pins, skew %.3f ns" $corner [llength $register_times] \
+      $sink_skew]
+    dict set figures register_skew_${corner}_ns $sink_skew
+    if {$sink_skew > $sink_skew_limit} {
+      puts [format "CLOCK FAIL skew over the sinks but the SRAM clock pins %.3f ns over %.2f ns at the %s corner" \
+        $sink_skew $sink_skew_limit $corner]
+      incr faults
+    }
+  }
   if {$insertion > $insertion_limit} {
     puts [format "CLOCK FAIL insertion %.3f ns over %.1f ns at the %s corner" $insertion $insertion_limit $corner]
     incr faults
@@ -116,11 +154,12 @@ foreach corner {slow fast} {
 
   # SRAM CLOCK PINS
   set worst_lead -1e9
+  set least_lead 1e9
   foreach pin $sram_pins {
     set name [get_full_name $pin]
     set cell [get_cells -of_objects $pin]
     set port [string index [get_property $pin name] 0]
-    set registers [port_registers $cell $port]
+    set registers [expr {[llength $lead_window] ? [capture_registers $cell] : [port_registers $cell $port]}]
     if {![llength $registers]} {
       puts "CLOCK FAIL no register reaches or leaves $name"
       incr faults
@@ -132,14 +171,27 @@ foreach corner {slow fast} {
     }
     set lead [expr {$sum / [llength $registers] - [dict get $times $name]}]
     set worst_lead [expr {max($worst_lead, $lead)}]
+    set least_lead [expr {min($least_lead, $lead)}]
     puts [format "CLOCK %s corner: %-34s %4d registers, ahead of their mean by %6.3f ns" $corner $name \
       [llength $registers] $lead]
-    if {$lead > $lead_limit} {
-      puts [format "CLOCK FAIL %s is %.3f ns ahead of its registers at the %s corner" $name $lead $corner]
-      incr faults
+    if {![llength $lead_window]} {
+      if {$lead > $lead_limit} {
+        puts [format "CLOCK FAIL %s is %.3f ns ahead of its registers at the %s corner" $name $lead $corner]
+        incr faults
+      }
+    } else {
+      lassign $lead_window lead_least lead_most
+      if {$corner eq "slow" ? ($lead < $lead_least || $lead > $lead_most) : ($lead < 0 || $lead > $lead_most)} {
+        puts [format "CLOCK FAIL %s leads its capture registers by %.3f ns at the %s corner, outside %s ns" $name \
+          $lead $corner [expr {$corner eq "slow" ? "$lead_least to $lead_most" : "0 to $lead_most"}]]
+        incr faults
+      }
     }
   }
   dict set figures sram_clock_lead_${corner}_ns $worst_lead
+  if {[llength $lead_window]} {
+    dict set figures sram_clock_lead_least_${corner}_ns $least_lead
+  }
 }
 
 # FIGURES

@@ -5,10 +5,11 @@ set input_count {inv 1 nand2 2 nor2 2 xor2 2 a21oi 3 o21ai 3 mux2 3 nand4 4 nor4
 
 # CELL NAMES
 # A change names cells as the RTL does. Synthesis adds a suffix to a register's name ($_DFF_P_ and the like),
-# so a name that matches no cell is also tried with that suffix.
+# so a name that matches no cell is also tried with that suffix. A cell that repair names after a register, with a
+# number after the suffix (a tie cell for its reset pin), is not taken for it.
 set suffixed [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\$_[A-Za-z0-9_]+$} [$inst getName] -> base]} {
+  if {[regexp {^(.*)\$_[A-Z0-9_]*_$} [$inst getName] -> base]} {
     dict lappend suffixed $base $inst
   }
 }

@@ -315,6 +315,51 @@ for {set cluster 1} {$cluster < $read_clusters} {incr cluster} {
 lappend clusters [list spare_r$read_clusters [expr {($read_x + $address_x) / 2}] [expr {($read_y + $address_y) / 2}] \
   $read_mix axi_clk]
 
+# A release may name, in change_registers, a pattern of the registers that the planned fix joins beside the read data
+# register. Where its placement leaves some of them over change_reach um from every cluster with the read mix, more
+# such clusters go between those registers and the read data register: as far towards it as keeps every register of
+# the group within reach, at most halfway, so that the gates that join the group's gates to the register block stay
+# within reach of both, as the read address cluster does. Release 1.3 names none, and its clusters stay as they were.
+if {[info exists ::change_registers]} {
+  set change_reach 140.0
+  set change_flops [lsearch -all -inline -index 0 -regexp [lmap register $registers {
+    list [[lindex $register 0] getName] [lindex $register 1]
+  }] $::change_registers]
+  if {![llength $change_flops]} {
+    error "no register matches $::change_registers"
+  }
+  set read_places [list [list $read_x $read_y] [list [expr {($read_x + $address_x) / 2}] [expr {($read_y + $address_y) / 2}]]]
+  set added 0
+  while {1} {
+    set left [lsearch -all -inline -not -index 2 -exact [lmap flop $change_flops {
+      list {*}$flop [expr {[tcl::mathfunc::min {*}[lmap place $read_places {distance $place [lindex $flop 1]}]] <= $change_reach}]
+    }] 1]
+    if {![llength $left]} {
+      break
+    }
+    set first [lindex $left 0 1]
+    set group [lsearch -all -inline -index 2 -exact [lmap flop $left {
+      list {*}[lrange $flop 0 1] [expr {[distance $first [lindex $flop 1]] <= $change_reach}]
+    }] 1]
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1 0}]] / [llength $group]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1 1}]] / [llength $group]}]
+    foreach share {0.5 0.4 0.3 0.2 0.1 0.0} {
+      set place [list [expr {$mean_x + $share * ($read_x - $mean_x)}] [expr {$mean_y + $share * ($read_y - $mean_y)}]]
+      if {[tcl::mathfunc::max {*}[lmap flop $group {distance $place [lindex $flop 1]}]] <= $change_reach} {
+        break
+      }
+    }
+    incr added
+    lappend clusters [list spare_r[expr {$read_clusters + $added}] {*}$place $read_mix axi_clk]
+    lappend read_places $place
+    puts [format "SPARES read mix cluster added at %.1f %.1f um for %d of the change's registers" {*}$place \
+      [llength $group]]
+    if {$added >= 8} {
+      error "the change's registers need over eight more clusters"
+    }
+  }
+}
+
 # Spare inputs take ties of the cluster's own, one for each eight pins (the library's fanout limit), and the pins
 # go to the ties in turn, so that neighbouring pins of one gate never share a tie.
 set fanout_limit 8
