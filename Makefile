@@ -17,6 +17,8 @@ CTS_SCRIPT ?= flow/cts.tcl
 CTS_INPUTS ?=
 GROUTE_SCRIPT ?= flow/global_route.tcl
 GROUTE_INPUTS ?=
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_INPUTS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -130,10 +132,10 @@ $(ROUTED_DB): $(FLOW_DIR)/route.sha
 
 # ECO
 $(FLOW_DIR)/eco.sha: $(ROUTED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/eco.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(ECO_SCRIPT) constraints/func.sdc $(ECO_INPUTS),)
 
 $(ECO_DB): $(FLOW_DIR)/eco.sha
-	$(call layout,flow/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/eco.log)
+	$(call layout,$(ECO_SCRIPT),$(ROUTED_DB),$(FLOW_DIR)/eco.log)
 
 $(FINAL_DEF): $(ECO_DB)
 	mkdir -p $(FINAL_DIR)
@@ -241,11 +243,12 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # SIGN-OFF
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run for each release:
 # 1.0, 1.1 (the ECO on its final layout), 1.2 (the KERNEL_WIDTH 5 derivative, built from its RTL), 1.3 (spare cells
-# and the revision field, built from its RTL on release 1.0's pins) and 1.4 (metal revision 1 on release 1.3's
-# final layout). Release 1.0's layout comes first, since releases 1.1, 1.3 and 1.4 start from it, and release 1.3's
-# before release 1.4. Then three lanes run side by side, with the same thread count: releases 1.4 and 1.3 on the
-# main cores, and releases 1.2 and 1.1, and release 1.0, on LANE_CPUS. No lane waits for another's sign-off, every
-# release runs whatever the others give, and the target fails if any failed.
+# and the revision field, built from its RTL on release 1.0's pins), 1.4 (metal revision 1 on release 1.3's final
+# layout) and 1.5 (the 130 MHz speed grade, built from release 1.4's RTL on release 1.0's pins). Release 1.0's layout
+# comes first, since releases 1.1, 1.3, 1.4 and 1.5 start from it, then release 1.3's and release 1.5's. Then three
+# lanes run side by side, with the same thread count: releases 1.4 and 1.3 on the main cores, releases 1.2 and 1.1
+# on LANE_CPUS, and release 1.0 on LANE_CPUS, then release 1.5 on the main cores. No lane waits for another's
+# sign-off, every release runs whatever the others give, and the target fails if any failed.
 LANE_CPUS ?= 8-14
 
 .PHONY: signoff-lanes signoff-lane-revision signoff-lane-derivatives signoff-lane-base
@@ -253,6 +256,7 @@ LANE_CPUS ?= 8-14
 signoff:
 	$(MAKE) gds
 	$(MAKE) spares
+	$(MAKE) f130
 	$(MAKE) -k -j3 signoff-lanes
 
 signoff-lanes: signoff-lane-revision signoff-lane-derivatives signoff-lane-base
@@ -270,14 +274,17 @@ signoff-lane-derivatives:
 	exit $$status
 
 signoff-lane-base:
-	$(MAKE) CPUS=$(LANE_CPUS) block-signoff
+	status=0; \
+	$(MAKE) CPUS=$(LANE_CPUS) block-signoff || status=1; \
+	$(MAKE) f130-signoff || status=1; \
+	exit $$status
 
 # One block: the sign-off command and every own check on its final layout. Sign-off's planted faults call make
 # again from the project's root, so the variables that a derivative's recipes were given are taken off their
 # environment, or the faults' make would build into the derivative's folder twice over.
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u DESIGN -u SIGNOFF_CONFIG -u OUTLINE -u TB_DIR \
   -u START_UTILIZATION -u PIN_TABLE -u FLOORPLAN_SCRIPT -u FLOORPLAN_INPUTS -u PLACE_SCRIPT -u PLACE_INPUTS -u PIN_DEF \
-  -u CTS_SCRIPT -u CTS_INPUTS -u GROUTE_SCRIPT -u GROUTE_INPUTS -u CLOCK_LEAD -u CLOCK_SINK_SKEW -u CAPTURE_REACH
+  -u CTS_SCRIPT -u CTS_INPUTS -u GROUTE_SCRIPT -u GROUTE_INPUTS -u ECO_SCRIPT -u ECO_INPUTS -u CLOCK_LEAD -u CLOCK_SINK_SKEW -u CAPTURE_REACH
 
 # SIGNOFF_FLAGS adds options to the sign-off run, such as --record after a change that moves its figures.
 SIGNOFF_FLAGS ?=
@@ -314,15 +321,16 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.4 run them all.
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.5 run them all.
+# The six runs are independent and go TEST_JOBS at a time; the target fails if any failed.
+TEST_JOBS ?= 3
+TEST_TARGETS := block-test medians-test k5-test spares-test rev1-test f130-test
+.PHONY: block-test
 test:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test || status=1; \
-	$(MAKE) medians-test || status=1; \
-	$(MAKE) k5-test || status=1; \
-	$(MAKE) spares-test || status=1; \
-	$(MAKE) rev1-test || status=1; \
-	exit $$status
+	$(MAKE) -k -j$(TEST_JOBS) $(TEST_TARGETS)
+
+block-test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/test
 
 # OWN CHECKS
 CHECKS_DIR := $(BUILD)/checks

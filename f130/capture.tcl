@@ -77,6 +77,9 @@ proc place_capture_registers {} {
       set row [lindex $candidate 1]
       set row_box [$row getBBox]
       set site [[$row getSite] getWidth]
+      # Neighbours abut or stand four sites apart: the gaps are blocked and get no fill, and the NWells of two cells
+      # one or two sites apart lie closer than the kit's NWell spacing
+      set spacing [expr {4 * $site}]
       set orient [$row getOrient]
       $register setOrient $orient
       $register setLocation 0 [$row_box yMin]
@@ -91,7 +94,11 @@ proc place_capture_registers {} {
           set y [$row_box yMin]
           set free 1
           foreach other $taken {
-            if {$x < [$other xMax] && $x + $width > [$other xMin] && $y < [$other yMax] && $y + $height > [$other yMin]} {
+            if {$y >= [$other yMax] || $y + $height <= [$other yMin]} {
+              continue
+            }
+            set gap [expr {$x >= [$other xMax] ? $x - [$other xMax] : [$other xMin] - $x - $width}]
+            if {$gap < 0 || ($gap > 0 && $gap < $spacing)} {
               set free 0
               break
             }

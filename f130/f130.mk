@@ -29,13 +29,13 @@ F130_MAKE = $(MAKE) --no-print-directory -C $(F130_ROOT) BUILD=$(F130_BUILD) DES
   PIN_DEF=$(F130_PIN_DEF) PLACE_SCRIPT=f130/place.tcl \
   PLACE_INPUTS="spares/place.tcl flow/place.tcl spares/spares.tcl f130/capture.tcl" \
   CTS_SCRIPT=f130/cts.tcl CTS_INPUTS="flow/cts.tcl f130/capture.tcl f130/lead.tcl" \
-  GROUTE_SCRIPT=f130/global_route.tcl GROUTE_INPUTS="flow/global_route.tcl f130/capture.tcl f130/lead.tcl" CLOCK_LEAD="$(F130_LEAD)" CLOCK_SINK_SKEW=$(F130_SINK_SKEW) \
+  GROUTE_SCRIPT=f130/global_route.tcl GROUTE_INPUTS="flow/global_route.tcl f130/capture.tcl f130/lead.tcl" \
+  ECO_SCRIPT=f130/eco.tcl ECO_INPUTS="flow/eco.tcl f130/capture.tcl f130/lead.tcl" CLOCK_LEAD="$(F130_LEAD)" CLOCK_SINK_SKEW=$(F130_SINK_SKEW) \
   CAPTURE_REACH=$(F130_CAPTURE_REACH)
 
-F130_TARGETS := synth floorplan place cts groute route eco gds views picture routed-picture eq eq-final early \
-                check-floorplan check-final clock-tree scan-enable scan-shift x-check check-views ci-flow pin-table \
-                test-long
-.PHONY: f130 f130-source f130-root f130-test f130-signoff f130-block-signoff f130-signoff-release \
+F130_TARGETS := synth floorplan place cts groute route eco gds views picture routed-picture eq eq-final \
+                check-floorplan check-final clock-tree scan-enable scan-shift x-check check-views pin-table test-long
+.PHONY: f130 f130-source f130-root f130-test f130-signoff f130-signoff-release f130-early f130-ci-flow \
         $(addprefix f130-,$(F130_TARGETS))
 
 f130-source: $(F130_SRC)/ready
@@ -62,6 +62,17 @@ $(addprefix f130-,$(F130_TARGETS)): f130-%: $(F130_SRC)/ready f130-root
 
 f130: $(F130_SRC)/ready f130-root
 	+$(F130_MAKE) gds views
+
+# Sign-off's early checks on the placed layout, run from the project's root like every sign-off run
+f130-early: f130-place
+	$(PIN) signoff run $(F130_CONFIG) --early $(F130_BUILD)/flow/$(TOP).scan_enable.def
+
+# CI's flow: placement, equivalence, the early checks and the floorplan check with the capture registers' reach
+f130-ci-flow:
+	$(MAKE) f130-place
+	$(MAKE) f130-eq
+	$(MAKE) f130-early
+	$(MAKE) f130-check-floorplan
 
 # The function checks that sign-off makes on the release's RTL and bench
 f130-test: $(F130_SRC)/ready
@@ -135,3 +146,29 @@ f130-signoff: f130
 
 f130-signoff-release:
 	$(SIGNOFF_ENV) $(PIN) signoff run $(F130_CONFIG) --release --out $(BUILD)/signoff/f130_release -j $(THREADS)
+
+# PICTURES
+# The spare clusters, revision ties and SRAM clock chains marked in red on the final layout, and the global route's
+# track usage by gcell before detailed routing
+F130_PICTURE := runs/$(TOP)_f130_routed.png
+F130_CONGESTION := runs/$(TOP)_f130_congestion.png
+.PHONY: f130-pictures
+f130-pictures: $(F130_PICTURE) $(F130_CONGESTION)
+
+$(F130_PICTURE): $(F130_DEF) scripts/marked_picture.py
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 PICTURE_MARK='^(spare_|revision_tie_|u_\S+_clock_delay_)' \
+	  $(PIN) $(PYTHON_EXE) scripts/marked_picture.py
+
+$(F130_CONGESTION): $(F130_BUILD)/flow/$(TOP).groute.odb scripts/congestion_map.tcl scripts/congestion_map.py
+	CONGESTION_DB=$< CONGESTION_CSV=$(F130_BUILD)/flow/congestion.csv CONGESTION_MACROS=$(F130_BUILD)/flow/macros.csv \
+	  $(call read_database,scripts/congestion_map.tcl,$(F130_BUILD)/flow/congestion_map.log)
+	CONGESTION_CSV=$(F130_BUILD)/flow/congestion.csv CONGESTION_MACROS=$(F130_BUILD)/flow/macros.csv CONGESTION_PICTURE=$@ \
+	  $(PIN) $(PYTHON_EXE) scripts/congestion_map.py > $(F130_BUILD)/flow/congestion.txt
+	cat $(F130_BUILD)/flow/congestion.txt
+
+# TIMING TABLE OF THE FINAL LAYOUT
+# The same table on the final database with the hand-off SPEF, for the run record
+.PHONY: f130-timing-final
+f130-timing-final:
+	$(MAKE) f130-timing-table F130_TABLE_DB=$(F130_BUILD)/flow/$(TOP).eco.odb F130_TABLE_SPEF=$(F130_VIEWS_DIR)/$(TOP).spef \
+	  F130_TABLE=$(F130_CHECKS)/timing_final.txt

@@ -2,16 +2,17 @@
 # Both clock pins of each SRAM lead the mean arrival at that SRAM's read data capture registers by 0.25 to 0.35 ns
 # at the slow corner, which buys the read path its margin at 7.69 ns. Arrivals are the late arrivals of the rising
 # edge, as the own clock check measures them. Each SRAM's two pins hang on a chain of buffers of their own from a net
-# of the tree that reaches them early enough: the clock tree stage builds the chains on placement estimates, and the
-# global route stage trims them again on the global routes. The flow aims at the window's middle within 30 ps, which
-# leaves the rest of the window to detailed routing. The last buffer drives the two pins alone, which keeps their
-# slew at the tree's leaf slew. lead_estimate is the command that updates the parasitics after each change.
+# of the tree that reaches them early enough: the clock tree stage builds the chains on placement estimates, the
+# global route stage trims them again on the global routes, and the ECO stage on the extracted routes. The flow aims
+# at the window's middle within 30 ps. The last buffer drives the two pins alone, which keeps their slew at the
+# tree's leaf slew. lead_estimate is the command that updates the parasitics after each change.
 source f130/capture.tcl
 set lead_aim 0.30
 set lead_band {0.27 0.33}
-# The tree's buffers, which a tap may be found above, and the delay that a new tap must leave for the first buffer
+# The tree's buffers, which a tap may be found above, and the delay that a new tap must leave for the first two
+# buffers: every chain has two at least, so that the trim has sixteen pairs of sizes to choose from
 set tap_cells {sg13g2_buf_*}
-set tap_room 0.12
+set tap_room 0.24
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set chain_suffix _clock_delay_
 
@@ -105,8 +106,8 @@ proc add_chain_buffer {sram pins chain} {
   concat $chain [list [$buffer getName]]
 }
 
-# Each SRAM's two pins moved to the first net up their branch that reaches them early enough, and a chain built
-# there until the lead lies under the aim's top; returns the chains, SRAM by SRAM: pins, buffers, tap
+# Each SRAM's two pins moved to the first net up their branch that reaches them early enough, and a chain of two
+# buffers or more built there until the lead lies under the aim's top; returns the chains, SRAM by SRAM: pins, buffers, tap
 proc build_chains {} {
   set chains [dict create]
   foreach cell [get_cells -filter "ref_name == $::sram" *] {
@@ -125,6 +126,7 @@ proc build_chains {} {
       $iterm connect $tap
     }
     set chain [add_chain_buffer $sram $pins {}]
+    set chain [add_chain_buffer $sram $pins $chain]
     while {[sram_lead $sram $pins] > [lindex $::lead_band 1] && [llength $chain] < 12} {
       set chain [add_chain_buffer $sram $pins $chain]
     }
@@ -204,4 +206,48 @@ proc hold_chains {chains hold} {
       [[ord::get_db_block] findInst $name] setDoNotTouch $hold
     }
   }
+}
+
+# On the routed layout, before the ECO stage's repair: each chain's last two buffers take the sizes that bring the
+# lead nearest the aim on the wires extracted as for the hand-off SPEF, which the own clock check reads; a size change
+# leaves the wires as they are, so they are not extracted again between trials. The resized buffers are then legalized with every other cell held, their nets'
+# wires removed and routed again. Chains are not moved or lengthened here; a lead left outside the band is printed.
+proc trim_routed {chains label} {
+  set block [ord::get_db_block]
+  set ::lead_estimate {}
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set changed {}
+  dict for {sram entry} $chains {
+    lassign $entry pins chain tap
+    set before [sram_lead $sram $pins]
+    set lead [trim_chain $sram $pins $chain]
+    lappend changed {*}[lrange $chain end-1 end]
+    puts [format "%s %-28s %d buffers from %s, %.3f ns ahead of its capture registers' mean, %.3f ns before" \
+      $label $sram [llength $chain] $tap $lead $before]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
 }

@@ -134,9 +134,11 @@ proc gate_delay {cell} {
 }
 
 # TABLE ROWS
-# Each row is the worst setup path at the slow corner among those that the options select
+# Each row is the worst setup path at the slow corner among those that the options select; while row_check is
+# {min fast}, the worst hold path at the fast corner
 set rows {}
 set missing {}
+set row_check {max slow}
 proc row {group args} {
   foreach {option value} $args {
     if {![llength $value]} {
@@ -145,7 +147,9 @@ proc row {group args} {
       return
     }
   }
-  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack {*}$args] 0]
+  lassign $::row_check delay_kind corner
+  set path [lindex [find_timing_paths -path_delay $delay_kind -corner $corner -group_path_count 1 -sort_by_slack \
+    {*}$args] 0]
   if {$path eq ""} {
     lappend ::rows [list $group none "no path" "" ""]
     lappend ::missing $group
@@ -380,6 +384,14 @@ foreach name $sram_names {
   row "SRAM ``$name`` data" -to [endpoints data $name/*]
   row "SRAM ``$name`` enables" -to [endpoints enable $name/*]
 }
+# Hold into the SRAM inputs at the fast corner, which the clock pins' lead eases
+set row_check {min fast}
+foreach name $sram_names {
+  row "SRAM ``$name`` address, hold at fast" -to [endpoints address $name/*]
+  row "SRAM ``$name`` data, hold at fast" -to [endpoints data $name/*]
+  row "SRAM ``$name`` enables, hold at fast" -to [endpoints enable $name/*]
+}
+set row_check {max slow}
 
 # CLOCK CROSSINGS
 # Into the functional endpoints of the capturing clock's registers, SRAMs and clock gates
@@ -446,8 +458,8 @@ set clock_periods [join [lmap clock [all_clocks] {
 set parasitics [expr {[info exists ::env(TABLE_SPEF)] && $::env(TABLE_SPEF) ne ""
   ? "parasitics from [file tail $::env(TABLE_SPEF)]" : "parasitics estimated from placement"}]
 set file [open $::env(TABLE) w]
-puts $file "Worst setup paths of [file tail $::env(FLOW_INPUT)] at the slow corner, with propagated clocks, the\
-  sign-off derates and $parasitics ($clock_periods). Slack is in ns. Gate delay is the clock gate's own CLK to GCLK\
+puts $file "Worst setup paths of [file tail $::env(FLOW_INPUT)] at the slow corner (hold at the fast corner where a\
+  row says so), with propagated clocks, the sign-off derates and $parasitics ($clock_periods). Slack is in ns. Gate delay is the clock gate's own CLK to GCLK\
   delay at the slow corner, late and derated, for paths that end at its enable."
 puts $file ""
 puts $file $rule

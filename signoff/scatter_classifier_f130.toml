@@ -282,12 +282,13 @@ needs = ["build/f130/synth/scatter_classifier.v", "build/f130/synth/stages/*", "
          "build/spares/final/*", "build/spares/flow/scatter_classifier.eco.odb", "build/spares/flow/scan_chains.txt"]
 
 # RELEASE 1.4 FAULT, ON THE SPEED GRADE
-# METAL_REV bit 0 back on its tie-low: INFO would read 0x04 with STATUS bit 3, the register map of no release
+# METAL_REV bit 0 read from a tie-low: INFO would read 0x04 with STATUS bit 3, the register map of no release. On
+# this base bit 0's tie-high is the RTL's, so the fault is the grade's own copy of release 1.4's.
 [[fault]]
 name = "revision_left_at_0"
-build = "python3 eco/rev1/faults/revision_left_at_0.py build/f130/final/scatter_classifier.def"
+build = "python3 f130/faults/revision_left_at_0.py build/f130/final/scatter_classifier.def"
 command = "make f130-check-ties"
-says = "TIES FAIL METAL_REV bit 0 reads 0"
+says = "TIES FAIL METAL_REV bit 0: u_registers.g_revision"
 needs = ["build/f130/synth/scatter_classifier.v", "build/f130/synth/stages/*", "build/f130/flow/*.odb",
          "build/f130/final/*", "build/f130/views/*", "build/final/scatter_classifier.def"]
 
