@@ -13,6 +13,8 @@ fail() { echo "f130 source: $*" >&2; exit 1; }
 test -f "$rev1/tb/scatter_classifier_tb.sv" || fail "$rev1 holds no release 1.4 sources"
 rm -rf "$out" && mkdir -p "$(dirname "$out")" && cp -r "$rev1" "$out"
 rm -f "$out/cases.log"
+# The model's compiled cache, which names release 1.4's folder, is the interpreter's and not a source
+find "$out" -name __pycache__ -type d -prune -exec rm -rf {} +
 sed -i "s|\"$rev1/tests/cases/\"|\"$out/tests/cases/\"|" "$out/tb/scatter_classifier_tb.sv"
 grep -q "\"$out/tests/cases/\"" "$out/tb/scatter_classifier_tb.sv" || fail "the testbench does not read $out/tests/cases"
 rm -rf "$out.base" && cp -r "$out/rtl" "$out.base"
@@ -31,7 +33,7 @@ done
 
 # CHECKS OF THE COPY
 # Every bench, model and case file is release 1.4's, the main bench's cases folder aside
-for file in $(cd "$rev1" && find tb model tests -type f | sort); do
+for file in $(cd "$rev1" && find tb model tests -type f -not -path '*/__pycache__/*' | sort); do
   test -f "$out/$file" || fail "$file of release 1.4 is missing"
   if [ "$file" = tb/scatter_classifier_tb.sv ]; then
     test "$(bench "$rev1")" = "$(bench "$out")" || fail "$file differs from release 1.4's"
@@ -39,7 +41,8 @@ for file in $(cd "$rev1" && find tb model tests -type f | sort); do
     cmp -s "$rev1/$file" "$out/$file" || fail "$file differs from release 1.4's"
   fi
 done
-test "$(cd "$rev1" && find tb model tests -type f | wc -l)" = "$(cd "$out" && find tb model tests -type f | wc -l)" \
+test "$(cd "$rev1" && find tb model tests -type f -not -path '*/__pycache__/*' | wc -l)" \
+  = "$(cd "$out" && find tb model tests -type f | wc -l)" \
   || fail "the copy's bench, model or cases hold files that release 1.4's do not"
 grep -q "localparam logic \[3:0\] METAL_REV = 4'h1;" "$out/rtl/axi_registers.sv" || fail "METAL_REV is not 1"
 grep -q "STATUS_WORD: *read_value = {28'd0, dropped_beats != '0," "$out/rtl/axi_registers.sv" \
