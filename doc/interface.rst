@@ -14,10 +14,10 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 117.5 MHz (8.51 ns).
+     - Core clock, 117.5 MHz (8.51 ns); 130 MHz (7.69 ns) on the speed grade, release 1.5.
    * - ``axi_clk``
      - in
-     - AXI4-Lite clock, 58.75 MHz. Its rising edges fall on every other rising edge of ``clk``.
+     - AXI4-Lite clock, 58.75 MHz (65 MHz on the speed grade). Its rising edges fall on every other rising edge of ``clk``.
    * - ``rst_n``
      - in
      - Core reset, asynchronous, active low. Held low for at least four ``clk`` cycles.
@@ -342,8 +342,8 @@ Release 1.4 is the first metal revision. It is made on release 1.3's spare cells
      - 1.0 to 1.3
      - None. This is the base design. Up to release 1.2 bits 7:4 of ``INFO`` are unused bits that read 0, and from release 1.3 they are the revision field.
    * - 1
-     - 1.4
-     - ``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads 0x14.
+     - 1.4, 1.5
+     - ``STATUS`` bit 3 reads 1 when ``DROPPED_BEATS`` is not 0, and ``INFO`` reads 0x14. Release 1.5, the 130 MHz speed grade, is a new base with release 1.4's register map, ``STATUS`` bit 3 in its RTL and ``METAL_REV`` 1 at its revision ties, so that a driver that reads bit 3 from revision 1 on finds it there too. Its own metal revisions count on from 1: its first would read 2.
 
 .. list-table:: ``INFO`` by release
    :header-rows: 1
@@ -368,8 +368,12 @@ Release 1.4 is the first metal revision. It is made on release 1.3's spare cells
      - 1
      - 4
      - 0x14
+   * - 1.5 (``scatter_classifier_f130``, 130 MHz)
+     - 1
+     - 4
+     - 0x14
 
-Release 1.3 has release 1.1's function and reads as release 1.1 does, so software that needs to tell the two apart cannot use ``INFO``.
+Release 1.3 has release 1.1's function and reads as release 1.1 does, so software that needs to tell the two apart cannot use ``INFO``. Release 1.5 reads as release 1.4 does: the two have one register map, and the chip tells its speed grades apart at its own top.
 
 STATUS bit 3
 ~~~~~~~~~~~~

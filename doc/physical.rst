@@ -687,3 +687,88 @@ Via2, Metal3, Via3 and Metal4.
 
 The picture marks the 18 used spares and the tie-high twin in red and the new wires in orange, drawn wider than
 they are (``make rev1-picture``).
+
+Release 1.5: the 130 MHz speed grade
+------------------------------------
+
+Release 1.5 is a new base-layer revision for the chip's faster grade: release 1.4's function and register map,
+closed at 7.69 ns on ``clk`` and 15.38 ns on ``axi_clk``, on release 1.0's die, rows, SRAM places and pin places,
+with release 1.3's spare cells. ``f130/source.sh`` copies release 1.4's source copy to ``build/f130/src/`` and puts
+in whole any RTL file kept in ``f130/rtl/``; the bench, model and cases are checked to be release 1.4's.
+``f130/f130.mk`` runs each recipe of the release. The layout scripts read the constraints as
+``constraints/func.sdc``, so the release's stages run in a working folder whose entries are links to the project's,
+but for that file, which is the grade's own ``f130/constraints/func.sdc``: the block's constraints with the two
+periods changed and the port budgets kept in ns.
+
+RTL decisions
+~~~~~~~~~~~~~
+
+Release 1.4's RTL was laid out unchanged at 7.69 ns on the grade's floorplan with spares, scan flops and clock
+gates, and timed after clock tree synthesis with propagated clocks and the sign-off derates and uncertainty
+(``make f130-timing-table``, ``f130/timing_table.tcl``). Every row of that table kept more than the +0.1 ns the
+plan sets: the worst, an SRAM read path, +0.272 ns on the first trial layout and +0.367 ns on the final flow; the
+advance enable +1.33 ns into the clock gates (whose own CLK to GCLK delay is 0.15 to 0.23 ns here, each gate
+driving one buffer of the tree), +1.54 ns into registers and +2.90 ns into the SRAM enables; the histogram loop
++2.17 ns; the filter's worst path, an SRAM read, +0.31 ns; the size estimator +0.32 ns and the segmenter
++0.73 ns. No later clock-tree or routed run fell under +0.1 ns either, so the grade's RTL is release 1.4's, bit
+for bit, and no latency moves. The tables are in run records f130-1 and f130-3.
+
+Floorplan and read data capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM ``DOUT`` bit that the design reads drives the D pin of one register with no logic in front: 229
+registers. ``f130/capture.tcl`` finds them from the netlist and fixes each, before global placement, in the nearest
+row beyond the pin edge at the site that puts its D pin under its ``DOUT`` pin; neighbours abut or stand four sites
+apart, since the gaps take no fill and two NWells one or two sites apart break the kit's NWell spacing. Their D nets
+are kept from repair. For that, ``f130/floorplan.tcl`` runs release 1.3's floorplan with the rows brought to 10 um
+of the pin edges in place of 40 um (the floorplan script's keep-out variable is given the grade's value as it is
+set). The rest of the old 40 um keep-out is blocked for every other cell: a hard blockage beyond the capture row and
+hard blockages between the registers, so the router keeps its room to fan out from the pins. The farthest capture
+register stands 14.8 um from its pin, pin centre to D pin along x and y, against the 30 um that the floorplan
+check holds it to. Macro places, pin places and the power grid are release 1.0's; the grid's rails follow the rows
+into the capture band.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM's two clock pins hang on a chain of at least two buffers of their own, from the first net up their branch
+of the tree that reaches them early enough, so that they lead the mean arrival at that SRAM's capture registers by
+0.25 to 0.35 ns at the slow corner (``f130/lead.tcl``). The flow aims at 0.30 ns within 30 ps: the clock tree
+stage builds the chains on placement estimates, the global route stage trims them on the global routes, and the
+ECO stage gives the last two buffers of each chain the sizes that bring the lead nearest 0.30 ns on wires extracted
+as for the hand-off SPEF, then legalizes and reroutes them. Detailed routing moved the leads by up to 40 ps from the
+global-route trim before that last step was added (run record f130-2). The tree builder aims at 0.2 ns of skew in
+place of the block's 0.3 ns, so that the other sinks keep within 0.25 ns of each other.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3's spare script runs on the grade's own placement, with the regions that hold registers found from the
+grade's 10 um keep-out, so that the capture registers lie within reach of a cluster. Release 1.4's change list, with
+its revision ties moved to those of the next revision on this base, serves as the sample change and must map. It did
+not at first: the grade's placement spreads the ``DROPPED_BEATS`` counter over 370 um, and its low bits lay in a
+tile with a single NOR4 spare, 180 um from the register block's clusters. The spare script therefore takes an
+option, which release 1.3 does not set: the registers that the planned fix joins (here the counter) get clusters of
+the register block's mix, between them and the read data register, as far towards it as keeps them all within
+140 um. One such cluster was added, 71 clusters in all, with 83 NOR4 among 1,298 spare cells.
+
+Layout
+~~~~~~
+
+.. image:: ../runs/scatter_classifier_f130_routed.png
+   :alt: Routed layout of release 1.5, spare clusters, revision ties and SRAM clock chains in red
+
+Release 1.5's final layout, drawn by ``scripts/marked_picture.py``: SRAMs in blue, logic in grey, spare clusters,
+revision ties and the SRAM clock chains in red. The capture registers form the thin rows along each SRAM's pin edge.
+The global route's fullest gcell is at 88%, with no gcell at 95% or over (``runs/scatter_classifier_f130_congestion.png``).
+
+========================================  ===================================================
+Item (run f130-3)                         Value
+========================================  ===================================================
+Starting utilization                      53.1%, release 1.3's
+Utilization of the routed block           55.5%
+Capture registers                         229, the farthest 14.8 um from its pin
+SRAM clock lead, slow corner              0.290 to 0.329 ns
+Skew, sinks but the SRAM pins             0.190 ns slow, 0.110 ns fast
+Scan chains                               1,000 and 1,001 flops
+========================================  ===================================================

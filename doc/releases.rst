@@ -100,6 +100,83 @@ The derivative is made, not edited:
 
 Releases 1.0 and 1.1 are built and signed off as before. Release 1.0's final DEF in run pd-17 has the sha256 31965a45cf27... and release 1.1's e8cd916aed03..., both as in runs pd-11 and pd-13, and the derivative's cf7ddb30e5c5..., as in its first build (run k5-1).
 
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``scatter_classifier_k5``'s figures, from run pd-21 (``make clean`` and ``make signoff`` on a clean checkout of 1e00c1b) unless a row names another run; they stood beside release 1.4's in the README until release 1.5 took that place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Target
+     - Specification
+     - Release 1.2 (``scatter_classifier_k5``)
+   * - Core clock, setup, slow corner
+     - 8.51 ns
+     - +0.781 ns (segmenter)
+   * - Hold, every mode and corner
+     - 0 ns or better
+     - +0.044 ns (fast, ``scan_in[5]``)
+   * - Line rate with records ready
+     - at most 528 cycles a line
+     - 528 cycles at width 5
+   * - Size
+     - about 31,000 cells; ceiling 62,000 planned (67,000 for the derivative)
+     - 34,528 logic cells, 42,563 placed
+   * - Outline and pins
+     - 1.5 : 1 from 53% starting utilization
+     - die 2387.07 x 1591.38 um, its own pin order
+   * - Starting utilization
+     - 53%
+     - 53.1%, 55.1% routed
+   * - Clock insertion
+     - at most 2.7 ns
+     - 1.840 ns, 0.780 ns
+   * - Clock skew
+     - at most 0.6 ns
+     - 0.200 ns, 0.080 ns
+   * - SRAM clock pins ahead of their registers
+     - at most 0.1 ns
+     - 0.044 ns
+   * - Power, sustained workload, slow corner
+     - none set
+     - 69.4 mW
+   * - Static IR drop
+     - 3% a rail
+     - 0.13%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - Scan
+     - 8 chains within 10%
+     - 1,018 and 1,019, all flushed
+   * - Scan enable
+     - a buffer tree
+     - 1,176 buffers, 6 deep
+   * - Hand-off views
+     - agree with the block
+     - within 2.7 ps
+   * - Routed netlist against the RTL
+     - equivalent
+     - EQUIVALENT
+   * - Unknown outputs after reset
+     - none
+     - 0
+   * - Testbench
+     - every record and register read matches the model
+     - 12 of 12 runs, 24 of 24 on the netlists, at width 5
+   * - Mutants
+     - 85% and 70% caught
+     - 28 of 30, 19 of 20
+   * - Coverage
+     - 90% of lines and branches
+     - 99.6%, 99.4%
+   * - Planted faults and review findings
+     - a test or run each
+     - 27 of 27 caught
+
 Release 1.1
 -----------
 

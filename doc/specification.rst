@@ -123,9 +123,11 @@ The settings registers are in the ``axi_clk`` domain. The core reads them at two
 Revision field
 --------------
 
-From release 1.3 ``INFO`` reads ``METAL_REV`` in bits 7:4 and ``KERNEL_WIDTH`` in bits 3:0 (*Interface of scatter_classifier*, section Metal revisions). ``METAL_REV`` is read-only, 0 in release 1.3 and 1 in release 1.4. The register block takes each of its bits from a ``revision_tie`` instance of its own (``g_revision[i].u_bit``), which holds one tie cell of the kit, tie-low for 0 and tie-high for 1, as the localparam ``METAL_REV`` of ``axi_registers`` selects. The four cells must be kept through synthesis and placement, and a tie of the other polarity is placed beside each after global placement, so a metal change alone can move any bit. A constant in the RTL would be folded into the read multiplexer and leave nothing to rewire.
+From release 1.3 ``INFO`` reads ``METAL_REV`` in bits 7:4 and ``KERNEL_WIDTH`` in bits 3:0 (*Interface of scatter_classifier*, section Metal revisions). ``METAL_REV`` is read-only, 0 in release 1.3 and 1 in releases 1.4 and 1.5. The register block takes each of its bits from a ``revision_tie`` instance of its own (``g_revision[i].u_bit``), which holds one tie cell of the kit, tie-low for 0 and tie-high for 1, as the localparam ``METAL_REV`` of ``axi_registers`` selects. The four cells must be kept through synthesis and placement, and a tie of the other polarity is placed beside each after global placement, so a metal change alone can move any bit. A constant in the RTL would be folded into the read multiplexer and leave nothing to rewire.
 
 Release 1.4 is metal revision 1 of release 1.3. Its RTL differs from release 1.3's in two lines of ``axi_registers``: the localparam ``METAL_REV`` is 1, and ``STATUS_WORD`` reads ``DROPPED_BEATS != 0`` in bit 3 beside bits 0 to 2. The counter is ``u_input``'s own, on the core reset, so bit 3 reads 0 while the core is in reset and again when the counter wraps to 0, and an AXI reset leaves it as it was (*Interface of scatter_classifier*, section STATUS bit 3). No register, port, reset rule or latency changes.
+
+Release 1.5 is the 130 MHz speed grade: release 1.4's RTL, unchanged, closed at 7.69 ns on ``clk`` and 15.38 ns on ``axi_clk``. Its ``METAL_REV`` 1 is set at the revision ties and ``STATUS`` bit 3 is built in the RTL, since the field tells software which register map it reads; its metal revisions count on from 1. Its timing at 7.69 ns left no path under the +0.1 ns that would have called for an RTL change (*Physical design of scatter_classifier*, section Release 1.5), so no latency moves and every record and register read is release 1.4's, cycle for cycle.
 
 In the layout the same function is built from 18 spare gates and wired in the metal and via layers up to Metal4. Eight NOR4, two NAND4, a NOR2 and an inverter test the 32 counter bits for zero. A NOR4, an inverter and a NOR2 decode word 1 from ``read_word``. A NAND4, an inverter and a NAND2 then set the D input of ``s_axi_rdata[3]`` when ``read_address_held`` is high, the word is ``STATUS`` and the counter is not 0, and pass the old D through otherwise. ``METAL_REV`` bit 0 moves from its tie-low to the tie-high beside it. The routed netlist must be equal to release 1.4's RTL.
 
@@ -249,3 +251,4 @@ Budgets
 - AXI inputs: 8.5 ns of the 17.02 ns period, which leaves 8.27 ns to the handshake registers.
 - Between the clocks: every path from ``axi_clk`` to ``clk`` registers, or back, is one ``clk`` period (8.51 ns) with 100 ps more uncertainty for the arrival difference of the two clock pins (*Integration notes*, Clocks).
 - Line rate: 512 columns and a sweep of at most 16 cycles give 528 cycles a line, 4.49 us at 117.5 MHz.
+- The 130 MHz speed grade keeps the budgets in ns, so at 7.69 ns the SRAM read leaves 7.69 - 0.25 - 6.95 = 0.49 ns for the wire to the capture register, its setup of about 0.3 ns and the clock difference: the capture registers stand by the pins, and the SRAM clock pins lead them by 0.25 to 0.35 ns. ``rec_ready`` has 7.69 - 4.25 - 0.25 = 3.19 ns, the AXI inputs 15.38 - 8.5 - 0.25 = 6.63 ns, the clock crossings one 7.69 ns period, and a line of 528 cycles takes 4.06 us.

@@ -1135,3 +1135,47 @@ What is not tested
 
 - The wrap of ``DROPPED_BEATS`` in simulation, which takes 2^32 dropped beats. Only the model test reaches it.
 - Read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls. The testbench leaves it to the model's allowance of the old value or 0.
+
+Release 1.5: the 130 MHz speed grade
+------------------------------------
+
+Release 1.5 runs release 1.4's RTL, bench and model unchanged at a 7.69 ns core clock. ``make f130-source`` copies release 1.4's source copy to build/f130/src/, points the main bench at the copy's cases, puts in any RTL file kept in f130/rtl/ (none: no path called for a change) and fails unless every bench, model and case file is release 1.4's, ``METAL_REV`` is 1 and ``STATUS`` bit 3 is the counter test. It also writes the RTL's difference from release 1.4's copy (empty) for the run record. ``make f130-test`` runs sign-off's lock, design, bench, mutants and coverage on the copy at the block's bars, with release 1.4's twelve runs; run ``axi`` reads ``INFO`` 0x14, and sign-off's gate simulation runs the same bench on the synthesized and routed netlists. The bench counts cycles, so the shorter period changes none of its expectations: the line rate stays 528 cycles and the back-pressure runs match every record.
+
+Own checks
+~~~~~~~~~~
+
+The block's own checks run on the grade with its bars, in the working folder where the constraints are the grade's:
+
+- The clock check (``scripts/clock_tree.tcl``) takes ``CLOCK_LEAD`` and ``CLOCK_SINK_SKEW``. With them each SRAM clock pin must lead the mean late arrival at its SRAM's read data capture registers by 0.25 to 0.35 ns at the slow corner, and by 0 to 0.35 ns at the fast one, and the sinks but the SRAM pins must keep within 0.25 ns of each other at both corners; insertion at most 2.7 ns and skew at most 0.6 ns over all sinks hold for every release. Without them it holds the SRAM pins to at most 0.1 ns ahead of their registers, as before.
+- The floorplan check (``scripts/check_floorplan.tcl``) takes ``CAPTURE_REACH``: each SRAM ``DOUT`` pin with a load must drive one register's D pin alone, within that distance along x and y (30 um), and those registers alone may stand in the SRAM keep-outs. It lists each register's distance.
+- The LEF check (``make f130-check-lef``, ``scripts/compare_lef.py --list-layout``) holds the outline, pins, their shapes and layers to release 1.3's view, and lists by kind the statements that follow the wiring (obstructions and the pins' antenna figures).
+- Release 1.3's spare checks on the grade's final layout: reach, ties with ``METAL_REV`` 1, and the mapping of release 1.4's change list, with its revision ties those of the next revision on this base, which must map.
+- Scan enable, the routed netlist against the grade's RTL, scan shift, X check and views, as for the block.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Sign-off plants 36 faults on release 1.5: release 1.3's 31 on the grade's copy, release 1.4's ``moved_lef_pin`` and the grade's copy of ``revision_left_at_0`` (bit 0's load moved to a tie-low, since on this base bit 0's tie-high is the RTL's and its twin has no net), and three of its own, each seen caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - Damage
+     - Caught by
+   * - ``far_capture_register``
+     - Moves the capture register of the line0 SRAM's ``A_DOUT[24]`` 200 um east in the final DEF.
+     - The floorplan check: ``stands 213.8 um from u_filter.u_line0.u_macro/A_DOUT[24], over 30.0 um``.
+   * - ``no_sram_lead``
+     - Hangs the line0 SRAM's ``A_CLK`` on the clock net of its own capture registers in the final DEF.
+     - The clock check: ``A_CLK leads its capture registers by 0.042 ns at the slow corner, outside 0.25 to 0.35 ns``.
+   * - ``tree_stage_unaligned``
+     - Gives the filter's final adder a pipeline stage of its own and leaves the alignments that count on the filter's latency as they were.
+     - The bench, run ``workload``.
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- The grade adds no function, so the bench and model are release 1.4's and inherit its untested cases (the wrap of ``DROPPED_BEATS`` and read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls).
+- The three mutants that survive on releases 1.0 to 1.4 survive on the grade's RTL, which is release 1.4's; they are judged by the same reasoning, not by a new test.

@@ -137,10 +137,13 @@ f130-check-mapping:
 # SIGN-OFF
 # The sign-off command from the project's root, then every own check. The checks above read the built files as they
 # stand, so that a planted fault's damaged copy is what they judge.
+# F130_SIGNOFF_FLAGS adds options to this release's run alone, such as --record for its first rows.
+F130_SIGNOFF_FLAGS ?=
 f130-signoff: f130
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF_ENV) $(PIN) signoff run $(F130_CONFIG) --out $(BUILD)/signoff/f130 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_ENV) $(PIN) signoff run $(F130_CONFIG) --out $(BUILD)/signoff/f130 -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  $(F130_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) f130-checks || status=1; \
 	exit $$status
 

@@ -49,6 +49,12 @@ proc db_iterm {pin} {
   $inst findITerm [get_property $pin name]
 }
 
+# The library's fanout limit of 8 holds on the clock nets too, so a tap must have a load to spare
+set max_fanout 8
+proc net_fanout {net} {
+  llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -59,7 +65,7 @@ proc net_driver {net} {
 }
 
 # The net up the branch from NET whose loads the clock reaches at least LEAD ahead of the SRAM's capture registers,
-# or ""
+# and which drives fewer than eight pins, or ""
 proc early_tap {sram net lead} {
   set mean [capture_mean $sram]
   while {1} {
@@ -68,7 +74,7 @@ proc early_tap {sram net lead} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
-    if {$mean - [lead_arrival [get_pins "[$driver getName]/A"]] >= $lead} {
+    if {$mean - [lead_arrival [get_pins "[$driver getName]/A"]] >= $lead && [net_fanout $net] < $::max_fanout} {
       return $net
     }
   }
