@@ -227,11 +227,11 @@ The plan of the 130 MHz speed grade (``scatter_classifier_f130``: release 1.4's 
    * - The SRAM clock lead was counted in full and the capture setup too small. Release 1.0's worst SRAM read path, +0.77 ns at 8.51 ns with the SRAM clock pins up to 0.04 ns ahead, is -0.05 ns at 7.69 ns. A clock tapped earlier reaches the SRAM on a branch of its own, with the early derate on the capture side and more slew at the SRAM pin, and the capture register is a scan flop with about 0.3 ns of setup.
      - high
      - Each SRAM's two clock pins lead the mean arrival at its read data capture registers by 0.25 to 0.35 ns at the slow corner, on a buffer chain of their own whose last buffer drives them alone, so their slew is the tree's leaf slew. The other sinks keep within 0.25 ns of each other, so that all stay within 0.6 ns. Every ``DOUT`` bit goes into a register with no logic in front, fixed within 30 um of its pin.
-     - The own clock check's lead window at the slow corner (0 to 0.35 ns at the fast one) and its skew bars over the other sinks and over all sinks at both corners; the floorplan check's capture reach; the worst SRAM read path and the setup and hold into the SRAM inputs in the timing table of the final layout (run records f130-2 and f130-3); planted faults ``no_sram_lead`` and ``far_capture_register``, caught by the clock and floorplan checks.
+     - The own clock check's lead window at the slow corner (0 to 0.35 ns at the fast one) and its skew bars over the other sinks and over all sinks at both corners; the floorplan check's capture reach; the worst SRAM read path and the setup and hold into the SRAM inputs in the timing table of the final layout (run record pd-22); planted faults ``no_sram_lead`` and ``far_capture_register``, caught by the clock and floorplan checks.
    * - The decision table on placed, ideal-clock timing hides the losses on the paths that the plan names. An ``advance`` path into a clock gate with 1.9 ns at 8.51 ns shows 1.08 ns at 7.69 ns on ideal clocks; after the tree its enable is timed to the gate's CLK pin, ahead of the flops it drives, and it misses by about 0.08 ns at sign-off.
      - high
      - The table that decides the RTL changes comes from a trial of the unchanged RTL through clock tree synthesis at 7.69 ns, with propagated clocks and the sign-off derates and uncertainty; the +0.1 ns threshold applies there, and the RTL step is taken again whenever a later clock-tree or routed run shows a path below it.
-     - The committed trial table (``make f130-timing-table``: worst path of every unit, the advance enable into registers, clock gates and SRAM enables, the histogram loop, each SRAM's read and write paths, the clock crossings and each port group) in run record f130-1, and the same table on the final layout in f130-3; sign-off's setup items on release 1.5.
+     - The committed trial table (``make f130-timing-table``: worst path of every unit, the advance enable into registers, clock gates and SRAM enables, the histogram loop, each SRAM's read and write paths, the clock crossings and each port group) in run record f130-1, and the same table on the final layout in pd-22; sign-off's setup items on release 1.5.
    * - ``INFO`` would no longer tell which register map the block has. With ``METAL_REV`` 0 the grade would read 0x04 with ``STATUS`` bit 3, so a driver that reads bit 3 only from revision 1 on never reads it on the fast grade.
      - low
      - ``METAL_REV`` stays 1 on this base, since its register map is release 1.4's, and its metal revisions count on from 1. The locked bench and model of release 1.4 run unchanged.

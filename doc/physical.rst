@@ -706,12 +706,12 @@ RTL decisions
 Release 1.4's RTL was laid out unchanged at 7.69 ns on the grade's floorplan with spares, scan flops and clock
 gates, and timed after clock tree synthesis with propagated clocks and the sign-off derates and uncertainty
 (``make f130-timing-table``, ``f130/timing_table.tcl``). Every row of that table kept more than the +0.1 ns the
-plan sets: the worst, an SRAM read path, +0.272 ns on the first trial layout and +0.367 ns on the final flow; the
+plan sets: the worst, an SRAM read path, +0.272 ns on the first trial layout and +0.350 ns on the final layout; the
 advance enable +1.33 ns into the clock gates (whose own CLK to GCLK delay is 0.15 to 0.23 ns here, each gate
 driving one buffer of the tree), +1.54 ns into registers and +2.90 ns into the SRAM enables; the histogram loop
 +2.17 ns; the filter's worst path, an SRAM read, +0.31 ns; the size estimator +0.32 ns and the segmenter
 +0.73 ns. No later clock-tree or routed run fell under +0.1 ns either, so the grade's RTL is release 1.4's, bit
-for bit, and no latency moves. The tables are in run records f130-1 and f130-3.
+for bit, and no latency moves. The tables are in run records f130-1 and pd-22.
 
 Floorplan and read data capture registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,12 +763,12 @@ revision ties and the SRAM clock chains in red. The capture registers form the t
 The global route's fullest gcell is at 88%, with no gcell at 95% or over (``runs/scatter_classifier_f130_congestion.png``).
 
 ========================================  ===================================================
-Item (run f130-3)                         Value
+Item (run pd-22)                          Value
 ========================================  ===================================================
 Starting utilization                      53.1%, release 1.3's
 Utilization of the routed block           55.5%
 Capture registers                         229, the farthest 14.8 um from its pin
-SRAM clock lead, slow corner              0.290 to 0.329 ns
-Skew, sinks but the SRAM pins             0.190 ns slow, 0.110 ns fast
+SRAM clock lead, slow corner              0.293 to 0.310 ns (0.119 to 0.165 ns fast)
+Skew, sinks but the SRAM pins             0.210 ns slow, 0.110 ns fast
 Scan chains                               1,000 and 1,001 flops
 ========================================  ===================================================

@@ -1,7 +1,7 @@
 Release notes
 =============
 
-The block is released as five configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
+The block is released as six configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,11 @@ The block is released as five configurations, each built and signed off by the s
      - Design commit
      - Runs
      - Tag
+   * - 1.5
+     - ``scatter_classifier_f130``, the 130 MHz speed grade: release 1.4's RTL unchanged, closed at 7.69 ns on release 1.0's outline and pins with release 1.3's spare cells
+     - 861195b
+     - f130-1 to f130-3, pd-22
+     - ``v1.5``
    * - 1.4
      - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
      - b53e535
@@ -37,6 +42,36 @@ The block is released as five configurations, each built and signed off by the s
      - df4f90a
      - pd-1 to pd-12, pd-18, pd-19
      - ``v1.0``
+
+Release 1.5
+-----------
+
+Release 1.5 is the chip's 130 MHz speed grade, ``scatter_classifier_f130`` in sign-off and ``scatter_classifier`` as a
+cell: release 1.4's function and register map (``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1, ``INFO`` 0x14), closed at
+7.69 ns on ``clk`` and 15.38 ns on ``axi_clk`` on release 1.0's die and pin places, with release 1.3's spare cells. The
+design files are those of commit 861195b, and the annotated tag ``v1.5`` marks the commit that adds the records of its
+runs.
+
+- ``f130/source.sh`` copies release 1.4's sources; ``f130/rtl/`` holds no file, since no path of the trial at 7.69
+  ns (run f130-1: release 1.4's RTL through clock tree synthesis with propagated clocks and the sign-off derates)
+  fell under +0.1 ns. The worst was an SRAM read path at +0.272 ns; the advance enable kept +1.33 ns into the clock
+  gates and the histogram loop +2.17 ns. No latency moves.
+- ``f130/constraints/func.sdc`` is the block's with the two periods; the stages run in a working folder where it is
+  read as ``constraints/func.sdc``.
+- The 229 read data capture registers are fixed within 14.8 um of their ``DOUT`` pins, in rows brought to 10 um of
+  the pin edges with the rest of the old keep-out blocked; each SRAM's clock pins lead them by 0.293 to 0.310 ns at
+  the slow corner on buffer chains of their own, trimmed at the tree, at global route and on the routed layout.
+- ``signoff/scatter_classifier_f130.toml`` includes the grade's locked limits. Its ``[frozen]`` table holds ports,
+  pins, pin order and outline to release 1.0's final DEF. It plants 36 faults: release 1.3's 31, release 1.4's
+  ``moved_lef_pin``, the grade's copy of ``revision_left_at_0``, and ``far_capture_register``, ``no_sram_lead`` and
+  ``tree_stage_unaligned``.
+
+Run f130-2, the first sign-off, failed on 180 NWell spacing faults between capture registers placed one or two sites
+apart, on a fault whose build could not run on this base, and on the record. Run f130-3 failed only on one clock net
+with 11 loads, where three SRAM chains had tapped it. On the layout of commit 861195b, run pd-22 (``make clean`` and
+``make signoff F130_SIGNOFF_FLAGS=--record`` on a clean checkout) gave SIGNOFF PASS for all six releases with every
+own check, the grade with 36 of 36 faults, and wrote the grade's rows to runs/signoff.csv; the five earlier final
+DEFs were unchanged. ``make signoff`` took 1 hour 51 minutes in run pd-22. The release run f130-4 was started on run pd-22's build at the end of the session and its result is not recorded.
 
 Release 1.4
 -----------

@@ -37,3 +37,7 @@ rev1-3,sign-off,+0.654,0,+0.024,-,0,817500,55.5,"SIGNOFF FAIL: every check passe
 pd-20,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"five releases from a clean build of b53e535: release 1.4 SIGNOFF PASS (35 of 35 faults) with every own check, all five final DEFs as before; releases 1.0 and 1.2 missed faults whose copies lacked built files over 1 MB, 1.3 not started, 1.1 stopped"
 rev1-4,release,+0.654,0,+0.024,-,0,817500,55.5,"release run of release 1.4 on run pd-20's build: SIGNOFF PASS, 35 of 35 faults, record 17 of 17, nothing pending; new paths at least +5.398 ns setup and +0.461 ns hold"
 pd-21,sign-off,+0.654,0,+0.024,0,0,817500,55.5,"five releases from a clean build of 1e00c1b: SIGNOFF PASS for 1.0, 1.1, 1.2, 1.3 and 1.4, every own check passed on each, all five final DEFs as before; 1 h 46 min"
+f130-1,sign-off timing,+0.242,0,+0.035,0,0,-,55.6,"trial of release 1.4's RTL at 7.69 ns through the tree: no path under +0.1 ns (worst +0.272 ns, an SRAM read), so no RTL change; leads short of the window, spare reach and mapping failed, cells in the SRAM keep-outs"
+f130-2,sign-off,+0.322,0,+0.019,0,180,818290,55.5,"first sign-off of the speed grade: SIGNOFF FAIL on 180 NWell spacing faults between capture registers, one fault's build and the missing record; 35 of 36 faults caught, every own check passed"
+f130-3,sign-off,+0.353,0,+0.040,0,0,816460,55.5,"second sign-off: SIGNOFF FAIL on one clock net with 11 loads (three SRAM chains on one tap); 36 of 36 faults, DRC with the extra rules clean, every own check passed"
+pd-22,sign-off,+0.377,0,+0.032,0,0,816591,55.5,"six releases from a clean build of 861195b: SIGNOFF PASS for all six, every own check passed, five earlier final DEFs as before; release 1.5 with --record; 1 h 51 min"

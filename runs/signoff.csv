@@ -59,6 +59,21 @@ scatter_classifier-spares,setup_slack_ns,0.653586
 scatter_classifier-spares,synth_cells,33143
 scatter_classifier-spares,timed_endpoints,36472
 scatter_classifier-spares,wire_length_um,2.38236e+06
+scatter_classifier_f130,bench_line_cycles,528
+scatter_classifier_f130,cell_area_um2,816591
+scatter_classifier_f130,core_area_um2,3.64134e+06
+scatter_classifier_f130,die_area_um2,3.72689e+06
+scatter_classifier_f130,die_aspect_ratio,1.5
+scatter_classifier_f130,excepted_endpoints,8
+scatter_classifier_f130,exceptions,8
+scatter_classifier_f130,hold_slack_ns,0.032059
+scatter_classifier_f130,max_delays_ns,4.25
+scatter_classifier_f130,period_ns,7.69
+scatter_classifier_f130,power_mw,75.8606
+scatter_classifier_f130,setup_slack_ns,0.376676
+scatter_classifier_f130,synth_cells,33062
+scatter_classifier_f130,timed_endpoints,36484
+scatter_classifier_f130,wire_length_um,2.3626e+06
 scatter_classifier_k5,bench_line_cycles,528
 scatter_classifier_k5,cell_area_um2,841239
 scatter_classifier_k5,core_area_um2,3.71292e+06
