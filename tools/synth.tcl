@@ -1,14 +1,21 @@
 lassign $argv top sources out
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 
 # LIBRARIES
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_views/lib/${sram}_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $sram_views/lib/${master}_slow_1p08V_125C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram.lef
+foreach master $sram_masters {
+  read_lef $sram_views/lef/$master.lef
+}
 set_thread_count $::env(THREADS)
 
 # CELLS
