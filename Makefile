@@ -19,6 +19,8 @@ GROUTE_SCRIPT ?= flow/global_route.tcl
 GROUTE_INPUTS ?=
 ECO_SCRIPT ?= flow/eco.tcl
 ECO_INPUTS ?=
+# Files that every layout stage of a release reads besides its own script, such as a stage wrapper
+STAGE_INPUTS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -54,6 +56,7 @@ include k5/k5.mk
 include spares/spares.mk
 include eco/rev1/rev1.mk
 include f130/f130.mk
+include lp/lp.mk
 
 .PHONY: synth floorplan place cts groute route eco gds views eq eq-final early check-floorplan check-start check-final clock-tree \
         scan-enable picture routed-picture pin-table ci-flow signoff block-signoff signoff-release clean FORCE
@@ -77,7 +80,7 @@ stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } > $1.new && { cmp -
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL)" || { echo "no file list in $(DESIGN)"; exit 1; }
-	@$(call stamp,$@,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,KERNEL_WIDTH=$(KERNEL_WIDTH))
+	@$(call stamp,$@,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,KERNEL_WIDTH=$(KERNEL_WIDTH) SRAM_MASTERS=$(SRAM_MASTERS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.txt
@@ -85,54 +88,54 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # FLOORPLAN
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl constraints/func.sdc $(FLOORPLAN_INPUTS),OUTLINE=$(OUTLINE))
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl constraints/func.sdc $(FLOORPLAN_INPUTS) $(STAGE_INPUTS),OUTLINE=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
 	$(call layout,$(FLOORPLAN_SCRIPT),$(NETLIST),$(FLOW_DIR)/floorplan.log)
 
 # PLACEMENT
 $(FLOW_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(PLACE_SCRIPT) flow/scan.tcl constraints/func.sdc $(PLACE_INPUTS),)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(PLACE_SCRIPT) flow/scan.tcl constraints/func.sdc $(PLACE_INPUTS) $(STAGE_INPUTS),)
 
 $(SPREAD_DB): $(FLOW_DIR)/place.sha
 	$(call layout,$(PLACE_SCRIPT),$(FLOORPLAN_DB),$(FLOW_DIR)/place.log)
 
 # SCAN ENABLE TREE
 $(FLOW_DIR)/scan_enable.sha: $(SPREAD_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/scan_enable.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/scan_enable.tcl constraints/func.sdc $(STAGE_INPUTS),)
 
 $(PLACED_DB): $(FLOW_DIR)/scan_enable.sha
 	$(call layout,flow/scan_enable.tcl,$(SPREAD_DB),$(FLOW_DIR)/scan_enable.log)
 
 $(FLOW_DIR)/report.sha: $(PLACED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_INPUTS),)
 
 $(REPORT): $(FLOW_DIR)/report.sha
 	$(call layout,flow/report.tcl,$(PLACED_DB),$(FLOW_DIR)/report.log)
 
 # CLOCK TREES
 $(FLOW_DIR)/cts.sha: $(PLACED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(CTS_SCRIPT) constraints/func.sdc $(CTS_INPUTS),)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(CTS_SCRIPT) constraints/func.sdc $(CTS_INPUTS) $(STAGE_INPUTS),)
 
 $(CTS_DB): $(FLOW_DIR)/cts.sha
 	$(call layout,$(CTS_SCRIPT),$(PLACED_DB),$(FLOW_DIR)/cts.log)
 
 # ROUTING
 $(FLOW_DIR)/groute.sha: $(CTS_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(GROUTE_SCRIPT) constraints/func.sdc $(GROUTE_INPUTS),)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(GROUTE_SCRIPT) constraints/func.sdc $(GROUTE_INPUTS) $(STAGE_INPUTS),)
 
 $(GROUTE_DB): $(FLOW_DIR)/groute.sha
 	$(call layout,$(GROUTE_SCRIPT),$(CTS_DB),$(FLOW_DIR)/groute.log)
 
 $(FLOW_DIR)/route.sha: $(GROUTE_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/route.tcl constraints/func.sdc,)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl flow/route.tcl constraints/func.sdc $(STAGE_INPUTS),)
 
 $(ROUTED_DB): $(FLOW_DIR)/route.sha
 	$(call layout,flow/route.tcl,$(GROUTE_DB),$(FLOW_DIR)/route.log)
 
 # ECO
 $(FLOW_DIR)/eco.sha: $(ROUTED_DB) FORCE
-	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(ECO_SCRIPT) constraints/func.sdc $(ECO_INPUTS),)
+	@$(call stamp,$@,$< flow/setup.tcl tools/hooks.tcl $(ECO_SCRIPT) constraints/func.sdc $(ECO_INPUTS) $(STAGE_INPUTS),)
 
 $(ECO_DB): $(FLOW_DIR)/eco.sha
 	$(call layout,$(ECO_SCRIPT),$(ROUTED_DB),$(FLOW_DIR)/eco.log)
@@ -142,15 +145,17 @@ $(FINAL_DEF): $(ECO_DB)
 	cp $(FLOW_DIR)/$(TOP).eco.def $@
 
 # GDS
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
+# A release with other macros names its own merge script
+GDS_SCRIPT ?= flow/gds.py
+$(FINAL_GDS): $(FINAL_DEF) $(GDS_SCRIPT)
+	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ $(PIN) $(PYTHON_EXE) $(GDS_SCRIPT) > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	grep '^GDS ' $(FINAL_DIR)/gds.log
 
 # VIEWS
 # Each Liberty view and hand-off SDC comes from a session that has only its own corner loaded.
 $(VIEWS_DIR)/views.sha: $(ECO_DB) FORCE
-	@$(call stamp,$@,$< flow/views.tcl scripts/shift_views.tcl constraints/func.sdc constraints/shift.sdc,)
+	@$(call stamp,$@,$< flow/views.tcl scripts/shift_views.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_INPUTS),)
 
 $(VIEWS) &: $(VIEWS_DIR)/views.sha
 	mkdir -p $(VIEWS_DIR)
@@ -181,13 +186,15 @@ check-floorplan: $(PLACED_DB)
 	PLACED_DEF=$(PLACED_DEF) CAPTURE_REACH="$(CAPTURE_REACH)" $(PIN) openroad -no_init -exit scripts/check_floorplan.tcl
 	$(if $(START_UTILIZATION),$(MAKE) check-start)
 
-# The floorplan's starting utilization and aspect, where START_UTILIZATION gives the target and tolerance
+# The floorplan's starting utilization and aspect, where START_UTILIZATION gives the target and tolerance, over the
+# first synthesis's area where START_AREA gives it
 START_UTILIZATION ?=
+START_AREA ?=
 # A release that places its SRAM read data capture registers by the pins gives their greatest distance in CAPTURE_REACH
 CAPTURE_REACH ?=
 check-start: $(FLOORPLAN_DB)
 	test -n "$(START_UTILIZATION)" || { echo "check-start: no START_UTILIZATION"; exit 1; }
-	FLOORPLAN_DEF=$(FLOW_DIR)/$(TOP).floorplan.def START_UTILIZATION="$(START_UTILIZATION)" \
+	FLOORPLAN_DEF=$(FLOW_DIR)/$(TOP).floorplan.def START_UTILIZATION="$(START_UTILIZATION)" START_AREA="$(START_AREA)" \
 	  $(PIN) openroad -no_init -exit scripts/check_start.tcl
 
 # CHECKS OF A FINAL LAYOUT
@@ -284,7 +291,8 @@ signoff-lane-base:
 # environment, or the faults' make would build into the derivative's folder twice over.
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u DESIGN -u SIGNOFF_CONFIG -u OUTLINE -u TB_DIR \
   -u START_UTILIZATION -u PIN_TABLE -u FLOORPLAN_SCRIPT -u FLOORPLAN_INPUTS -u PLACE_SCRIPT -u PLACE_INPUTS -u PIN_DEF \
-  -u CTS_SCRIPT -u CTS_INPUTS -u GROUTE_SCRIPT -u GROUTE_INPUTS -u ECO_SCRIPT -u ECO_INPUTS -u CLOCK_LEAD -u CLOCK_SINK_SKEW -u CAPTURE_REACH
+  -u CTS_SCRIPT -u CTS_INPUTS -u GROUTE_SCRIPT -u GROUTE_INPUTS -u ECO_SCRIPT -u ECO_INPUTS -u CLOCK_LEAD -u CLOCK_SINK_SKEW -u CAPTURE_REACH \
+  -u START_AREA -u SRAM_MASTERS -u STAGE_WRAPPER -u STAGE_INPUTS -u GDS_SCRIPT
 
 # SIGNOFF_FLAGS adds options to the sign-off run, such as --record after a change that moves its figures.
 SIGNOFF_FLAGS ?=
@@ -308,7 +316,7 @@ signoff-release:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/eq $(BUILD)/eq_final $(FINAL_DIR) $(VIEWS_DIR) $(CHECKS_DIR)/clock_tree.txt $(CHECKS_DIR)/scan_enable.txt \
-	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD) $(REV1_BUILD) $(F130_BUILD)
+	  $(CHECKS_DIR)/views $(CHECKS_DIR)/views.txt $(MEDIANS_DIR) $(K5_BUILD) $(SPARES_BUILD) $(REV1_BUILD) $(F130_BUILD) $(LP_BUILD)
 
 # VERIFICATION
 SIGNOFF_CORES ?= 4

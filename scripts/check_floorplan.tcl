@@ -1,7 +1,13 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $sram_masters {
+  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef
+}
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]

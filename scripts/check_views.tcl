@@ -157,9 +157,15 @@ puts "VIEWS max-delay bounds not carried by the model: [lsort -unique $not_carri
 # ABSTRACT
 # Every signal pin of the DEF is in the LEF on the same edge, layer and place, the supply pins are TopMetal1
 # straps, and no obstruction or pin takes TopMetal2.
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $sram_masters {
+  read_lef $sram_views/lef/$master.lef
+}
 read_lef $views/$top.lef
 read_def $::env(FINAL_DEF)
 set block [ord::get_db_block]

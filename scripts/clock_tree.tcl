@@ -1,6 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 
 # LIMITS
 # Every release: insertion at most 2.7 ns and skew at most 0.6 ns over all sinks. The SRAM clock pins lie at most
@@ -24,12 +27,18 @@ if {[info exists ::env(CLOCK_LEAD)] && [string trim $::env(CLOCK_LEAD)] ne ""} {
 # DESIGN
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_views/lib/${sram}_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_views/lib/${master}_slow_1p08V_125C.lib
+}
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_views/lib/${sram}_fast_1p32V_m55C.lib
+foreach master $sram_masters {
+  read_liberty -corner fast $sram_views/lib/${master}_fast_1p32V_m55C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram.lef
+foreach master $sram_masters {
+  read_lef $sram_views/lef/$master.lef
+}
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -37,10 +46,14 @@ set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 
 # SINKS
-# Every edge-triggered register and both clock pins of each SRAM. Insertion is the late arrival of the rising
-# edge from the clock pin of the block, and skew the spread of that arrival over the sinks.
+# Every edge-triggered register and the clock pins of each SRAM (A_CLK, and B_CLK on a two-port macro). Insertion
+# is the late arrival of the rising edge from the clock pin of the block, and skew the spread of that arrival over
+# the sinks.
 set sinks [all_registers -edge_triggered -clock_pins]
-set sram_cells [get_cells -filter "ref_name == $sram" *]
+set sram_cells {}
+foreach master $sram_masters {
+  lappend sram_cells {*}[get_cells -quiet -filter "ref_name == $master" *]
+}
 set sram_pins [concat [get_pins -of_objects $sram_cells -filter "name == A_CLK"] \
   [get_pins -of_objects $sram_cells -filter "name == B_CLK"]]
 foreach pin [concat $sinks $sram_pins] {
@@ -51,8 +64,8 @@ set sram_names [dict create]
 foreach pin $sram_pins {
   dict set sram_names [get_full_name $pin] 1
 }
-if {[llength $sram_pins] != 16 || [llength $sinks] < 1000} {
-  puts "CLOCK FAIL found [llength $sinks] sinks and [llength $sram_pins] SRAM clock pins"
+if {[llength $sram_cells] != 8 || [llength $sram_pins] < 8 || [llength $sinks] < 1000} {
+  puts "CLOCK FAIL found [llength $sinks] sinks, [llength $sram_cells] SRAMs and [llength $sram_pins] SRAM clock pins"
   exit 1
 }
 
@@ -89,7 +102,7 @@ proc cone {pins direction} {
       dict set seen $name 1
       if {[info exists ::clock_pin($name)]} {
         dict set found $name $::clock_pin($name)
-      } elseif {[get_property $cell ref_name] ne $::sram} {
+      } elseif {[get_property $cell ref_name] ni $::sram_masters} {
         lappend pins {*}[get_pins -of_objects $cell -filter "direction == $back"]
       }
     }

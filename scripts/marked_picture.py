@@ -6,12 +6,13 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_views = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+sram_masters = os.environ.get("SRAM_MASTERS", "").split() or ["RM_IHPSG13_2P_512x32_c2_bm_bist"]
 marked = re.compile(os.environ["PICTURE_MARK"])
 
 # CELL SIZES
 sizes = {}
-for path in [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-             os.path.join(sram_views, "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")]:
+for path in [os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
+        [os.path.join(sram_views, "lef", master + ".lef") for master in sram_masters]:
     text = open(path).read()
     for name, width, height in re.findall(r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
         sizes[name] = (float(width), float(height))

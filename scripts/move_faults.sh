@@ -4,6 +4,8 @@ set -euo pipefail
 src=${1%/}
 out=$2
 own=$3
+# A derivative whose top module has a file of its own name gives it here
+top_file=${TOP_FILE:-scatter_classifier.sv}
 fail() { echo "faults: $*" >&2; exit 1; }
 case $src in /*) fail "$src must be relative to the project's root" ;; esac
 test -d "$src/rtl" || fail "$src holds no sources"
@@ -33,7 +35,8 @@ for patch in tests/faults/*.patch eco/medians/faults/*.patch; do
   rm -rf "$scratch/a" "$scratch/b" && mkdir -p "$scratch/a/$src" "$scratch/b/$src"
   cp -r "$src/rtl" "$scratch/a/$src/"
   cp -r "$src/rtl" "$scratch/b/$src/"
-  sed -E "s#^(---|\+\+\+) ([ab])/$from/#\1 \2/$src/rtl/#" "$patch" > "$scratch/moved.patch"
+  sed -E -e "s#^(---|\+\+\+) ([ab])/$from/#\1 \2/$src/rtl/#" \
+    -e "s#^(---|\+\+\+) ([ab])/$src/rtl/scatter_classifier\.sv\$#\1 \2/$src/rtl/$top_file#" "$patch" > "$scratch/moved.patch"
   patch -p1 -d "$scratch/b" --no-backup-if-mismatch < "$scratch/moved.patch" > "$scratch/apply.log" 2>&1 \
     || { cat "$scratch/apply.log" >&2; fail "$patch does not apply to $src"; }
 

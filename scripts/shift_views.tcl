@@ -3,7 +3,10 @@
 set top $::env(TOP)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
@@ -12,7 +15,9 @@ set_thread_count $::env(THREADS)
 set libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $libraries $corner] cell_corner sram_corner
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $sram_views/lib/${sram}_$sram_corner.lib
+foreach master $sram_masters {
+  read_liberty $sram_views/lib/${master}_$sram_corner.lib
+}
 read_db $::env(FLOW_INPUT)
 
 # CONSTRAINTS

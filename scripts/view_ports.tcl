@@ -1,7 +1,10 @@
 set top $::env(TOP)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set source $::env(VIEWS_SOURCE)
@@ -50,13 +53,17 @@ if {$source eq "model"} {
   read_sdc $sdc
 } else {
   # LAYOUT
-  # The SRAM's fast view is the kit's only fast one (1.32 V, -55 C), paired with the cells' 1.32 V, -40 C.
+  # The SRAMs' fast view is the kit's only fast one (1.32 V, -55 C), paired with the cells' 1.32 V, -40 C.
   set libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
   lassign [dict get $libraries $corner] cell_corner sram_corner
   read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-  read_liberty $sram_views/lib/${sram}_$sram_corner.lib
+  foreach master $sram_masters {
+    read_liberty $sram_views/lib/${master}_$sram_corner.lib
+  }
   read_lef $platform/lef/sg13g2_stdcell.lef
-  read_lef $sram_views/lef/$sram.lef
+  foreach master $sram_masters {
+    read_lef $sram_views/lef/$master.lef
+  }
   read_def $::env(FINAL_DEF)
   read_sdc $sdc
   read_spef $views/$top.spef

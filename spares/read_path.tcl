@@ -1,16 +1,25 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 
 # DESIGN
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_views/lib/${sram}_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_views/lib/${master}_slow_1p08V_125C.lib
+}
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_views/lib/${sram}_fast_1p32V_m55C.lib
+foreach master $sram_masters {
+  read_liberty -corner fast $sram_views/lib/${master}_fast_1p32V_m55C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram.lef
+foreach master $sram_masters {
+  read_lef $sram_views/lef/$master.lef
+}
 read_def $::env(READ_PATH_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

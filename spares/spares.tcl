@@ -74,8 +74,9 @@ if {[dict size $columns] != 2} {
   error "expected two SRAM columns, found [dict size $columns]"
 }
 lassign [lsort -real [dict keys $columns]] west_left centre_left
-set west_right [lindex [dict get $columns $west_left] 0 2]
-set centre_right [lindex [dict get $columns $centre_left] 0 2]
+# A column of two SRAM types is as wide as its widest macro
+set west_right [tcl::mathfunc::max {*}[lmap macro [dict get $columns $west_left] { lindex $macro 2 }]]
+set centre_right [tcl::mathfunc::max {*}[lmap macro [dict get $columns $centre_left] { lindex $macro 2 }]]
 
 set regions [list \
   east [list [expr {$centre_right + $halo_sides}] $core_bottom $core_right $core_top] \
