@@ -251,10 +251,11 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run for each release:
 # 1.0, 1.1 (the ECO on its final layout), 1.2 (the KERNEL_WIDTH 5 derivative, built from its RTL), 1.3 (spare cells
 # and the revision field, built from its RTL on release 1.0's pins), 1.4 (metal revision 1 on release 1.3's final
-# layout) and 1.5 (the 130 MHz speed grade, built from release 1.4's RTL on release 1.0's pins). Release 1.0's layout
-# comes first, since releases 1.1, 1.3, 1.4 and 1.5 start from it, then release 1.3's and release 1.5's. Then three
-# lanes run side by side, with the same thread count: releases 1.4 and 1.3 on the main cores, releases 1.2 and 1.1
-# on LANE_CPUS, and release 1.0 on LANE_CPUS, then release 1.5 on the main cores. No lane waits for another's
+# layout), 1.5 (the 130 MHz speed grade, built from release 1.4's RTL on release 1.0's pins) and 1.6 (the single-port
+# memory derivative, built from its RTL on its own outline with release 1.0's pin order). Release 1.0's layout comes
+# first, since releases 1.1, 1.3, 1.4, 1.5 and 1.6 start from it, then release 1.3's, 1.5's and 1.6's. Then three
+# lanes run side by side, with the same thread count: releases 1.4, 1.3 and 1.6 on the main cores, releases 1.2 and
+# 1.1 on LANE_CPUS, and release 1.0 on LANE_CPUS, then release 1.5 on the main cores. No lane waits for another's
 # sign-off, every release runs whatever the others give, and the target fails if any failed.
 LANE_CPUS ?= 8-14
 
@@ -264,6 +265,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) spares
 	$(MAKE) f130
+	$(MAKE) lp
 	$(MAKE) -k -j3 signoff-lanes
 
 signoff-lanes: signoff-lane-revision signoff-lane-derivatives signoff-lane-base
@@ -272,6 +274,7 @@ signoff-lane-revision:
 	status=0; \
 	$(MAKE) rev1-signoff || status=1; \
 	$(MAKE) spares-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 signoff-lane-derivatives:
@@ -329,10 +332,11 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.5 run them all.
-# The six runs are independent and go TEST_JOBS at a time; the target fails if any failed.
+# Release 1.0's RTL and bench are locked, so its mutants and coverage cannot move. Releases 1.1 to 1.6 run them all,
+# and release 1.6's SRAM model is tested on its own.
+# The eight runs are independent and go TEST_JOBS at a time; the target fails if any failed.
 TEST_JOBS ?= 3
-TEST_TARGETS := block-test medians-test k5-test spares-test rev1-test f130-test
+TEST_TARGETS := block-test medians-test k5-test spares-test rev1-test f130-test lp-test lp-model-test
 .PHONY: block-test
 test:
 	$(MAKE) -k -j$(TEST_JOBS) $(TEST_TARGETS)

@@ -48,7 +48,10 @@ set sram_classes {
   delay   {*DLY}
 }
 set sram_pin_class [dict create]
-foreach mterm [[[$block findInst [lindex $sram_names 0]] getMaster] getMTerms] {
+set sram_mterms [concat {*}[lmap master [lsort -unique [lmap name $sram_names { [[$block findInst $name] getMaster] getName }]] {
+  [[ord::get_db] findMaster $master] getMTerms
+}]]
+foreach mterm $sram_mterms {
   if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
     continue
   }
@@ -80,7 +83,7 @@ set endpoint_pin [dict create]
 foreach pin [all_registers -edge_triggered -data_pins] {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] eq $sram} {
+  if {[get_full_name $cell] in $sram_names} {
     set kind [dict get $sram_pin_class [get_property $pin lib_pin_name]]
   } elseif {[get_property $pin lib_pin_name] in $scan_pins} {
     set kind scan

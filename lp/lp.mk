@@ -177,3 +177,55 @@ $(LP_CONGESTION): $(LP_BUILD)/flow/$(LP_TOP).groute.odb scripts/congestion_map.t
 	CONGESTION_CSV=$(LP_BUILD)/flow/congestion.csv CONGESTION_MACROS=$(LP_BUILD)/flow/macros.csv CONGESTION_PICTURE=$@ \
 	  $(PIN) $(PYTHON_EXE) scripts/congestion_map.py > $(LP_BUILD)/flow/congestion.txt
 	cat $(LP_BUILD)/flow/congestion.txt
+
+# POWER TRIAL
+# Power at the slow corner before detailed routing: the workload run of the bench on the RTL, with a VCD of the
+# design from the end of reset, read on the layout after clock tree synthesis (or LP_POWER_DB) with parasitics
+# estimated from placement (or LP_POWER_PARASITICS=global_routing on the global-routed layout). lp-power-calibration
+# runs the same on release 1.4's final layout, whose sign-off figure is known.
+LP_POWER_DIR ?= $(LP_BUILD)/power_trial
+LP_POWER_DB ?= $(LP_BUILD)/flow/$(LP_TOP).cts.odb
+LP_POWER_PARASITICS ?= placement
+LP_POWER_SPEF ?=
+REV1_POWER_DB ?= $(REV1_FLOW)/$(TOP).final.odb
+.PHONY: lp-power-trial lp-power-calibration
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$1"))["files"]))')
+workload_arguments = $(shell python3 -c 'import json; design = json.load(open("$1")); \
+  print(design["bench"]["plusargs"][0], "+period_ns=%s" % design["clocks"][0]["period_ns"])')
+
+# $(call power_trial,DESIGN,SOURCE,TOP,DATABASE,DIR)
+define power_trial
+mkdir -p $5
+$(PIN) verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $5/obj \
+  --top-module power_trial_tb $(call design_files,$1) $2/tb/models/sram_model.v $2/tb/models/sram_1p_model.v \
+  $2/tb/models/cells.v $2/tb/scatter_classifier_tb.sv lp/power_trial_tb.sv -o $(abspath $5)/power_trial_tb \
+  > $5/build.log 2>&1 || { tail -20 $5/build.log; exit 1; }
+$(PIN) $5/power_trial_tb $(call workload_arguments,$1) +vcd=$5/workload.vcd > $5/bench.log 2>&1 || true
+test "$$(grep -v '^- ' $5/bench.log | tail -1)" = "BENCH PASS" || { tail -5 $5/bench.log; exit 1; }
+$(PIN) python3 lp/flatten_vcd.py --scope power_trial_tb.bench.dut --cells u_macro,u_cell $5/workload.vcd $5/design.vcd
+rm $5/workload.vcd
+TOP=$3 FLOW_INPUT=$4 POWER_VCD=$5/design.vcd POWER_SCOPE=power_trial_tb/bench/dut \
+  POWER_PARASITICS=$(LP_POWER_PARASITICS) POWER_SPEF=$(LP_POWER_SPEF) $(call timing,lp/power_trial.tcl,$5/power.log)
+grep '^POWER ' $5/power.log
+endef
+
+lp-power-trial: STAGE_WRAPPER = lp/stage.tcl
+lp-power-trial: $(LP_SRC)/ready
+	$(call power_trial,$(LP_DESIGN),$(LP_SRC),$(LP_TOP),$(LP_POWER_DB),$(LP_POWER_DIR))
+
+# Sign-off gave release 1.4 68.8 mW, of which 48.4 mW in the SRAMs and 4.9 mW in the clock network.
+lp-power-calibration: STAGE_WRAPPER = lp/stage.tcl
+lp-power-calibration: $(REV1_SRC)/ready
+	$(call power_trial,$(REV1_DESIGN),$(REV1_SRC),$(TOP),$(REV1_POWER_DB),$(LP_POWER_DIR)/rev1)
+
+# POWER SPLIT
+# Sign-off's power by instance, split into the SRAMs of each type, the clock network and logic, for this release and
+# release 1.4
+LP_POWER_TABLE ?= $(BUILD)/signoff/lp/power/instances.tsv
+REV1_POWER_TABLE ?= $(BUILD)/signoff/rev1/power/instances.tsv
+.PHONY: lp-power-split
+lp-power-split:
+	status=0; \
+	for table in $(LP_POWER_TABLE) $(REV1_POWER_TABLE); do python3 lp/power_split.py $$table || status=1; done; \
+	exit $$status

@@ -41,3 +41,5 @@ f130-1,sign-off timing,+0.242,0,+0.035,0,0,-,55.6,"trial of release 1.4's RTL at
 f130-2,sign-off,+0.322,0,+0.019,0,180,818290,55.5,"first sign-off of the speed grade: SIGNOFF FAIL on 180 NWell spacing faults between capture registers, one fault's build and the missing record; 35 of 36 faults caught, every own check passed"
 f130-3,sign-off,+0.353,0,+0.040,0,0,816460,55.5,"second sign-off: SIGNOFF FAIL on one clock net with 11 loads (three SRAM chains on one tap); 36 of 36 faults, DRC with the extra rules clean, every own check passed"
 pd-22,sign-off,+0.377,0,+0.032,0,0,816591,55.5,"six releases from a clean build of 861195b: SIGNOFF PASS for all six, every own check passed, five earlier final DEFs as before; release 1.5 with --record; 1 h 51 min"
+f130-4,release run,+0.377,0,+0.032,0,0,816591,55.5,"release run of 1.5 on pd-22's build (b0634cc): SIGNOFF FAIL on the lock alone, which had gained release 1.6's limits file; 36 of 36 faults, record 17 of 17"
+f130-5,release run,+0.377,0,+0.032,0,0,816591,55.5,"release run of 1.5 again with the lock's files copied in: SIGNOFF PASS, 36 of 36 faults, record 17 of 17"

@@ -74,9 +74,10 @@ if {[dict size $columns] != 2} {
   error "expected two SRAM columns, found [dict size $columns]"
 }
 lassign [lsort -real [dict keys $columns]] west_left centre_left
-# A column of two SRAM types is as wide as its widest macro
-set west_right [tcl::mathfunc::max {*}[lmap macro [dict get $columns $west_left] { lindex $macro 2 }]]
-set centre_right [tcl::mathfunc::max {*}[lmap macro [dict get $columns $centre_left] { lindex $macro 2 }]]
+# In a column of two SRAM types the regions east of it begin at its narrowest macro, so that the rows beside the
+# narrower macros and their channel lie in a region and get clusters.
+set west_right [tcl::mathfunc::min {*}[lmap macro [dict get $columns $west_left] { lindex $macro 2 }]]
+set centre_right [tcl::mathfunc::min {*}[lmap macro [dict get $columns $centre_left] { lindex $macro 2 }]]
 
 set regions [list \
   east [list [expr {$centre_right + $halo_sides}] $core_bottom $core_right $core_top] \
