@@ -388,10 +388,12 @@ BENCH := $(BENCH_DIR)/scatter_classifier_tb
 
 .PHONY: test-long test-widths
 
-$(BENCH): $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv $(TB_DIR)/models/sram_model.v $(TB_DIR)/models/cells.v
+# Every SRAM model of the bench's folder, since a release may have more than one SRAM type
+BENCH_MODELS = $(sort $(wildcard $(TB_DIR)/models/sram*_model.v)) $(TB_DIR)/models/cells.v
+$(BENCH): $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(BENCH_DIR)/obj \
-	  --top-module scatter_classifier_tb $(RTL) $(TB_DIR)/models/sram_model.v $(TB_DIR)/models/cells.v $(TB_DIR)/scatter_classifier_tb.sv \
+	  --top-module scatter_classifier_tb $(RTL) $(BENCH_MODELS) $(TB_DIR)/scatter_classifier_tb.sv \
 	  -o $(abspath $(BENCH)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 test-long: $(BENCH)

@@ -28,10 +28,11 @@ LP_MAKE = $(MAKE) --no-print-directory TOP=$(LP_TOP) BUILD=$(LP_BUILD) DESIGN=$(
   START_AREA="$(LP_START_AREA)" PIN_TABLE=doc/pin_table_lp.rst SRAM_MASTERS="$(LP_SRAMS)" STAGE_WRAPPER=lp/stage.tcl \
   STAGE_INPUTS="$(LP_STAGE_INPUTS)" FLOORPLAN_SCRIPT=lp/floorplan.tcl FLOORPLAN_INPUTS="flow/pdn.tcl $(LP_PIN_DEF)" \
   PIN_DEF=$(LP_PIN_DEF) GDS_SCRIPT=lp/gds.py \
-  PLACE_SCRIPT=spares/place.tcl PLACE_INPUTS="flow/place.tcl spares/spares.tcl"
+  PLACE_SCRIPT=lp/place.tcl PLACE_INPUTS="spares/place.tcl flow/place.tcl spares/spares.tcl" \
+  ECO_SCRIPT=lp/eco.tcl ECO_INPUTS=flow/eco.tcl
 
 LP_TARGETS := synth floorplan place cts groute route eco gds views eq eq-final \
-              check-floorplan check-start check-final clock-tree scan-enable scan-shift x-check check-views \
+              check-floorplan check-final clock-tree scan-enable scan-shift x-check check-views \
               pin-table test-long
 .PHONY: lp lp-source lp-test lp-signoff lp-model-test $(addprefix lp-,$(LP_TARGETS))
 
@@ -112,12 +113,18 @@ LP_VIEWS_DIR := $(LP_BUILD)/views
 LP_CHECKS := $(LP_BUILD)/checks
 LP_CHECK_TARGETS := lp-clock-tree lp-scan-enable lp-eq-final lp-check-final lp-check-start lp-scan-shift lp-x-check \
                     lp-check-views lp-check-lef lp-check-reach lp-check-ties lp-check-mapping
-.PHONY: lp-checks lp-check-lef lp-check-reach lp-check-ties lp-check-mapping
+.PHONY: lp-checks lp-check-start lp-check-lef lp-check-reach lp-check-ties lp-check-mapping
+lp-checks lp-check-start lp-check-lef lp-check-reach lp-check-ties lp-check-mapping: SRAM_MASTERS = $(LP_SRAMS)
 
 lp-checks:
 	status=0; \
 	for check in $(LP_CHECK_TARGETS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# The floorplan as it stands, against the first synthesis's area: 53.0% within 0.5 points, 1.5:1
+lp-check-start:
+	FLOORPLAN_DEF=$(LP_BUILD)/flow/$(LP_TOP).floorplan.def START_UTILIZATION="$(LP_START_UTILIZATION)" \
+	  START_AREA="$(LP_START_AREA)" $(PIN) openroad -no_init -exit scripts/check_start.tcl
 
 lp-check-lef:
 	mkdir -p $(LP_CHECKS)

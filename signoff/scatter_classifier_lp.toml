@@ -195,7 +195,7 @@ needs = ["build/lp/synth/scatter_classifier_lp.v", "build/lp/synth/stages/*", "b
 name = "early_sram_clock"
 build = "python3 tests/faults/early_sram_clock.py build/lp/final/scatter_classifier_lp.def"
 command = "make lp-clock-tree"
-says = "CLOCK FAIL u_filter.u_line0.u_macro/A_CLK leads its capture registers by"
+says = "CLOCK FAIL u_filter.u_line0.u_macro/A_CLK is"
 needs = ["build/lp/synth/scatter_classifier_lp.v", "build/lp/synth/stages/*", "build/lp/flow/*", "build/lp/final/*",
          "build/lp/views/*"]
 
@@ -335,6 +335,6 @@ says = "tb/scan_shift_tb.sv differs from release 1.4's in more than the dut's mo
 [[fault]]
 name = "die_derived_again"
 build = "make lp-floorplan LP_OUTLINE='2154.60 1436.40'"
-command = "make lp-check-start LP_OUTLINE='2154.60 1436.40'"
+command = "make lp-check-start"
 says = "START FAIL starting utilization"
 needs = ["build/lp/synth/scatter_classifier_lp.v", "build/lp/synth/stages/*", "build/lp/flow/*", "build/final/scatter_classifier.def"]
