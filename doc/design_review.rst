@@ -236,3 +236,37 @@ The plan of the 130 MHz speed grade (``scatter_classifier_f130``: release 1.4's 
      - low
      - ``METAL_REV`` stays 1 on this base, since its register map is release 1.4's, and its metal revisions count on from 1. The locked bench and model of release 1.4 run unchanged.
      - Run ``axi`` of the locked bench, which reads ``INFO`` 0x14, on the grade's RTL (sign-off ``bench``) and on its synthesized and routed netlists (sign-off ``gatesim``); the tie check with ``METAL_REV`` 1 on the final layout (``make f130-check-ties``), and planted faults ``revision_wrong_tie`` (caught by run ``axi``) and ``revision_left_at_0`` (caught by the tie check).
+
+Review of release 1.6
+---------------------
+
+The plan of the single-port memory derivative (``scatter_classifier_lp``: release 1.4's function with the TDI partial sums and line buffers on single-port 256x64 SRAMs of two columns a word, on its own outline) was reviewed against the requirements, the whole plan, the block's RTL, testbenches and floorplan notes, and the kit's SRAM Liberty, LEF and datasheet files. The plan was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The west column cannot hold the four TDI SRAMs and the histogram pair. The stack would be 929.8 um in a core of about 1429 um, leaving three channels of about 165 um and 85 um of rows between the 40 um pin keep-outs.
+     - high
+     - The histograms stay in the centre column: ``line0`` north, a channel, ``line1`` back to back with ``hist0``, a channel, ``hist1`` south. The west column holds the TDI SRAMs alone.
+     - The floorplan's channel report and its 100 um stop (run lp-1: 471.2 um west, 370.2 um centre), the own floorplan check, and the congestion map of the trial (run lp-1: no gcell at 95%, the fullest 93.9%).
+   * - The testbenches cannot elaborate a top module named ``scatter_classifier_lp``: all three instantiate ``scatter_classifier``, and renaming the instance fails their comparison with release 1.4's.
+     - medium
+     - The source step changes that one module name in its copies of the three benches, compares them with release 1.4's with that name alone normalized, and fails if any copy still instantiates ``scatter_classifier``.
+     - The bench on the RTL (12 of 12 runs) and on both netlists (24 of 24), the X check and the scan shift; planted fault ``bench_second_edit``, a second edit in the scan shift bench's copy, which the source step refuses.
+   * - The power goal was not 10% under release 1.4: 68.8 mW x 0.9 = 61.92 mW, so a goal of 62.0 mW passes 61.95 mW.
+     - low
+     - Goal at most 61.9 mW.
+     - Sign-off's power figure against the locked goal on the sustained workload at the slow corner.
+   * - A die-area goal with only a maximum does not hold the frozen outline: a later, smaller synthesis that derives the outline again would pass it.
+     - low
+     - The die is derived once, from the first synthesis, and written into the derivative's settings; the own floorplan check holds the first synthesis's area at 53.0% of the core within 0.5 points; sign-off's goals get a minimum and a maximum around the frozen die.
+     - The run record of the first synthesis (lp-1); ``make lp-check-start`` with ``LP_START_AREA``; a second ``die_area_um2`` goal in the derivative's configuration, 3,112,500 to 3,175,400 um2 around the die of 3,143,927 um2; planted fault ``die_derived_again``.
+
+The review checked the Liberty energies and the sums of 449.5 and 350.5 pJ a column, and left the 92% of advancing cycles behind the plan's SRAM power unchecked. The workload run advances on 98.7% of its cycles, so the 92% is only the ratio of sign-off's 48.4 mW to 449.5 pJ a column at 117.5 MHz. Sign-off's power figure prices each SRAM access from the Liberty's conditions on the enable pins, each pin taken at its own share of high time, as if the pins were independent. For the single-port macros, whose read and write enables are each high about half the time and never together, that counts about 38 pJ a cycle where the accesses made cost about 47 pJ, and it gives the derivative's SRAMs 31.3 mW. The accesses that the workload run makes, at the Liberty's energies, come to about 40.7 mW for the derivative's SRAMs and 52.1 mW for release 1.4's, which would put the blocks at about 63.2 and 72.5 mW. The goal is judged by sign-off's figure and is met; the difference is listed as open in the README.
+
+The pairing itself was found sound, with one correction during the RTL work: the reviewer's write of a ``line0`` pair at column 2w+11 assumes a window fed straight from ``DOUT``. With only the capture register behind ``DOUT``, each column enters the window one advance later, the label of column 2w+1 is there after column 2w+11, and the pair is written at column 2w+13. The RTL's assertion that a ``line0`` pair has both labels, and planted fault ``line0_pair_before_second_label``, cover it.

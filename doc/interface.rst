@@ -81,6 +81,8 @@ Throughput
 
 With the record stream ready, the block accepts one beat per cycle except during line-end sweeps. A line-end sweep takes at most 16 cycles, so 512 columns take at most 528 cycles between accepted line starts. The testbench reports the largest count of cycles between two accepted beats at own column 0 as ``FIGURE line_cycles N``.
 
+In release 1.6 a record leaves one column later than in release 1.4 for the same input, because the filter's line buffers add a column of latency. The records, their order and every register read are release 1.4's, and the line rate is the same.
+
 Record stream (east)
 --------------------
 
@@ -308,6 +310,8 @@ A change of medians is seen at the port as follows. Let line L be the first binn
 - A read whose address is accepted between these edges returns, for its band, either the old or the new median.
 
 The bounds follow from the pipeline. The medians change at the advance that takes column 0 of line L into the background unit. The TDI accumulator has three stages, so that is the advance that takes column 3 out of the input buffer. A beat accepted at edge P enters the buffer at edge P + 1 and leaves it at edge P + 2 at the earliest. The buffer holds three beats, so column 3 has left it by the edge after the one that accepts column 6. A read takes its value two ``clk`` edges after its address is accepted, at the ``axi_clk`` edge where ``s_axi_rvalid`` rises. Between the two bounds, stalls of the pipeline (record back-pressure, line-end sweeps) decide the edge, which the ports do not show.
+
+Release 1.6 keeps these bounds. Its TDI accumulator reads and writes its partial sums two columns a word, but its line sums leave after the same three stages, so the medians still change at the advance that takes column 3 out of the input buffer. The column that the filter's line buffers add lies behind the background unit and does not enter the window. The same holds at every frame and after every core reset, since the phase of the pairs follows the column count and not the line start.
 
 Around resets the medians read as follows.
 

@@ -772,3 +772,110 @@ SRAM clock lead, slow corner              0.293 to 0.310 ns (0.119 to 0.165 ns f
 Skew, sinks but the SRAM pins             0.210 ns slow, 0.110 ns fast
 Scan chains                               1,000 and 1,001 flops
 ========================================  ===================================================
+
+Release 1.6: the single-port memory derivative
+----------------------------------------------
+
+Release 1.6, ``scatter_classifier_lp``, is release 1.4's function with the TDI partial sums and the line buffers on
+six single-port 256x64 SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um, pins on the long south edge in
+R0), beside the two two-port histogram SRAMs, hardened from its RTL as a block of its own with its own outline.
+``lp/source.sh`` makes its sources from release 1.4's source copy and ``lp/rtl/``, and ``lp/lp.mk`` runs each recipe
+with the derivative's name, design description, outline and build folder. The block's stage scripts name the
+two-port SRAM alone, so every layout stage and timing script runs through ``lp/stage.tcl``: ``lp/sram_types.tcl``
+makes each read of the two-port SRAM's Liberty or LEF read the single-port SRAM's too, and adds the single-port
+SRAMs to the cells whose clock pins the clock tree stage aligns and to the inputs that global route keeps off
+Metal2. The floorplan (``lp/floorplan.tcl``), the GDS merge (``lp/gds.py``), the placement (``lp/place.tcl``) and
+the ECO stage (``lp/eco.tcl``) are the derivative's own; the clock trees, global and detailed route are the block's.
+
+Outline
+~~~~~~~
+
+The block's rule on the derivative's first synthesis (run lp-1) gave the outline, which ``LP_OUTLINE`` now holds:
+
+========================================  ===================================================
+Item (run lp-1)                           Value
+========================================  ===================================================
+Standard cells after synthesis            644,226 um2 (34,087 cells, 8,468 registers)
+Growth to scan flops                      122,915 um2
+SRAMs (6 x 93,181 and 2 x 150,651 um2)    860,383 um2
+Core at 53%                               2151.36 x 1425.06 um (3.066 mm2), 53.09%
+Die                                       2171.61 x 1447.74 um (3,143,927 um2), 1.5000:1
+========================================  ===================================================
+
+The die is 15.6% smaller than release 1.0's 3.727 mm2, against the specification's 3.30 mm2 at most. The first
+synthesis's area, 1,627,525 um2, is held in ``LP_START_AREA``, and ``make lp-check-start`` holds the floorplan's core
+to 53.0% of it within 0.5 points, so a die derived again from another synthesis fails (planted fault
+``die_derived_again``: a synthesis 30,000 um2 smaller gives 2154.60 x 1436.40 um and 53.95%).
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The data flow stays west to east in release 1.0's two macro columns. The west column, 60 um from the core's west
+edge, holds ``tdi0`` (R0, north) and ``tdi1`` (MX) facing each other across the upper channel, ``tdi1`` back to back
+with ``tdi2`` (R0), and ``tdi3`` (MX, south) facing ``tdi2``: two channels of 471.2 um for the TDI logic. The centre
+column, 80 um further east, holds ``line0`` (R0) at the north edge, ``line1`` (MX) back to back with ``hist0`` (R0),
+and ``hist1`` (MX) at the south edge, each column's macros aligned on their west edges: two channels of 370.2 um, the
+upper with the filter window and products, the lower with the background logic. The histogram SRAMs are 99 um
+narrower than the line buffers, and the rows beside them belong to the east region, 442.4 um wide at the line
+buffers, which holds the segmenter, blob table, size estimator, record queue and registers. The floorplan stops
+below 100 um of rows between the 40 um pin keep-outs of a channel. The keep-outs and the SRAM tie-offs are the
+block's.
+
+The global route's fullest gcell was at 93.9%, in the upper centre channel among the filter's window registers,
+with 75 of 44,133 gcells at 85% or over and none at 95% (run lp-1, ``runs/scatter_classifier_lp_congestion.png``).
+The east region, half release 1.0's width, stayed under 85% everywhere, so the columns stayed where the plan puts
+them.
+
+Pins
+~~~~
+
+Release 1.0's pin script gives each port group a stretch of one edge, measured from the die and from the east edge
+of the macro columns. The derivative keeps release 1.0's pins: each on its edge and layer, with its shape, in
+release 1.0's order along the edge. A group keeps release 1.0's spacing where its stretch on the new edge holds it
+and is scaled down evenly where not, at the same relative place in its stretch, at two tracks apart at least. The
+sensor pins are scaled by 0.911 and the scan pins by 0.433; the record, AXI4-Lite, clock and reset pins keep
+release 1.0's spacing. ``make lp-check-lef`` compares the abstract view's signal pins with release 1.0's (names,
+directions, layers, shape sizes, edges and order) and passes; the pins are listed in ``doc/pin_table_lp.rst``.
+
+Power grid
+~~~~~~~~~~
+
+The block's grid script (``flow/pdn.tcl``) runs on the new die, with its own Metal5 straps over every SRAM of both
+types. The single-port SRAM's supply pins run north to south on Metal4 as the two-port SRAM's do, so the same 10 um
+straps cross them. Sign-off's static drop is given in the table below.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3's spare script runs on the derivative's placement with release 1.5's option: read mix clusters by the
+``DROPPED_BEATS`` counter, which the planned first metal fix tests for zero. The east region starts at the centre
+column's narrowest macro, so the rows beside the histogram SRAMs lie in it. Reach and ties pass. Release 1.4's change
+list, as a sample, does not map on one gate: the counter's two halves lie some 330 um apart on either side of the
+read data register, and the NAND4 that joins the upper half's zero tests has its nearest free spare 150.8 um from
+one of them, over the 150 um reach (run lp-3, with the placements tried).
+
+Layout
+~~~~~~
+
+.. image:: ../runs/scatter_classifier_lp_final.png
+   :alt: Routed layout of release 1.6, spare clusters and revision ties in red
+
+Release 1.6's final layout, drawn by ``scripts/marked_picture.py``: SRAMs in blue, logic in grey, spare clusters and
+revision ties in red, blocked rows hatched. The six wide, low SRAMs are the single-port macros; the two taller ones at
+the centre column's lower half are the histograms.
+
+========================================  ===================================================
+Item (run lp-4)                           Value
+========================================  ===================================================
+Utilization of the routed block           56.3% (42,598 cells; 32,666 logic cells)
+Setup, slow corner                        +0.891 ns
+Hold, fast corner                         +0.038 ns (``func``), +0.053 ns (``shift``)
+Clock insertion                           1.820 ns slow, 0.760 ns fast
+Clock skew                                0.250 ns slow, 0.110 ns fast
+SRAM clock pins ahead of their registers  0.050 ns at most
+Scan chains                               1,066 and 1,067 flops, eight chains
+Scan-enable tree                          1,233 buffers, 8 deep
+Spare cells                               67 clusters, 1,224 cells; farthest register 136.0 um
+Static IR drop                            0.13%
+Power, slow corner, workload              54.1 mW
+========================================  ===================================================

@@ -109,7 +109,7 @@ For each retired blob, with I its intensity and I0 = ``SIZE_I0``:
 Pipeline and advance
 --------------------
 
-The whole pipeline from the input buffer to the segmenter moves on one signal, ``advance``, formed from two registers: ``beat_held`` (the input stage holds a beat for the pipeline) and not ``sweep_busy`` (the segmenter is retiring blobs). It reaches every pipeline clock gate and all sixteen SRAM port enables in the same cycle. The sweep and blob table run on ``advance`` or ``sweep_busy``. The histogram clear after reset has its own write enable. The size estimator and the record queue are never gated by ``advance``.
+The whole pipeline from the input buffer to the segmenter moves on one signal, ``advance``, formed from two registers: ``beat_held`` (the input stage holds a beat for the pipeline) and not ``sweep_busy`` (the segmenter is retiring blobs). It reaches every pipeline clock gate and all sixteen SRAM port enables (ten in release 1.6) in the same cycle. The sweep and blob table run on ``advance`` or ``sweep_busy``. The histogram clear after reset has its own write enable. The size estimator and the record queue are never gated by ``advance``.
 
 The sweep takes one cycle per retired blob and no more than 16. The segmenter retires a blob only when the record queue has room for it after the records still in the size estimator, so a stalled record stream stops the sweep and then the pipeline. The queue holds 8 records.
 
@@ -130,6 +130,19 @@ Release 1.4 is metal revision 1 of release 1.3. Its RTL differs from release 1.3
 Release 1.5 is the 130 MHz speed grade: release 1.4's RTL, unchanged, closed at 7.69 ns on ``clk`` and 15.38 ns on ``axi_clk``. Its ``METAL_REV`` 1 is set at the revision ties and ``STATUS`` bit 3 is built in the RTL, since the field tells software which register map it reads; its metal revisions count on from 1. Its timing at 7.69 ns left no path under the +0.1 ns that would have called for an RTL change (*Physical design of scatter_classifier*, section Release 1.5), so no latency moves and every record and register read is release 1.4's, cycle for cycle.
 
 In the layout the same function is built from 18 spare gates and wired in the metal and via layers up to Metal4. Eight NOR4, two NAND4, a NOR2 and an inverter test the 32 counter bits for zero. A NOR4, an inverter and a NOR2 decode word 1 from ``read_word``. A NAND4, an inverter and a NAND2 then set the D input of ``s_axi_rdata[3]`` when ``read_address_held`` is high, the word is ``STATUS`` and the counter is not 0, and pass the old D through otherwise. ``METAL_REV`` bit 0 moves from its tie-low to the tie-high beside it. The routed netlist must be equal to release 1.4's RTL.
+
+Single-port memories (release 1.6)
+----------------------------------
+
+Release 1.6, ``scatter_classifier_lp``, keeps release 1.4's function and register map, bit for bit at the ports: ``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1 at the revision ties and ``INFO`` 0x14. The four TDI SRAMs and the two line buffers, whose accesses run in column order, move to the kit's single-port RM_IHPSG13_1P_256x64_c2_bm_bist, and each word holds two columns: column 2w in bits 31:0 and column 2w+1 in bits 63:32, at address w. The histograms stay on the two-port macro, because their read-increment-write goes to a data-dependent word every cycle. A single-port macro is read once and written once per two columns, so the six macros take 190.9 + 95.4 pJ a column at full rate in place of 256.9 + 128.4 pJ, and they are 38% smaller.
+
+Each unit keeps the phase of its own column count, bit 0 of the column tag that travels with its beats. The advance that takes an even column reads the pair word, and the advance that takes an odd column writes a pair whose two columns are both complete. ``MEN`` follows ``advance`` as the other enables do, ``REN`` and ``WEN`` are the two phases and are never high together (no write-through), and the address is chosen by the phase. ``A_BM`` is tied high, ``A_DLY`` high and the BIST inputs low. A line has 512 columns, so no pair spans two lines, and a misplaced line start does not move the phase. The read data goes into a capture register at the next advance, with no logic in front. The macro holds ``DOUT`` while it writes with ``REN`` low and while it is disabled, so the odd column takes the high half of the same capture register one advance later, and a stall between the two columns of a pair needs no further register.
+
+- TDI accumulator. Pair w is read at the advance that takes column 2w into the read stage, and the two columns are added one advance apart, each as in release 1.4. The new slots of column 2w are held in a pair register until those of 2w+1 are formed, and the pair is written at column 2w+5. Pairs 254 and 255 are written at columns 1 and 3 of the next line, long before their next read. The line sums leave one per column at release 1.4's latency.
+- Line buffers. ``line0`` holds two columns of (row r, row r-1, 8 label bits) and ``line1`` two columns of (row r-2, row r-3), with 16 bits unused. Both are read at column 2w, and a column enters the filter window one advance later than in release 1.4, behind the capture register. ``line1`` is written at column 2w+3. ``line0`` waits for the labels of both columns, which the segmenter returns ``LABEL_DELAY`` = 4 columns behind the filter output as before: the label of column 2w+1 is there after column 2w+11, and the pair is written at column 2w+13 at every ``KERNEL_WIDTH`` from 4 to 6. The window's write delay becomes 6, 5 and 4 columns at widths 4, 5 and 6 (5, 5 and 4 in release 1.4).
+- Latency. The filter output, and with it the segmenter, size estimator and record queue, is one column later than in release 1.4. The units behind the filter take it with their column tags, so no alignment changes. The background unit and the median read window are as in release 1.4 (*Interface of scatter_classifier*, section Band medians). The advance enable and the histogram loop stay one cycle, and a line still takes at most 528 cycles.
+
+The RTL checks the pairing with assertions that simulation runs and synthesis drops: ``REN`` and ``WEN`` are never high together on an enabled edge, pairs are read only at even and written only at odd columns, each pair is written exactly once between two reads of it, a TDI pair's odd column is formed before the write, a ``line0`` pair has both labels, and a ``line1`` pair holds exactly columns 2w and 2w+1.
 
 Units
 -----

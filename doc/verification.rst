@@ -1179,3 +1179,70 @@ What is not tested
 
 - The grade adds no function, so the bench and model are release 1.4's and inherit its untested cases (the wrap of ``DROPPED_BEATS`` and read data loaded 1 to 3 ``clk`` edges after ``rst_n`` falls).
 - The three mutants that survive on releases 1.0 to 1.4 survive on the grade's RTL, which is release 1.4's; they are judged by the same reasoning, not by a new test.
+
+Release 1.6: the single-port memory derivative
+----------------------------------------------
+
+Release 1.6, ``scatter_classifier_lp``, runs release 1.4's bench and model on RTL whose TDI partial sums and line buffers sit in single-port SRAMs of two columns a word. ``make lp-source`` copies release 1.4's source copy to build/lp/src/, puts in the derivative's files of lp/rtl/ (the TDI accumulator, the matched filter, the ``sram_1p_256x64`` wrapper and the top module ``scatter_classifier_lp``, whose file replaces ``scatter_classifier.sv``), and changes the module that the three testbenches instantiate as ``dut`` in their copies. It fails if a copy still declares or instantiates ``scatter_classifier``, or if any bench copy differs from release 1.4's once the dut's module name and the main bench's cases folder are set back, or if any model or case file differs. It writes the RTL's difference from release 1.4's copy to build/lp/src/rtl.diff for the run record. ``make lp-test`` runs sign-off's lock, design, bench, mutants and coverage on the copy with release 1.4's twelve runs.
+
+SRAM model
+~~~~~~~~~~
+
+The single-port macro's simulation model, tb/models/sram_1p_model.v, was written from the operation table and timing diagrams of the kit's datasheet. It reads, writes with the bit mask (a 1 writes the bit) and writes through (``DOUT`` shows ``DIN``, with unknown data on masked bits, which the datasheet leaves open). ``DOUT`` changes only on a read or a write-through, and holds through a write with ``REN`` low, a no-operation and a disabled macro. A word never written reads as unknown data, and in the four-state simulator an unknown enable, strobe or address on an enabled edge makes ``DOUT`` unknown, and every word when a write may have happened. ``A_BIST_EN`` switches the inputs to the BIST port. Sign-off's ``[[macro]]`` entry names it for the RTL and both netlists.
+
+Its own test, tests/sram_1p_model_tb.sv, drives each line of the operation table and checks ``DOUT`` after each (``make lp-model-test``, in Verilator and in the four-state simulator, part of ``make test``): 42 checks in two-state and 46 in four-state, all passing. Planted fault ``sram_1p_write_through`` makes a plain write load ``DOUT``, the hazard that the pairing's held read data rests on; the test fails on it in both simulators, first at the check that ``DOUT`` holds through a write with ``REN`` low.
+
+Assertions and their faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL's assertions (*Specification of scatter_classifier*, section Single-port memories) run in every bench run. Each was seen to fail on a planted fault, and sign-off plants each fault again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Damage
+     - Caught by
+   * - ``pair_written_at_even_column``
+     - The TDI write phase inverted, so writes fall on even columns.
+     - Every run: ``one_access`` (read and write at one edge) and ``tdi_write_odd`` on the same edge.
+   * - ``pair_columns_swapped``
+     - The two columns of a pair swapped in the word written to ``tdi1``.
+     - The records of ``workload`` and seven other runs, and a median read in ``histogram``; no assertion sees it.
+   * - ``tdi_pair_written_early``
+     - A TDI pair written at column 2w+3, before its odd column is formed.
+     - Every run: ``tdi_pair_formed``.
+   * - ``line0_pair_before_second_label``
+     - The ``line0`` write address two columns short, so a pair is written before its second label is back.
+     - Every run: ``line0_pair_labelled``.
+   * - ``line1_write_through``
+     - ``line1``'s ``REN`` follows the input valid, so every ``line1`` write is a write-through.
+     - Every run: ``one_access`` in the wrapper. The records alone would not see it, since the capture is taken before ``DOUT`` changes.
+   * - ``tdi_last_pair_not_written``
+     - No TDI write in a line's first five columns, so pairs 254 and 255 are never written.
+     - Every run: ``tdi_written_before_read``.
+
+The assertions that each pair is written once between two reads keep a flag per word in the RTL. The flags feed nothing but assertions, so synthesis drops them; the synthesized netlist holds no register of them.
+
+Results
+~~~~~~~
+
+On the derivative's RTL all twelve runs pass. ``workload`` takes 85,112 cycles with ``FIGURE line_cycles`` 528, as on release 1.4. Other runs move by a few cycles where back-pressure or gaps meet a line-end sweep, and ``core_reset`` sees 73 records leave before its resets where release 1.4 sees 77, because the pipeline is one column deeper; the bench allows the records that a reset drops. Sign-off's mutant check caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reached 99.7% of lines and 99.5% of branches (run lp-4). Two survivors are new:
+
+- ``u_tdi.u_tdi0.write_data[61]`` stuck at 0 is bit 13 of slot 1 of the odd column, the sum of two 12-bit pixels, which is at most 8,190 and never sets that bit. It changes no output; the proof gave up on it.
+- ``u_filter.pair_valid`` stuck at 1 marks the filter's pair stage as holding a valid column from reset on, before the first line sums arrive. No record or register read of the twelve runs changes, and the proof gave up; whether any input shows it was not worked out. No test was added for it: the bench is release 1.4's and locked, and no extra bench was written for the derivative.
+
+The three survivors of release 1.0 stay. Release 1.3's 31 faults on the derivative's copy, release 1.4's ``revision_left_at_0``, the six above, ``sram_1p_write_through``, ``bench_second_edit`` (the source step refuses a bench copy with a second edit) and ``die_derived_again`` (the floorplan check refuses a die derived again from a synthesis 30,000 um2 smaller) make 41 planted faults. In run lp-4, 40 were caught. ``too_many_nor4`` could not be judged, because the mapping check that it damages already fails on the clean copy (*Physical design of scatter_classifier*, section Release 1.6, Spare cells); it stands in signoff/pending. ``two_entry_beat_buffer`` of release 1.0, which loses a column, now stops on ``tdi_pair_formed`` before any record is compared.
+
+Own checks
+~~~~~~~~~~
+
+The block's own checks run on the derivative with both SRAM types: clock tree (with the SRAM clock pins at most 0.1 ns ahead of their registers, as in the block), scan enable, the routed netlist against the derivative's RTL, floorplan, starting utilization against the first synthesis (``START_AREA``), scan shift, X check and views. The LEF check (``make lp-check-lef``, ``scripts/compare_lef.py --pin-order``) holds the signal pins of the derivative's abstract view to release 1.0's: the same names, directions, layers, shape sizes and edges, in the same order along each edge. It was seen to fail on release 1.2's view, whose pins the pin placer ordered afresh (``bottom edge: order differs from place 7``). Release 1.3's spare checks run on the derivative's final layout: reach and ties at ``METAL_REV`` 1 pass; the mapping of release 1.4's change list as a sample fails on one gate, 0.8 um over its reach (run lp-3).
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+- ``KERNEL_WIDTH`` 5 and 6 on the derivative: the bench expects ``INFO`` 0x14, so it cannot run another width unchanged. Scratch copies with the bench's width constant changed passed ``kernel_w5`` and ``kernel_w6``, but they are not part of the project.
+- The cases and untested items of release 1.4 carry over, as the bench and model are release 1.4's.
+- The model does not flag an access in the cycle before or after ``A_BIST_EN`` changes, which the datasheet forbids; the design ties it low.

@@ -43,3 +43,7 @@ f130-3,sign-off,+0.353,0,+0.040,0,0,816460,55.5,"second sign-off: SIGNOFF FAIL o
 pd-22,sign-off,+0.377,0,+0.032,0,0,816591,55.5,"six releases from a clean build of 861195b: SIGNOFF PASS for all six, every own check passed, five earlier final DEFs as before; release 1.5 with --record; 1 h 51 min"
 f130-4,release run,+0.377,0,+0.032,0,0,816591,55.5,"release run of 1.5 on pd-22's build (b0634cc): SIGNOFF FAIL on the lock alone, which had gained release 1.6's limits file; 36 of 36 faults, record 17 of 17"
 f130-5,release run,+0.377,0,+0.032,0,0,816591,55.5,"release run of 1.5 again with the lock's files copied in: SIGNOFF PASS, 36 of 36 faults, record 17 of 17"
+lp-1,global route,+0.887,0,+0.035,0,-,835509 (placed),55.3,"first synthesis of release 1.6 (34,087 cells) froze the die at 2171.61 x 1447.74 um; trial after the clock trees +0.898 ns (a histogram SRAM read), congestion at most 93.9%, power trial 63.3 mW before routing"
+lp-2,sign-off,+0.864,0,+0.061,0,0,863600,56.2,"first sign-off of release 1.6: SIGNOFF FAIL on 9 of 41 planted faults, each the project's (single-port LEF missing at the root, expected messages, long-run models, a check that rebuilt its input); 53.9 mW"
+lp-3,ECO,+0.915,0,+0.050,0,0,-,56.3,"spare placements for release 1.4's change: every variant left one gate unmapped; release 1.5's read mix clusters kept (set_1 150.8 um over 150); a redrawn wire ring kept off Metal1 in the ECO stage"
+lp-4,sign-off,+0.891,0,+0.038,0,0,866530,56.3,"second sign-off of release 1.6: every design check passed, 54.1 mW, 40 of 41 faults; too_many_nor4 not judged since the change does not map, now pending"

@@ -89,3 +89,18 @@ scatter_classifier_k5,setup_slack_ns,0.780846
 scatter_classifier_k5,synth_cells,35712
 scatter_classifier_k5,timed_endpoints,37230
 scatter_classifier_k5,wire_length_um,2.50726e+06
+scatter_classifier_lp,bench_line_cycles,528
+scatter_classifier_lp,cell_area_um2,866528
+scatter_classifier_lp,core_area_um2,3.06582e+06
+scatter_classifier_lp,die_area_um2,3.14393e+06
+scatter_classifier_lp,die_aspect_ratio,1.5
+scatter_classifier_lp,excepted_endpoints,8
+scatter_classifier_lp,exceptions,8
+scatter_classifier_lp,hold_slack_ns,0.038009
+scatter_classifier_lp,max_delays_ns,4.25
+scatter_classifier_lp,period_ns,8.51
+scatter_classifier_lp,power_mw,54.1251
+scatter_classifier_lp,setup_slack_ns,0.891204
+scatter_classifier_lp,synth_cells,34079
+scatter_classifier_lp,timed_endpoints,38814
+scatter_classifier_lp,wire_length_um,2.64383e+06
