@@ -1,7 +1,7 @@
 Release notes
 =============
 
-The block is released as six configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
+The block is released as seven configurations, each built and signed off by the same ``make signoff`` from a clean checkout. Each release's design files are those of one commit, and an annotated tag marks the commit that adds the records of its runs.
 
 .. list-table::
    :header-rows: 1
@@ -12,10 +12,15 @@ The block is released as six configurations, each built and signed off by the sa
      - Design commit
      - Runs
      - Tag
+   * - 1.6
+     - ``scatter_classifier_lp``, the single-port memory derivative: release 1.4's function with the TDI partial sums and line buffers on single-port SRAMs of two columns a word, built from its RTL on its own outline with release 1.0's pin order
+     - 53a1616
+     - lp-1 to lp-4, pd-23
+     - ``v1.6``
    * - 1.5
      - ``scatter_classifier_f130``, the 130 MHz speed grade: release 1.4's RTL unchanged, closed at 7.69 ns on release 1.0's outline and pins with release 1.3's spare cells
      - 861195b
-     - f130-1 to f130-3, pd-22
+     - f130-1 to f130-5, pd-22, pd-23
      - ``v1.5``
    * - 1.4
      - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
@@ -42,6 +47,33 @@ The block is released as six configurations, each built and signed off by the sa
      - df4f90a
      - pd-1 to pd-12, pd-18, pd-19
      - ``v1.0``
+
+Release 1.6
+-----------
+
+Release 1.6 is the single-port memory derivative ``scatter_classifier_lp``: release 1.4's function and register map
+(``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1, ``INFO`` 0x14), with ``tdi0`` to ``tdi3``, ``line0`` and ``line1`` on
+single-port 256x64 SRAMs that hold two columns a word, hardened from its RTL on its own outline of 2171.61 x
+1447.74 um. The design files are those of commit 53a1616, and the annotated tag ``v1.6`` marks the commit that
+adds the records of its runs.
+
+- ``lp/rtl/`` holds the changed TDI accumulator and matched filter, the ``sram_1p_256x64`` wrapper and the top
+  module ``scatter_classifier_lp``; ``lp/source.sh`` puts them into a copy of release 1.4's sources, renames the
+  dut's module in the three benches' copies and checks everything else against release 1.4's.
+  tb/models/sram_1p_model.v is the single-port SRAM's model, with its own test.
+- The line sums keep release 1.4's latency; the filter output is one column later. The line rate stays 528 cycles.
+- The die comes from the first synthesis (run lp-1) and is frozen in ``lp/lp.mk``. The floorplan keeps release
+  1.0's two macro columns and release 1.0's pins in order on the new edges.
+- ``signoff/scatter_classifier_lp.toml`` includes the derivative's locked limits, adds a minimum and a maximum around
+  the frozen die, and plants 41 faults: release 1.3's 31, release 1.4's ``revision_left_at_0``, and nine of its own.
+
+Run lp-1 was the first synthesis and the trial through global route (worst path +0.898 ns after the clock trees, a
+histogram SRAM read; congestion at most 93.9%). Run lp-2, the first sign-off, failed only on nine planted faults
+whose checks could not read the single-port SRAM or ran the wrong command. Run lp-3 placed the spare clusters for
+release 1.4's change, which still misses on one gate by 0.8 um, and fixed a wire ring in the ECO stage. Run lp-4, the second sign-off, passed every check of the design (setup +0.891 ns, hold +0.038 ns, 54.1 mW, die
+3.144 mm2, DRC with the extra rules, LVS and antennas clean) and caught 40 of the 41 planted faults; the 41st,
+``too_many_nor4``, cannot be judged while the sample change does not map, and stands in signoff/pending. Run pd-23
+runs ``make clean`` and ``make signoff`` on a clean checkout of 53a1616 for all seven releases.
 
 Release 1.5
 -----------
@@ -71,7 +103,93 @@ apart, on a fault whose build could not run on this base, and on the record. Run
 with 11 loads, where three SRAM chains had tapped it. On the layout of commit 861195b, run pd-22 (``make clean`` and
 ``make signoff F130_SIGNOFF_FLAGS=--record`` on a clean checkout) gave SIGNOFF PASS for all six releases with every
 own check, the grade with 36 of 36 faults, and wrote the grade's rows to runs/signoff.csv; the five earlier final
-DEFs were unchanged. ``make signoff`` took 1 hour 51 minutes in run pd-22. The release run f130-4 was started on run pd-22's build at the end of the session and its result is not recorded.
+DEFs were unchanged. ``make signoff`` took 1 hour 51 minutes in run pd-22. The release run on run pd-22's build failed
+first on the lock alone (run f130-4), which had gained release 1.6's limits file after the tag, and passed with the
+lock's files copied in (run f130-5: SIGNOFF PASS, 36 of 36 faults, the grade's 17 record rows met). The tag ``v1.5``
+marks the commit that adds those records.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``scatter_classifier_f130``'s figures, from run pd-22 (``make clean`` and ``make signoff`` on a clean checkout of 861195b) unless a row names another run; they stood beside release 1.4's in the README until release 1.6 took that place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Target
+     - Specification
+     - Release 1.5 (``scatter_classifier_f130``)
+   * - Core clock, setup, slow corner
+     - 8.51 ns; 7.69 ns for the grade
+     - +0.377 ns (SRAM read path; sign-off ``slack``)
+   * - Hold, every mode and corner
+     - 0 ns or better
+     - +0.032 ns (fast, ``shift``; sign-off ``slack``)
+   * - SRAM read path and inputs
+     - read path +0.1 ns with the lead
+     - read +0.350 ns; setup into the inputs +3.298 ns; hold into them +0.106 ns (fast; ``make f130-timing-final``)
+   * - Line rate with records ready
+     - at most 528 cycles a line
+     - 528 cycles, 4.06 us (sign-off ``bench``, ``+case=workload``)
+   * - Size
+     - about 31,000 cells; ceiling 62,000 planned
+     - 31,815 logic cells, 40,770 placed (sign-off ``size``, ``placement``)
+   * - Outline and pins
+     - release 1.0's, 1.5 : 1 from 53%
+     - the same; LEF outline and pins as release 1.3's (sign-off ``frozen``, ``make f130-check-lef``)
+   * - Starting utilization
+     - 53%
+     - 53.1%, 55.5% routed (floorplan log, ``make f130-check-final``)
+   * - Clock insertion
+     - at most 2.7 ns
+     - 1.860 ns, 0.800 ns (``make f130-clock-tree``)
+   * - Clock skew
+     - at most 0.6 ns
+     - 0.460 ns, 0.210 ns; 0.210 ns and 0.110 ns without the SRAM pins (at most 0.25 ns; ``make f130-clock-tree``)
+   * - SRAM clock pins ahead of their registers
+     - at most 0.1 ns; the grade 0.25 to 0.35 ns
+     - 0.293 to 0.310 ns slow (0.119 to 0.165 ns fast; ``make f130-clock-tree``)
+   * - SRAM read data capture registers
+     - no logic in front; the grade within 30 um of the pin
+     - 229, the farthest 14.8 um away (``make f130-check-final``)
+   * - Power, sustained workload, slow corner
+     - no limit for the grade
+     - 75.9 mW (sign-off ``power``)
+   * - Static IR drop
+     - 3% a rail
+     - 0.16% (sign-off ``ir``)
+   * - DRC, LVS, antennas
+     - clean
+     - clean, the extra rules included (sign-off ``drc``, ``lvs``, ``antenna``)
+   * - Scan
+     - 8 chains within 10%
+     - 1,000 and 1,001, all flushed (``make f130-scan-shift``, ``make f130-check-final``)
+   * - Scan enable
+     - a buffer tree
+     - 1,154 buffers, 6 deep (``make f130-scan-enable``)
+   * - Spare cells
+     - every register within 150 um of a free spare
+     - 71 clusters; reach met, ties at ``METAL_REV`` 1, release 1.4's change maps (``make f130-check-reach``, ``f130-check-ties``, ``f130-check-mapping``)
+   * - Hand-off views
+     - agree with the block
+     - within 2.7 ps (``make f130-check-views``)
+   * - Routed netlist against the RTL
+     - equivalent
+     - EQUIVALENT (``make f130-eq-final``)
+   * - Unknown outputs after reset
+     - none
+     - 0 (``make f130-x-check``)
+   * - Testbench
+     - every record and register read matches the model
+     - the same; run ``axi`` reads ``INFO`` 0x14 (sign-off ``bench``, ``gatesim``)
+   * - Mutants, coverage
+     - 85% and 70%; 90% of lines and branches
+     - the same (release 1.4's RTL; sign-off ``mutants``, ``coverage``)
+   * - Planted faults and review findings
+     - a test or run each
+     - 36 of 36 caught (sign-off ``faults``, doc/design_review.rst)
+
 
 Release 1.4
 -----------

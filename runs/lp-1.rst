@@ -1,5 +1,5 @@
 Run lp-1: first synthesis of the single-port memory derivative, its die, and the trial through global route
-==========================================================================================================
+===========================================================================================================
 
 The derivative's RTL as committed in a0f5219 (``lp/rtl/``, all twelve bench runs passing), synthesized once and laid
 out through global route on the die that this synthesis fixed (``make lp-synth``, ``make lp-groute``, eight threads,
@@ -9,6 +9,9 @@ clocks, the sign-off derates and 250 ps of setup uncertainty, parasitics estimat
 
 First synthesis and die
 -----------------------
+
+The RTL's difference from release 1.4's source copy, as ``lp/source.sh`` writes it, is in runs/lp-1-rtl.diff: the
+changed TDI accumulator and matched filter, the new ``sram_1p_256x64`` wrapper, and the top module file renamed.
 
 Synthesis gave 34,087 cells, 8,468 of them registers, 1,517,270.8 um2 with the SRAMs, and estimated +0.10 ns at
 8.51 ns. Release 1.4's synthesis had 33,202 cells and 7,935 registers. The floorplan counted:

@@ -24,7 +24,7 @@ The same clusters within 100 um of the counter bits              ``none`` (NOR2)
 The same within 120 um                                           ``none`` 182.9 um
 Within 140 um, and a cluster between the two halves              ``set_1`` 150.8 um
 Within 130 um, and a cluster between the two halves              ``set_1`` 155.7 um
-Clusters with six NOR4 in place of four, and one between          ``set_1`` 160.5 um: the test of bits 28 to 31
+Clusters with six NOR4 in place of four, and one between         ``set_1`` 160.5 um: the test of bits 28 to 31
                                                                  still took the nearest NOR4, in the east region
 Counter gathered beside the read data register after global      the counter's part mapped; ``status_3_low``
 placement, with a cluster of its own                             (NAND4) 222.0 um from the cells it joins, which

@@ -32,3 +32,9 @@ does not map, the fault cannot be judged. It stands in signoff/pending with that
 sign-off reads SIGNOFF OPEN until the change maps. Sign-off's power split (``make lp-power-split``): two-port SRAMs
 4.05 mW, single-port SRAMs 27.25 mW, clock network 5.39 mW, logic 17.43 mW, against release 1.4's 48.42, 4.87 and
 15.47 mW. The run wrote the derivative's record rows to runs/signoff.csv.
+
+SRAM energy a column: the workload advances on 98.7% of its cycles at 117.5 MHz, so sign-off's 31.30 mW of SRAM
+power is 270 pJ a column, against the plan's 350.5 pJ at the Liberty's energies; release 1.4's 48.42 mW is 418 pJ
+against 449.5 pJ. Sign-off takes each enable pin's share of high time on its own, which undercounts the single-port
+macros' accesses, whose read and write enables are each high half the time and never together (*Design review*,
+section Review of release 1.6); at the accesses made, the derivative would draw about 63.2 mW.
