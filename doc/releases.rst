@@ -72,8 +72,11 @@ histogram SRAM read; congestion at most 93.9%). Run lp-2, the first sign-off, fa
 whose checks could not read the single-port SRAM or ran the wrong command. Run lp-3 placed the spare clusters for
 release 1.4's change, which still misses on one gate by 0.8 um, and fixed a wire ring in the ECO stage. Run lp-4, the second sign-off, passed every check of the design (setup +0.891 ns, hold +0.038 ns, 54.1 mW, die
 3.144 mm2, DRC with the extra rules, LVS and antennas clean) and caught 40 of the 41 planted faults; the 41st,
-``too_many_nor4``, cannot be judged while the sample change does not map, and stands in signoff/pending. Run pd-23
-runs ``make clean`` and ``make signoff`` on a clean checkout of 53a1616 for all seven releases.
+``too_many_nor4``, cannot be judged while the sample change does not map, and stands in signoff/pending. In run pd-23,
+``make clean`` and ``make signoff`` on a clean checkout of 53a1616 gave SIGNOFF PASS for releases 1.0 to 1.5 and
+SIGNOFF OPEN for release 1.6 on that row alone, with record 17 of 17, in 2 hours 38 minutes; every own check passed
+but release 1.6's mapping, and the seven final DEFs were those of the runs that signed each off. Release 1.6 has no
+release run, since it is not closed.
 
 Release 1.5
 -----------

@@ -47,3 +47,4 @@ lp-1,global route,+0.887,0,+0.035,0,-,835509 (placed),55.3,"first synthesis of r
 lp-2,sign-off,+0.864,0,+0.061,0,0,863600,56.2,"first sign-off of release 1.6: SIGNOFF FAIL on 9 of 41 planted faults, each the project's (single-port LEF missing at the root, expected messages, long-run models, a check that rebuilt its input); 53.9 mW"
 lp-3,ECO,+0.915,0,+0.050,0,0,-,56.3,"spare placements for release 1.4's change: every variant left one gate unmapped; release 1.5's read mix clusters kept (set_1 150.8 um over 150); a redrawn wire ring kept off Metal1 in the ECO stage"
 lp-4,sign-off,+0.891,0,+0.038,0,0,866530,56.3,"second sign-off of release 1.6: every design check passed, 54.1 mW, 40 of 41 faults; too_many_nor4 not judged since the change does not map, now pending"
+pd-23,sign-off,+0.891 (1.6),0,+0.038 (1.6),0,0,866530 (1.6),56.3 (1.6),"seven releases from a clean build of 53a1616: SIGNOFF PASS for 1.0 to 1.5 and OPEN for 1.6 (too_many_nor4 pending), every own check passed but 1.6's mapping, all seven final DEFs as before; 2 h 38 min"

@@ -8,7 +8,7 @@ Release 1.4's final DEF (run rev1-1), drawn by `scripts/marked_picture.py`: SRAM
 
 ## Targets and results
 
-Release 1.4 is `scatter_classifier` itself, so its targets are the block's; release 1.6 is the derivative `scatter_classifier_lp`, with every target of the block and its own goals for power and die. Release 1.4's figures come from run pd-22, in which `make clean` and `make signoff` on a clean checkout of 861195b gave SIGNOFF PASS for the six releases before release 1.6; release 1.6's come from its sign-off run lp-4 on the layout of 02ebe42, which commit 53a1616 keeps. Run pd-23, the same on a clean checkout of 53a1616 for all seven releases, is recorded in runs/ once it ends. The figures of releases 1.2 and 1.5 are in *Release notes*.
+Release 1.4 is `scatter_classifier` itself, so its targets are the block's; release 1.6 is the derivative `scatter_classifier_lp`, with every target of the block and its own goals for power and die. In run pd-23, `make clean` and `make signoff` on a clean checkout of 53a1616 gave SIGNOFF PASS for releases 1.0 to 1.5 and SIGNOFF OPEN for release 1.6 (one pending fault); release 1.6's figures come from its run lp-4, whose layout and record rows pd-23 reproduced. The figures of releases 1.2 and 1.5 are in *Release notes*.
 
 | Target | Specification | Release 1.4 (`scatter_classifier`) | Release 1.6 (`scatter_classifier_lp`) | Source |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ In the Source column, `make *-check` stands for `make rev1-check` and `make lp-c
 | 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19, pd-21, pd-22, pd-23 | `v1.1` |
 | 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19, pd-21, pd-22, pd-23 | `v1.0` |
 
-Releases 1.0 to 1.5 are signed off with nothing pending. Release 1.6 is open on one row of signoff/pending: the planted fault `too_many_nor4` cannot be judged while release 1.4's change does not map on its layout; there is no tb/pending. The final DEFs have the sha256 31965a45cf27... (1.0), e8cd916aed03... (1.1), cf7ddb30e5c5... (1.2), 920782255199... (1.3), caecc095611d... (1.4), 2b8f804444ba... (1.5) and 654c8859516b... (1.6), the same in run pd-22 (run lp-4 for release 1.6) as in the runs that signed each off. What each release changed is in *Release notes*, and each layout in *Physical design*.
+Releases 1.0 to 1.5 are signed off with nothing pending. Release 1.6 is open on one row of signoff/pending: the planted fault `too_many_nor4` cannot be judged while release 1.4's change does not map on its layout; there is no tb/pending. The final DEFs have the sha256 31965a45cf27... (1.0), e8cd916aed03... (1.1), cf7ddb30e5c5... (1.2), 920782255199... (1.3), caecc095611d... (1.4), 2b8f804444ba... (1.5) and 654c8859516b... (1.6), the same in run pd-23 as in the runs that signed each off. What each release changed is in *Release notes*, and each layout in *Physical design*.
 
 ## Open items
 
@@ -91,7 +91,7 @@ make signoff-release medians-signoff-release k5-signoff-release spares-signoff-r
 make model-test test-long test-widths spares-pictures rev1-paths rev1-picture
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, 18 min 40 s on commit 02ebe42, on seven cores beside a sign-off run on the other eight), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 1 hour 51 minutes for the six releases before release 1.6 in run pd-22, most of it in DRC with the kit's extra rules; release 1.6's sign-off alone took 52 minutes (run lp-4).
+`make test` is the test command that CI runs (`.ci/run`, 18 min 40 s on commit 02ebe42, on seven cores beside a sign-off run on the other eight), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 38 minutes for all seven releases in run pd-23, most of it in DRC with the kit's extra rules, and exits with failure on release 1.6's mapping check (Open items).
 
 ## Documents
 
