@@ -71,7 +71,7 @@ The block keeps its own column count (0 to 511) and its own line count within th
 - The first beat with the frame-start flag begins line 0 of a frame, whatever its line-start flag. It is column 0.
 - From then on every beat is taken at the block's own column, which counts 0 to 511 and wraps to the next line.
 - A line-start flag on a beat whose own column is not 0, or a frame-start flag on a beat whose own column is not 0, is a framing error. ``FRAMING_ERRORS`` counts one per such beat and the block goes on by its own count. A missing line-start flag on column 0 is not an error.
-- A frame start on a beat whose own column is not 0 is held, and the next beat at own column 0 begins line 0 of a new frame. That beat is the frame's first beat for its settings. Further frame starts while one is held change nothing more.
+- A frame start on a beat whose own column is not 0 is held, and the next beat at own column 0 begins line 0 of a new frame. That beat is the frame's first beat for its settings. Further frame starts while one is held count as framing errors and change nothing else.
 - A frame-start flag on own column 0 begins line 0 of a new frame at that beat.
 
 Lines 0 to 6 of a frame are fill lines. Line 7 and later are image lines, numbered from 0 (image line = frame line - 7), modulo 4096 in every record field. A frame of seven lines or fewer has no image lines. A frame ends where the next frame starts, so a stream is ended by a frame start followed by seven lines (3,584 beats) of any content, which flushes every blob of the last frame.
@@ -81,7 +81,7 @@ Throughput
 
 With the record stream ready, the block accepts one beat per cycle except during line-end sweeps. A line-end sweep takes at most 16 cycles, so 512 columns take at most 528 cycles between accepted line starts. The testbench reports the largest count of cycles between two accepted beats at own column 0 as ``FIGURE line_cycles N``.
 
-In release 1.6 a record leaves one column later than in release 1.4 for the same input, because the filter's line buffers add a column of latency. The records, their order and every register read are release 1.4's, and the line rate is the same.
+In release 1.6 a record leaves one column later than in release 1.4 for the same input, because the filter's line buffers add a column of latency. The records, their order and the value of every register are release 1.4's, and the line rate is the same. ``RECORDS``, ``DROPPED_RUNS`` and ``STATUS`` bit 2 count one column later, so a read near a record transfer or a dropped run can return the count from before it.
 
 Record stream (east)
 --------------------
@@ -184,7 +184,7 @@ AXI4-Lite registers (north)
      - out, out, out, in
      - Read data
 
-All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. The read returns the register as it stands just before that edge. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other. A read whose address is accepted at the same edge as the last channel of a write takes its value at the edge that performs the write, and returns the old value. Address bits 1:0 are ignored.
+All transfers are on rising edges of ``axi_clk``. The block takes one write and one read at a time. The write address and write data may come in either order or together. Each is accepted when its ready is high, and the ready stays low for that channel until the write response has been taken, and is high again from the edge that takes it. The write is performed, and ``s_axi_bvalid`` rises, at the first edge after both have been accepted. A read address is accepted when ``s_axi_arready`` is high, and ``s_axi_rvalid`` rises at the next edge. The read returns the register as it stands just before that edge. ``s_axi_arready`` stays low until the read data has been taken, and is high again from the edge that takes it. The next address on either channel can therefore be accepted at the ``axi_clk`` edge after the one that takes the response. Responses are OKAY (0) or SLVERR (2). A write and a read in flight together do not affect each other. A read whose address is accepted at the same edge as the last channel of a write takes its value at the edge that performs the write, and returns the old value. Address bits 1:0 are ignored.
 
 - A read of an unmapped address returns SLVERR with data 0.
 - A write to an unmapped address or to a read-only register returns SLVERR and changes nothing.
@@ -292,7 +292,7 @@ All transfers are on rising edges of ``axi_clk``. The block takes one write and 
      - 0
      - Background median of band b (columns 64b to 64b + 63), as applied to the next column that the background unit takes
 
-The counters wrap at 2^32. ``STATUS``, the counters and the medians live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
+The counters wrap at 2^32. ``FRAMING_ERRORS``, ``DROPPED_BEATS`` and ``LINES`` count a beat at the ``clk`` edge after the one that accepts it, and ``RECORDS`` counts a record at the edge after its transfer. ``DROPPED_RUNS``, and ``STATUS`` bit 2 with it, counts a run dropped on the segmenter line whose centre row is input line n (lines counted across frames, fill lines included) once input line n + 2 has begun, and by the fourth ``clk`` edge after the last beat of input line n + 3 has been accepted. ``STATUS``, the counters and the medians live in the core domain and read as 0 while the core is in reset. The settings registers live in the AXI domain.
 
 The derivative of release 1.2, ``scatter_classifier_k5``, has the ports and register map of release 1.1 at ``KERNEL_WIDTH`` 5. Its ``INFO`` reads 5, and the fifth column's coefficients ``COEF_0_4`` to ``COEF_4_4`` (0x50, 0x68, 0x80, 0x98 and 0xB0) are mapped.
 

@@ -111,7 +111,7 @@ Pipeline and advance
 
 The whole pipeline from the input buffer to the segmenter moves on one signal, ``advance``, formed from two registers: ``beat_held`` (the input stage holds a beat for the pipeline) and not ``sweep_busy`` (the segmenter is retiring blobs). It reaches every pipeline clock gate and all sixteen SRAM port enables (ten in release 1.6) in the same cycle. The sweep and blob table run on ``advance`` or ``sweep_busy``. The histogram clear after reset has its own write enable. The size estimator and the record queue are never gated by ``advance``.
 
-The sweep takes one cycle per retired blob and no more than 16. The segmenter retires a blob only when the record queue has room for it after the records still in the size estimator, so a stalled record stream stops the sweep and then the pipeline. The queue holds 8 records.
+The sweep takes one cycle per retired blob, and one more when the line's last column touches the lowest-numbered blob that was untouched before it. It takes at least one cycle and never more than 16. The segmenter retires a blob only when the record queue has room for it after the records still in the size estimator, so a stalled record stream stops the sweep and then the pipeline. The queue holds 8 records.
 
 The input stage has a pin register and a three-entry buffer, so that ``pix_ready`` can come from a register.
 
@@ -134,7 +134,7 @@ In the layout the same function is built from 18 spare gates and wired in the me
 Single-port memories (release 1.6)
 ----------------------------------
 
-Release 1.6, ``scatter_classifier_lp``, keeps release 1.4's function and register map, bit for bit at the ports: ``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1 at the revision ties and ``INFO`` 0x14. The four TDI SRAMs and the two line buffers, whose accesses run in column order, move to the kit's single-port RM_IHPSG13_1P_256x64_c2_bm_bist, and each word holds two columns: column 2w in bits 31:0 and column 2w+1 in bits 63:32, at address w. The histograms stay on the two-port macro, because their read-increment-write goes to a data-dependent word every cycle. A single-port macro is read once and written once per two columns, so the six macros take 190.9 + 95.4 pJ a column at full rate in place of 256.9 + 128.4 pJ, and they are 38% smaller.
+Release 1.6, ``scatter_classifier_lp``, keeps release 1.4's function and register map: ``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1 at the revision ties and ``INFO`` 0x14. The records, their order and the value of every register are release 1.4's. ``RECORDS``, ``DROPPED_RUNS`` and ``STATUS`` bit 2 count one column later, as the records do (Latency below), so a read near a record transfer or a dropped run can return the count from before it. The four TDI SRAMs and the two line buffers, whose accesses run in column order, move to the kit's single-port RM_IHPSG13_1P_256x64_c2_bm_bist, and each word holds two columns: column 2w in bits 31:0 and column 2w+1 in bits 63:32, at address w. The histograms stay on the two-port macro, because their read-increment-write goes to a data-dependent word every cycle. A single-port macro is read once and written once per two columns, so the six macros take 190.9 + 95.4 pJ a column at full rate in place of 256.9 + 128.4 pJ, and they are 38% smaller.
 
 Each unit keeps the phase of its own column count, bit 0 of the column tag that travels with its beats. The advance that takes an even column reads the pair word, and the advance that takes an odd column writes a pair whose two columns are both complete. ``MEN`` follows ``advance`` as the other enables do, ``REN`` and ``WEN`` are the two phases and are never high together (no write-through), and the address is chosen by the phase. ``A_BM`` is tied high, ``A_DLY`` high and the BIST inputs low. A line has 512 columns, so no pair spans two lines, and a misplaced line start does not move the phase. The read data goes into a capture register at the next advance, with no logic in front. The macro holds ``DOUT`` while it writes with ``REN`` low and while it is disabled, so the odd column takes the high half of the same capture register one advance later, and a stall between the two columns of a pair needs no further register.
 
