@@ -308,12 +308,14 @@ foreach line [split [read [open $change]] "\n"] {
     continue
   }
 
+  # A gate beyond its reach takes its nearest spare for now, so that the moves below can still bring it within.
   lassign [lindex [free_spares $type $joins] 0] far spare
-  if {$spare eq "" || $far > $reach} {
-    set closest [expr {$spare eq "" ? "none is free" : [format "the nearest free one, %s, is %.1f um away" \
-      [$spare getName] $far]}]
-    fault "gate $gate ($type) has no free spare of its type within $reach um of the cells it joins ($closest)"
+  if {$spare eq ""} {
+    fault "gate $gate ($type) has no free spare of its type within $reach um of the cells it joins (none is free)"
     continue
+  }
+  if {$far > $reach} {
+    puts [format "MAPPING %s (%s) first takes %s, %.1f um away" $gate $type [$spare getName] $far]
   }
   dict set mapped $gate $spare
   dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
@@ -361,14 +363,97 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
+# PAIR MOVES
+# A link whose two gates must both move is not shortened by a single move. While a gate is beyond its reach, each
+# gate linked to it is tried with it on every pair of free spares of their types, and the pair that brings the longer
+# of their two farthest links nearest is taken. A change that maps within reach never comes here, so its mapping is
+# that of the single moves.
+proc linked {gate} {
+  set found {}
+  dict for {other joins} $::gate_joins {
+    foreach {label kind value} $joins {
+      if {$kind ne "gate"} {
+        continue
+      }
+      if {$other eq $gate} {
+        lappend found $value
+      } elseif {$value eq $gate} {
+        lappend found $other
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+proc pair_cost {gate spare other other_spare} {
+  dict set ::mapped $gate $spare
+  dict set ::mapped $other $other_spare
+  expr {max([links $gate [centre $spare]], [links $other [centre $other_spare]])}
+}
+
+proc candidates {gate} {
+  set type [dict get $::gate_type $gate]
+  concat [list [dict get $::mapped $gate]] [expr {[dict exists $::free $type] ? [dict get $::free $type] : {}}]
+}
+
+for {set round 1} {$round <= 20} {incr round} {
+  set worst {0.0 ""}
+  foreach gate [dict keys $gate_joins] {
+    set far [links $gate [centre [dict get $mapped $gate]]]
+    if {$far > [lindex $worst 0]} {
+      set worst [list $far $gate]
+    }
+  }
+  lassign $worst far gate
+  if {$far <= $reach} {
+    break
+  }
+
+  set best [list $far "" "" ""]
+  foreach other [linked $gate] {
+    set start [list [dict get $mapped $gate] [dict get $mapped $other]]
+    foreach spare [candidates $gate] {
+      foreach other_spare [candidates $other] {
+        if {$other_spare eq $spare} {
+          continue
+        }
+        set cost [pair_cost $gate $spare $other $other_spare]
+        if {$cost < [lindex $best 0] - 0.05} {
+          set best [list $cost $other $spare $other_spare]
+        }
+      }
+    }
+    dict set mapped $gate [lindex $start 0]
+    dict set mapped $other [lindex $start 1]
+  }
+  lassign $best cost other spare other_spare
+  if {$other eq ""} {
+    break
+  }
+  set left {}
+  foreach moved [list $gate $other] target [list $spare $other_spare] {
+    lappend left [dict get $gate_type $moved] [dict get $mapped $moved]
+    dict set mapped $moved $target
+  }
+  foreach {type current} $left {
+    dict lappend free $type $current
+  }
+  foreach moved [list $gate $other] {
+    set type [dict get $gate_type $moved]
+    dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] [dict get $mapped $moved]]
+  }
+  puts [format "MAPPING pair move %d: %s to %s and %s to %s, %.1f um in place of %.1f" $round $gate \
+    [$spare getName] $other [$other_spare getName] $cost $far]
+}
+
 foreach gate [dict keys $gate_joins] {
   set spare [dict get $mapped $gate]
   set joins [dict get $gate_joins $gate]
   set gaps [join_gaps [centre $spare] $joins]
   set far [farthest $gaps]
   if {$far > $reach} {
-    fault [format "gate %s (%s) is %.1f um from a cell it joins once its takers were placed" $gate \
-      [dict get $gate_type $gate] $far]
+    fault [format "gate %s (%s) has no free spare of its type within %s um of the cells it joins (on %s, %.1f um)" \
+      $gate [dict get $gate_type $gate] $reach [$spare getName] $far]
   }
   if {$far > [lindex $largest 0]} {
     set largest [list $far $gate]
