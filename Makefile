@@ -403,17 +403,20 @@ test-long: $(BENCH)
 
 # OTHER KERNEL WIDTHS
 # Sign-off runs the bench at the block's width of 4 and forbids a bench that overrides it, so each other width is
-# built from a copy of the top's source with its default changed.
+# built from a copy of the top's source with its default changed. From release 1.3 on the bench checks INFO against a
+# width of its own, which the copy of the bench follows.
 OTHER_WIDTHS := 5 6
-TOP_SOURCE := rtl/$(TOP).sv
+TOP_SOURCE = $(filter %/$(TOP).sv,$(RTL))
 
-$(BENCH_DIR)/width%/scatter_classifier_tb: $(DESIGN) $(RTL) tb/scatter_classifier_tb.sv tb/models/sram_model.v tb/models/cells.v
+$(BENCH_DIR)/width%/scatter_classifier_tb: $(DESIGN) $(RTL) $(TB_DIR)/scatter_classifier_tb.sv $(BENCH_MODELS)
 	mkdir -p $(dir $@)
+	test -n "$(TOP_SOURCE)"
 	sed 's/parameter int KERNEL_WIDTH = 4$$/parameter int KERNEL_WIDTH = $*/' $(TOP_SOURCE) > $(dir $@)$(TOP).sv
 	grep -q 'parameter int KERNEL_WIDTH = $*$$' $(dir $@)$(TOP).sv
+	sed 's/^\( *localparam int KERNEL_WIDTH = \)4;/\1$*;/' $(TB_DIR)/scatter_classifier_tb.sv > $(dir $@)scatter_classifier_tb.sv
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(dir $@)obj \
 	  --top-module scatter_classifier_tb $(filter-out $(TOP_SOURCE),$(RTL)) $(dir $@)$(TOP).sv \
-	  tb/models/sram_model.v tb/models/cells.v tb/scatter_classifier_tb.sv \
+	  $(BENCH_MODELS) $(dir $@)scatter_classifier_tb.sv \
 	  -o $(abspath $@) > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
 test-widths: $(foreach width,$(OTHER_WIDTHS),$(BENCH_DIR)/width$(width)/scatter_classifier_tb)

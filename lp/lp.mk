@@ -33,7 +33,7 @@ LP_MAKE = $(MAKE) --no-print-directory TOP=$(LP_TOP) BUILD=$(LP_BUILD) DESIGN=$(
 
 LP_TARGETS := synth floorplan place cts groute route eco gds views eq eq-final \
               check-floorplan check-final clock-tree scan-enable scan-shift x-check check-views \
-              pin-table test-long
+              pin-table test-long test-widths
 .PHONY: lp lp-source lp-test lp-signoff lp-model-test $(addprefix lp-,$(LP_TARGETS))
 
 lp-source: $(LP_SRC)/ready
@@ -112,7 +112,7 @@ LP_DEF := $(LP_BUILD)/final/$(LP_TOP).def
 LP_VIEWS_DIR := $(LP_BUILD)/views
 LP_CHECKS := $(LP_BUILD)/checks
 LP_CHECK_TARGETS := lp-clock-tree lp-scan-enable lp-eq-final lp-check-final lp-check-start lp-scan-shift lp-x-check \
-                    lp-check-views lp-check-lef lp-check-reach lp-check-ties lp-check-mapping
+                    lp-check-views lp-check-lef lp-check-reach lp-check-ties lp-check-mapping lp-test-widths
 .PHONY: lp-checks lp-check-start lp-check-lef lp-check-reach lp-check-ties lp-check-mapping
 lp-checks lp-check-start lp-check-lef lp-check-reach lp-check-ties lp-check-mapping: SRAM_MASTERS = $(LP_SRAMS)
 
