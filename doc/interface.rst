@@ -435,7 +435,7 @@ Resets
 ------
 
 Core reset alone (``rst_n``)
-  The core returns to idle. The record queue is emptied and every blob, run and partial line is lost. ``pix_ready`` and ``rec_valid`` are low from the edge at which the synchronized reset takes effect, at most three edges after ``rst_n`` falls. Medians return to 0, block counting restarts, and both histogram SRAMs are cleared (512 cycles) before ``pix_ready`` rises. Beats before the next frame start are dropped and counted. The settings registers in the AXI domain keep their values. ``STATUS`` and the counters read as 0.
+  The core returns to idle. The record queue is emptied and every blob, run and partial line is lost. ``pix_ready`` and ``rec_valid`` are low from the edge at which the synchronized reset takes effect, at most three edges after ``rst_n`` falls. Medians return to 0, block counting restarts, and both histogram SRAMs are cleared (512 cycles) before ``pix_ready`` rises. Beats before the next frame start are dropped and counted. The settings registers in the AXI domain keep their values. ``STATUS`` and the counters read as 0. Nothing of the traffic before the reset shows after it. Given the same settings, the same inputs from the release on and the same phase of ``axi_clk`` at the release, the block gives the same records, register values and ``pix_ready`` and ``rec_valid`` cycles whatever it held before.
 
 AXI reset alone (``axi_rst_n``)
   The settings return to their reset values and every ready and valid of the AXI ports is low during reset. A transfer in flight is lost. Frames already started keep their snapshots and working copies, and the reset values are taken at the next frame start. The core is not affected.

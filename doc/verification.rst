@@ -945,7 +945,11 @@ The mapping check takes a new gate's existing inputs as the register's output ne
 the inverter pairs that repair adds, since a metal change can tap that wire anywhere. It maps the gates in the
 order listed onto the spare that brings its farthest join nearest, and then lets each gate move to the free spare
 that brings its farthest input or taker nearest, until none moves. On the release 1.4 change this brought the
-largest distance from 148.7 to 139.5 um on the final layout of run spares-2.
+largest distance from 148.7 to 139.5 um on the final layout of run spares-2. A gate whose first choice is beyond the
+reach keeps that spare for the moves. Where a gate is still beyond it after them, the gate and each gate linked to it
+are tried on every pair of free spares of their types, and the pair that most shortens the longer of their farthest
+links moves, until every gate is within reach or no pair helps. A change that maps within reach by single moves never
+takes this step, so releases 1.3 to 1.5 map as before (run lp-5).
 
 In run spares-2 sign-off caught all 31 planted faults: release 1.0's 25, release 1.1's band swap,
 ``revision_wrong_tie`` and the four above. Each fault names the cases or the layout files that it needs, since
@@ -957,7 +961,7 @@ What is not tested
 
 - A ``METAL_REV`` other than 0 in the RTL. The testbench cannot override the design's parameters. The model test covers the field's place, and the fault shows a tie-high bit reading as 1.
 - The revision ties on the synthesized and routed netlists, and the opposite tie beside each bit, which exists only in the layout. The tie check sees both ties of each bit on the final layout, and the routed-netlist equivalence check proves the used ties.
-- A spare gate in simulation, and the release 1.4 change itself. The mapping check measures straight lines to the nearest pin, not routed wire, and a greedy failure would not prove that a change cannot fit.
+- A spare gate in simulation, and the release 1.4 change itself. The mapping check measures straight lines to the nearest pin, not routed wire, and its search moves one gate or one linked pair at a time, so a failure would not prove that a change cannot fit.
 
 Release 1.4: STATUS bit 3, metal revision 1
 -------------------------------------------
@@ -1228,17 +1232,19 @@ The assertions that each pair is written once between two reads keep a flag per 
 Results
 ~~~~~~~
 
-On the derivative's RTL all twelve runs pass. ``workload`` takes 85,112 cycles with ``FIGURE line_cycles`` 528, as on release 1.4. Other runs move by a few cycles where back-pressure or gaps meet a line-end sweep, and ``core_reset`` sees 73 records leave before its resets where release 1.4 sees 77, because the pipeline is one column deeper; the bench allows the records that a reset drops. Sign-off's mutant check caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reached 99.7% of lines and 99.5% of branches (run lp-4). Two survivors are new:
+On the derivative's RTL all twelve runs pass. ``workload`` takes 85,112 cycles with ``FIGURE line_cycles`` 528, as on release 1.4. Other runs move by a few cycles where back-pressure or gaps meet a line-end sweep, and ``core_reset`` sees 73 records leave before its resets where release 1.4 sees 77, because the pipeline is one column deeper; the bench allows the records that a reset drops. Sign-off's mutant check with release 1.4's bench alone, which is what binds at a release, caught 27 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reached 99.7% of lines and 99.5% of branches (run lp-4). With the derivative's extra testbench below it catches 27 of 30 and 19 of 20 (``make lp-test``). Two survivors are new, and the extra testbench catches the second:
 
 - ``u_tdi.u_tdi0.write_data[61]`` stuck at 0 is bit 13 of slot 1 of the odd column, the sum of two 12-bit pixels, which is at most 8,190 and never sets that bit. It changes no output; the proof gave up on it.
-- ``u_filter.pair_valid`` stuck at 1 marks the filter's pair stage as holding a valid column from reset on, before the first line sums arrive. No record or register read of the twelve runs changes, and the proof gave up; whether any input shows it was not worked out. No test was added for it: the bench is release 1.4's and locked, and no extra bench was written for the derivative.
+- ``u_filter.pair_valid`` stuck at 1 marks the filter's pair stage as holding a valid column from reset on, for the eight advances after a reset before the first line sums arrive. Those columns carry whatever the unreset data registers of the earlier stages held, but never a frame flag, so no record or register value changes. A stale column 511 does start a one-cycle line-end sweep, so after a core reset that follows a line end every later ``pix_ready`` low and record comes one cycle late. The twelve runs never reset the core there.
 
-The three survivors of release 1.0 stay. Release 1.3's 31 faults on the derivative's copy, release 1.4's ``revision_left_at_0``, the six above, ``sram_1p_write_through``, ``bench_second_edit`` (the source step refuses a bench copy with a second edit) and ``die_derived_again`` (the floorplan check refuses a die derived again from a synthesis 30,000 um2 smaller) make 41 planted faults. In run lp-4, 40 were caught. ``too_many_nor4`` could not be judged, because the mapping check that it damages already fails on the clean copy (*Physical design of scatter_classifier*, section Release 1.6, Spare cells); it stands in signoff/pending. ``two_entry_beat_buffer`` of release 1.0, which loses a column, now stops on ``tdi_pair_formed`` before any record is compared.
+The extra testbench ``lp_filter_reset_tb`` (tests/lp_filter_reset_tb.sv, an ``[[extra_bench]]`` of the derivative's sign-off) checks the interface's rule that nothing of the traffic before a core reset shows after it (*Interface of scatter_classifier*, section Resets). It lights one 2x2 blob through the centre tap, resets the core once in mid-line with the blob in flight and once after a frame that stops at a line end (``+columns_after=0``) or four columns past it (``+columns_after=4``), sends the same frame after each reset, and requires one record equal to the one the specification gives (``00006004653201f40002000007d0001f``) at the same cycle after each release, with the same cycles of ``pix_ready`` low. Both runs pass on the RTL. On a copy with the mutant put in by hand, and in sign-off's mutant check, it fails with ``BENCH FAIL record at cycle 7720 after the second release, 7719 after the first``. Sign-off counts it for coverage and mutants, and not at a release.
+
+The three survivors of release 1.0 stay. Release 1.3's 31 faults on the derivative's copy, release 1.4's ``revision_left_at_0``, the six above, ``sram_1p_write_through``, ``bench_second_edit`` (the source step refuses a bench copy with a second edit) and ``die_derived_again`` (the floorplan check refuses a die derived again from a synthesis 30,000 um2 smaller) make 41 planted faults. In run lp-4, 40 were caught, and ``too_many_nor4`` could not be judged while the mapping check that it damages failed on the clean copy. Since the mapping check's pair moves (run lp-5) it is judged again. ``two_entry_beat_buffer`` of release 1.0, which loses a column, now stops on ``tdi_pair_formed`` before any record is compared.
 
 Own checks
 ~~~~~~~~~~
 
-The block's own checks run on the derivative with both SRAM types: clock tree (with the SRAM clock pins at most 0.1 ns ahead of their registers, as in the block), scan enable, the routed netlist against the derivative's RTL, floorplan, starting utilization against the first synthesis (``START_AREA``), scan shift, X check and views. The LEF check (``make lp-check-lef``, ``scripts/compare_lef.py --pin-order``) holds the signal pins of the derivative's abstract view to release 1.0's: the same names, directions, layers, shape sizes and edges, in the same order along each edge. It was seen to fail on release 1.2's view, whose pins the pin placer ordered afresh (``bottom edge: order differs from place 7``). Release 1.3's spare checks run on the derivative's final layout: reach and ties at ``METAL_REV`` 1 pass; the mapping of release 1.4's change list as a sample fails on one gate, 0.8 um over its reach (run lp-3).
+The block's own checks run on the derivative with both SRAM types: clock tree (with the SRAM clock pins at most 0.1 ns ahead of their registers, as in the block), scan enable, the routed netlist against the derivative's RTL, floorplan, starting utilization against the first synthesis (``START_AREA``), scan shift, X check and views. The LEF check (``make lp-check-lef``, ``scripts/compare_lef.py --pin-order``) holds the signal pins of the derivative's abstract view to release 1.0's: the same names, directions, layers, shape sizes and edges, in the same order along each edge. It was seen to fail on release 1.2's view, whose pins the pin placer ordered afresh (``bottom edge: order differs from place 7``). Release 1.3's spare checks run on the derivative's final layout: reach and ties at ``METAL_REV`` 1 pass, and release 1.4's change list maps as a sample with one pair move, at most 138.8 um from a cell it joins (run lp-5). ``make lp-test-widths`` runs the kernel cases at widths 5 and 6 on the derivative's RTL, with the bench copy's ``INFO`` check set to the width, and both pass (134 and 135 records matched, run lp-5).
 
 What is not tested
 ~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (Interface of scatter_classifier, AXI4-Lite registers)"
 
+# A frame after a core reset at a line end, compared cycle for cycle with one after a reset in mid-line
+[[extra_bench]]
+top = "lp_filter_reset_tb"
+files = ["tests/lp_filter_reset_tb.sv"]
+plusargs = ["+columns_after=0", "+columns_after=4"]
+
 # PLANTED FAULTS
 # By the time make signoff reaches this release the project holds over 3 GB, and sign-off's copies then leave out
 # built files of over 1 MB that no fault names, so each fault names the cases or the layout files it needs.
