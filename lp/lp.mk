@@ -151,14 +151,16 @@ lp-check-mapping:
 	$(call spares_check,mapping,$(LP_DEF))
 
 # SIGN-OFF
-# The sign-off command from the project's root, then every own check. LP_SIGNOFF_FLAGS adds options to this
-# release's run alone, such as --record for its first rows.
+# The sign-off command from the project's root, then every own check. The LEF check reads release 1.0's views, which
+# make signoff has built by then, so that they are built here too when this release is signed off alone.
+# LP_SIGNOFF_FLAGS adds options to this release's run alone, such as --record for its first rows.
 LP_SIGNOFF_FLAGS ?=
 lp-signoff: lp
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_ENV) $(PIN) signoff run $(LP_CONFIG) --out $(BUILD)/signoff/lp -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
