@@ -850,9 +850,10 @@ Spare cells
 Release 1.3's spare script runs on the derivative's placement with release 1.5's option: read mix clusters by the
 ``DROPPED_BEATS`` counter, which the planned first metal fix tests for zero. The east region starts at the centre
 column's narrowest macro, so the rows beside the histogram SRAMs lie in it. Reach and ties pass. Release 1.4's change
-list, as a sample, does not map on one gate: the counter's two halves lie some 330 um apart on either side of the
-read data register, and the NAND4 that joins the upper half's zero tests has its nearest free spare 150.8 um from
-one of them, over the 150 um reach (run lp-3, with the placements tried).
+list, as a sample, maps with all 18 gates at most 138.8 um from a cell they join (run lp-5). The counter's two halves
+lie some 330 um apart on either side of the read data register, so the first choices leave four gates beyond the
+150 um reach. The single moves bring three of them within it, and one pair move the last (``status_3_low`` with
+the word decode's NOR4). Run lp-3 tried seven spare placements before the check had pair moves.
 
 Layout
 ~~~~~~

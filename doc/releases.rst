@@ -14,13 +14,13 @@ The block is released as seven configurations, each built and signed off by the 
      - Tag
    * - 1.6
      - ``scatter_classifier_lp``, the single-port memory derivative: release 1.4's function with the TDI partial sums and line buffers on single-port SRAMs of two columns a word, built from its RTL on its own outline with release 1.0's pin order
-     - 53a1616
-     - lp-1 to lp-4, pd-23
+     - b93908d
+     - lp-1 to lp-5, pd-23 to pd-25
      - ``v1.6``
    * - 1.5
      - ``scatter_classifier_f130``, the 130 MHz speed grade: release 1.4's RTL unchanged, closed at 7.69 ns on release 1.0's outline and pins with release 1.3's spare cells
      - 861195b
-     - f130-1 to f130-5, pd-22, pd-23
+     - f130-1 to f130-5, pd-22 to pd-24
      - ``v1.5``
    * - 1.4
      - ``scatter_classifier`` metal revision 1: ``STATUS`` bit 3 and ``METAL_REV`` 1 on release 1.3's spares, in Metal1 to Metal4 and Via1 to Via3 alone
@@ -54,7 +54,7 @@ Release 1.6
 Release 1.6 is the single-port memory derivative ``scatter_classifier_lp``: release 1.4's function and register map
 (``STATUS`` bit 3 in the RTL, ``METAL_REV`` 1, ``INFO`` 0x14), with ``tdi0`` to ``tdi3``, ``line0`` and ``line1`` on
 single-port 256x64 SRAMs that hold two columns a word, hardened from its RTL on its own outline of 2171.61 x
-1447.74 um. The design files are those of commit 53a1616, and the annotated tag ``v1.6`` marks the commit that
+1447.74 um. The design files are those of commit b93908d, and the annotated tag ``v1.6`` marks the commit that
 adds the records of its runs.
 
 - ``lp/rtl/`` holds the changed TDI accumulator and matched filter, the ``sram_1p_256x64`` wrapper and the top
@@ -66,17 +66,22 @@ adds the records of its runs.
   1.0's two macro columns and release 1.0's pins in order on the new edges.
 - ``signoff/scatter_classifier_lp.toml`` includes the derivative's locked limits, adds a minimum and a maximum around
   the frozen die, and plants 41 faults: release 1.3's 31, release 1.4's ``revision_left_at_0``, and nine of its own.
+  Its extra testbench ``lp_filter_reset_tb`` compares a frame after a core reset at a line end with one after a
+  reset in mid-line, cycle for cycle, and counts for coverage and mutants but not at a release.
 
 Run lp-1 was the first synthesis and the trial through global route (worst path +0.898 ns after the clock trees, a
 histogram SRAM read; congestion at most 93.9%). Run lp-2, the first sign-off, failed only on nine planted faults
 whose checks could not read the single-port SRAM or ran the wrong command. Run lp-3 placed the spare clusters for
 release 1.4's change, which still misses on one gate by 0.8 um, and fixed a wire ring in the ECO stage. Run lp-4, the second sign-off, passed every check of the design (setup +0.891 ns, hold +0.038 ns, 54.1 mW, die
 3.144 mm2, DRC with the extra rules, LVS and antennas clean) and caught 40 of the 41 planted faults; the 41st,
-``too_many_nor4``, cannot be judged while the sample change does not map, and stands in signoff/pending. In run pd-23,
-``make clean`` and ``make signoff`` on a clean checkout of 53a1616 gave SIGNOFF PASS for releases 1.0 to 1.5 and
-SIGNOFF OPEN for release 1.6 on that row alone, with record 17 of 17, in 2 hours 38 minutes; every own check passed
-but release 1.6's mapping, and the seven final DEFs were those of the runs that signed each off. Release 1.6 has no
-release run, since it is not closed.
+``too_many_nor4``, could not be judged while the sample change did not map. In run pd-23, on commit 53a1616, release
+1.6 was SIGNOFF OPEN on that row alone. Run lp-5 gave the mapping check pair moves, with which the change maps at
+most 138.8 um from a cell it joins, and ran the kernel cases at widths 5 and 6. In run pd-24, ``make clean`` and
+``make signoff`` on a clean checkout of 4a7b65f gave SIGNOFF PASS for all seven releases, release 1.6 with 41 of 41
+faults, every own check passing and every final DEF unchanged, in 2 hours 23 minutes. Run pd-25 signed off release
+1.6 again on commit b93908d, which adds the extra testbench (control mutants 19 of 20), and its release run gave
+SIGNOFF PASS. Its LEF check failed there until release 1.0's views were built, which ``make lp-signoff`` now does
+first.
 
 Release 1.5
 -----------

@@ -48,3 +48,6 @@ lp-2,sign-off,+0.864,0,+0.061,0,0,863600,56.2,"first sign-off of release 1.6: SI
 lp-3,ECO,+0.915,0,+0.050,0,0,-,56.3,"spare placements for release 1.4's change: every variant left one gate unmapped; release 1.5's read mix clusters kept (set_1 150.8 um over 150); a redrawn wire ring kept off Metal1 in the ECO stage"
 lp-4,sign-off,+0.891,0,+0.038,0,0,866530,56.3,"second sign-off of release 1.6: every design check passed, 54.1 mW, 40 of 41 faults; too_many_nor4 not judged since the change does not map, now pending"
 pd-23,sign-off,+0.891 (1.6),0,+0.038 (1.6),0,0,866530 (1.6),56.3 (1.6),"seven releases from a clean build of 53a1616: SIGNOFF PASS for 1.0 to 1.5 and OPEN for 1.6 (too_many_nor4 pending), every own check passed but 1.6's mapping, all seven final DEFs as before; 2 h 38 min"
+lp-5,ECO,-,-,-,-,-,-,-,"release 1.6 rebuilt on a new machine (DEF as lp-4); the mapping check's pair moves map release 1.4's change at 138.8 um, too_many_nor4 still caught; kernel cases at widths 5 and 6 pass"
+pd-24,sign-off,+0.891 (1.6),0,+0.038 (1.6),0,0,866530 (1.6),56.3 (1.6),"make signoff on a clean checkout of 4a7b65f: SIGNOFF PASS for all seven releases, 41 of 41 faults on 1.6, every own check, all DEFs unchanged, 2 h 23 min"
+pd-25,sign-off,+0.891,0,+0.038,0,0,866530,56.3,"release 1.6 on a clean checkout of b93908d with its extra testbench: SIGNOFF PASS (control mutants 19 of 20) and its release run SIGNOFF PASS; LEF check needed release 1.0's views built first"

@@ -8,7 +8,7 @@ Release 1.4's final DEF (run rev1-1), drawn by `scripts/marked_picture.py`: SRAM
 
 ## Targets and results
 
-Release 1.4 is `scatter_classifier` itself, so its targets are the block's; release 1.6 is the derivative `scatter_classifier_lp`, with every target of the block and its own goals for power and die. In run pd-23, `make clean` and `make signoff` on a clean checkout of 53a1616 gave SIGNOFF PASS for releases 1.0 to 1.5 and SIGNOFF OPEN for release 1.6 (one pending fault); release 1.6's figures come from its run lp-4, whose layout and record rows pd-23 reproduced. The figures of releases 1.2 and 1.5 are in *Release notes*.
+Release 1.4 is `scatter_classifier` itself, so its targets are the block's; release 1.6 is the derivative `scatter_classifier_lp`, with every target of the block and its own goals for power and die. In run pd-24, `make clean` and `make signoff` on a clean checkout of 4a7b65f gave SIGNOFF PASS for all seven releases; release 1.6's figures come from its run lp-4, whose layout and record rows runs pd-24 and pd-25 reproduced. The figures of releases 1.2 and 1.5 are in *Release notes*.
 
 | Target | Specification | Release 1.4 (`scatter_classifier`) | Release 1.6 (`scatter_classifier_lp`) | Source |
 |---|---|---|---|---|
@@ -28,13 +28,13 @@ Release 1.4 is `scatter_classifier` itself, so its targets are the block's; rele
 | Scan | 8 chains within 10% | 1,000 and 1,001 flops, all flushed on the routed netlist | 1,066 and 1,067 flops, all flushed | `make *-scan-shift`, `make *-check-final` |
 | Scan enable | a buffer tree | 1,153 buffers, 6 deep | 1,233 buffers, 8 deep | `make *-scan-enable` |
 | Metal-only revision | base layers, Via4 and above as release 1.3's | 18 spares used; 81 nets changed, 81 rerouted, on Metal1 to Metal4 (7 masks) | a new base | sign-off `frozen`, `goals`, `make rev1-wires` |
-| Spare cells | every register within 150 um of a free spare | farthest register 140.0 um; 112 free gates near the read data register | 67 clusters; reach (136.0 um) and ties met; release 1.4's change misses on one gate | `make *-check-reach`, `-ties`, `-mapping` |
+| Spare cells | every register within 150 um of a free spare | farthest register 140.0 um; 112 free gates near the read data register | 67 clusters; reach (136.0 um) and ties met; release 1.4's change maps, farthest 138.8 um | `make *-check-reach`, `-ties`, `-mapping` |
 | Hand-off views | agree with the block | within 2.2 ps at both corners; LEF the same as release 1.3's | within 4.2 ps; pins in release 1.0's order | `make *-check-views` |
 | Routed netlist against the RTL | equivalent | EQUIVALENT | EQUIVALENT | `make *-eq-final` |
 | Unknown outputs after reset | none | 0 | 0 | `make *-x-check` |
 | Testbench | every record and register read matches the model | 12 of 12 runs, 24 of 24 on the netlists | the same; run `axi` reads `INFO` 0x14 | sign-off `bench`, `gatesim` |
-| Mutants, coverage | 85% and 70%; 90% of lines and branches | 28 of 30, 19 of 20; 99.6%, 99.4% | 27 of 30, 18 of 20; 99.7%, 99.5% | sign-off `mutants`, `coverage` |
-| Planted faults and review findings | a test or run each | 35 of 35 caught | 40 of 41 caught, 1 pending | sign-off `faults`, doc/design_review.rst |
+| Mutants, coverage | 85% and 70%; 90% of lines and branches | 28 of 30, 19 of 20; 99.6%, 99.4% | 27 of 30, 19 of 20 (18 of 20 by the main bench); 99.7%, 99.5% | sign-off `mutants`, `coverage` |
+| Planted faults and review findings | a test or run each | 35 of 35 caught | 41 of 41 caught | sign-off `faults`, doc/design_review.rst |
 
 In the Source column, `make *-check` stands for `make rev1-check` and `make lp-check`. The back-pressure runs (the testbench's `backpressure` case, run twice by sign-off: `rec_ready` low in 50% and `pix_valid` low in 20% of cycles, then 85% and 5%) each send three frames of 82 lines, and all 125 records and the final counters match the model (*Verification*, section Sustained run with back-pressure). Release 1.6's power splits into 4.05 mW in the two-port SRAMs, 27.25 mW in the single-port SRAMs, 5.39 mW in the clock network and 17.43 mW in logic (run lp-4) (release 1.4: 48.4 mW in the SRAMs, 4.9 mW in the clock network, 15.5 mW in logic).
 
@@ -42,15 +42,15 @@ In the Source column, `make *-check` stands for `make rev1-check` and `make lp-c
 
 | Release | Content | Design commit | Sign-off runs | Tag |
 |---|---|---|---|---|
-| 1.6 | `scatter_classifier_lp`, the single-port memory derivative: release 1.4's function on six single-port SRAMs, its own outline | 53a1616 | lp-1 to lp-4, pd-23 | `v1.6` |
-| 1.5 | `scatter_classifier_f130`, the 130 MHz speed grade: release 1.4's RTL at 7.69 ns on release 1.0's die and pins with spares | 861195b | f130-1 to f130-3, pd-22, f130-5 (release run), pd-23 | `v1.5` |
-| 1.4 | metal revision 1 of release 1.3: `STATUS` bit 3 and `METAL_REV` 1 on its spares | b53e535 | pd-20, rev1-4 (release run), pd-21, pd-22, pd-23 | `v1.4` |
-| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-4 (release run), pd-19, pd-21, pd-22, pd-23 | `v1.3` |
-| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-19, pd-21, pd-22, pd-23 | `v1.2` |
-| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19, pd-21, pd-22, pd-23 | `v1.1` |
-| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19, pd-21, pd-22, pd-23 | `v1.0` |
+| 1.6 | `scatter_classifier_lp`, the single-port memory derivative: release 1.4's function on six single-port SRAMs, its own outline | b93908d | lp-1 to lp-5, pd-23, pd-24, pd-25 (with its release run) | `v1.6` |
+| 1.5 | `scatter_classifier_f130`, the 130 MHz speed grade: release 1.4's RTL at 7.69 ns on release 1.0's die and pins with spares | 861195b | f130-1 to f130-3, pd-22, f130-5 (release run), pd-23, pd-24 | `v1.5` |
+| 1.4 | metal revision 1 of release 1.3: `STATUS` bit 3 and `METAL_REV` 1 on its spares | b53e535 | pd-20, rev1-4 (release run), pd-21, pd-22, pd-23, pd-24 | `v1.4` |
+| 1.3 | spare cells and `METAL_REV`, release 1.1's function built from its RTL on release 1.0's die and pins | 6f8ee34 | spares-2, spares-4 (release run), pd-19, pd-21, pd-22, pd-23, pd-24 | `v1.3` |
+| 1.2 | `scatter_classifier_k5`, release 1.1's function at `KERNEL_WIDTH` 5 with its own outline | d86bdfe | k5-2, pd-16, pd-17, pd-19, pd-21, pd-22, pd-23, pd-24 | `v1.2` |
+| 1.1 | band-median registers, an ECO on release 1.0's final layout | 3ead2ef | pd-13, pd-14, pd-19, pd-21, pd-22, pd-23, pd-24 | `v1.1` |
+| 1.0 | the block at `KERNEL_WIDTH` 4 | df4f90a | pd-11, pd-12, pd-19, pd-21, pd-22, pd-23, pd-24 | `v1.0` |
 
-Releases 1.0 to 1.5 are signed off with nothing pending. Release 1.6 is open on one row of signoff/pending: the planted fault `too_many_nor4` cannot be judged while release 1.4's change does not map on its layout; there is no tb/pending. The final DEFs have the sha256 31965a45cf27... (1.0), e8cd916aed03... (1.1), cf7ddb30e5c5... (1.2), 920782255199... (1.3), caecc095611d... (1.4), 2b8f804444ba... (1.5) and 654c8859516b... (1.6), the same in run pd-23 as in the runs that signed each off. What each release changed is in *Release notes*, and each layout in *Physical design*.
+All seven releases are signed off with nothing pending: there is no signoff/pending and no tb/pending. The final DEFs have the sha256 31965a45cf27... (1.0), e8cd916aed03... (1.1), cf7ddb30e5c5... (1.2), 920782255199... (1.3), caecc095611d... (1.4), 2b8f804444ba... (1.5) and 654c8859516b... (1.6), the same in run pd-24 as in the runs that signed each off. What each release changed is in *Release notes*, and each layout in *Physical design*.
 
 ## Open items
 
@@ -59,13 +59,13 @@ Releases 1.0 to 1.5 are signed off with nothing pending. Release 1.6 is open on 
 - Three mutants of release 1.0's logic survive, judged harmless by reasoning, not by proof; with other draws releases 1.1 to 1.3 catch 25 of 30.
 - Sign-off's RTL comparison leaves 13 compare points of the size estimator to random cycles; `make *eq-final` proves each routed netlist in full.
 - The synchronizers release at the second edge in every zero-delay run, and a torn counter read cannot be planted in simulation.
-- `KERNEL_WIDTH` 6 is run only by the kernel case (`make test-widths`) and is not laid out.
+- `KERNEL_WIDTH` 6 is run only by the kernel case (`make test-widths`, `make lp-test-widths`) and is not laid out.
 - The units' own copies of the settings look redundant beside the second snapshot; the RTL is frozen, so they stay.
 - The timing models treat a gate's inputs that carry one signal as switching together, so OpenROAD reads hold at `s_axi_wvalid` and `s_axi_awvalid` up to 41 ps easier than the models give.
 - The SRAM's fast view is at -55 C and the cells' at -40 C; the extra 0.1 ns of hold margin at the SRAM inputs is assumed to cover it.
 - Release 1.1: 335 nets were redrawn by the router (nets rerouted unbounded), the median window's late bound is met only with a flowing pipeline, and resets that meet a median read are not tried.
 - Release 1.2: its pin order is the pin placer's, not release 1.0's; `or_for_and` is caught only by an undecided equivalence run; its bench was not run in the four-state simulator.
-- Release 1.3: the mapping check measures straight lines, not routed wire, and maps greedily, so its margin is an estimate and a failure would not prove that a change cannot fit.
+- Release 1.3: the mapping check measures straight lines, not routed wire, and moves one gate or one linked pair at a time, so its margin is an estimate and a failure would not prove that a change cannot fit.
 - Release 1.3: 68 clusters and 14,577 um2 of spares, against about 100 and 18,500 um2 planned; only 2 of the 4 `axi_clk` spare flops lie within 150 um of the read data register.
 - Release 1.3: the spare checks find spares by the `spare_` name prefix.
 - CI reads release 1.3's pins from release 1.0's floorplan DEF, where they stand as in its final DEF, which only `make signoff` builds.
@@ -73,9 +73,8 @@ Releases 1.0 to 1.5 are signed off with nothing pending. Release 1.6 is open on 
 - Release 1.4: its views, from a database read from its DEF, read the clock 4 to 7 ps earlier than release 1.3's.
 - Release 1.5: the lead is held to the own clock check's reading; its flow measures it on its own extraction, within 5 ps of the check's, and sign-off does not judge it. The SRAM read paths keep +0.350 ns on the router's extraction (sign-off's worst path is +0.377 ns).
 - Release 1.5: its rows reach 10 um of the SRAM pin edges, under blockages but for the capture registers. Releases 1.5 and 1.6 alone use the spare script's read mix clusters by the `DROPPED_BEATS` counter. CI reads their pins from release 1.0's floorplan DEF, as for release 1.3.
-- Release 1.6: release 1.4's change list, the sample for the spares, does not map: the NAND4 that joins the counter's upper zero tests has its nearest free spare 150.8 um away, over the 150 um reach (run lp-3). Every other own check passes.
 - Release 1.6: sign-off prices each SRAM access from the enable pins taken one by one; by the accesses the workload makes at the Liberty's energies, the SRAMs would draw about 40.7 mW in place of 31.3 mW and the block about 63.2 mW, over 61.9 mW (release 1.4 about 72.5 mW by the same count). The goal is judged by sign-off's figure.
-- Release 1.6: two new mutants survive (*Verification*, section Release 1.6): bit 13 of a TDI slot that no pixel sum reaches, and the filter's pair-stage valid stuck at 1, for which no test was written, since the bench is locked. `KERNEL_WIDTH` 5 and 6 are not run on it, as the bench expects `INFO` 0x14.
+- Release 1.6: bit 13 of a TDI slot, which no pixel sum reaches, survives as a mutant. The pair-stage valid stuck at 1 is caught only by the extra testbench, which sign-off does not count at a release (*Verification*, section Release 1.6).
 
 ## Use
 
@@ -87,11 +86,11 @@ make spares rev1   # releases 1.3 and 1.4 (build/spares/, build/rev1/); spares-*
 make f130 lp       # releases 1.5 and 1.6 (build/f130/, build/lp/); f130-* and lp-* for a stage or check, *-timing-table,
                    # *-pictures, lp-power-trial (before detailed routing), lp-power-split (of sign-off's report), lp-model-test
 make medians k5    # releases 1.1 and 1.2 (build/medians/, build/k5/); medians-* and k5-* likewise
-make signoff-release medians-signoff-release k5-signoff-release spares-signoff-release rev1-signoff-release f130-signoff-release
+make signoff-release medians-signoff-release k5-signoff-release spares-signoff-release rev1-signoff-release f130-signoff-release lp-signoff-release
 make model-test test-long test-widths spares-pictures rev1-paths rev1-picture
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, 18 min 40 s on commit 02ebe42, on seven cores beside a sign-off run on the other eight), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 38 minutes for all seven releases in run pd-23, most of it in DRC with the kit's extra rules, and exits with failure on release 1.6's mapping check (Open items).
+`make test` is the test command that CI runs (`.ci/run`, 17 min 41 s for the landing of eae49af, before release 1.6's extra testbench joined its mutant run), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 23 minutes for all seven releases in run pd-24, most of it in DRC with the kit's extra rules.
 
 ## Documents
 
