@@ -90,7 +90,7 @@ make signoff-release medians-signoff-release k5-signoff-release spares-signoff-r
 make model-test test-long test-widths spares-pictures rev1-paths rev1-picture
 ```
 
-`make test` is the test command that CI runs (`.ci/run`, 17 min 41 s for the landing of eae49af, before release 1.6's extra testbench joined its mutant run), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 23 minutes for all seven releases in run pd-24, most of it in DRC with the kit's extra rules.
+`make test` is the test command that CI runs (`.ci/run`: 13 min 49 s on a clean clone of 41becce with an empty HOME on an idle machine, and 17 min 41 s for the landing of eae49af), with the kernel widths and each release's flow through placement; CI leaves routing, the full sign-off and the own checks of the final layouts to `make signoff`. The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, with Verilator, OpenROAD, KLayout and Python 3. `build/` should be a link to a folder outside the checkout. `make signoff` took 2 hours 23 minutes for all seven releases in run pd-24, most of it in DRC with the kit's extra rules.
 
 ## Documents
 
