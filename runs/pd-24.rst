@@ -2,7 +2,7 @@ Run pd-24: all seven releases from a clean build of 4a7b65f, every one SIGNOFF P
 ===================================================================================
 
 A fresh clone of commit 4a7b65f with an empty build folder, ``make clean`` then ``make signoff`` (eight threads, main
-cores 0 to 7, lanes on 8 to 14; run pd-25 and a test helper shared the machine for part of it). The commit gives the
+cores 0 to 7, lanes on 8 to 14; run pd-25 and a mutant run of release 1.6 shared the machine for part of it). The commit gives the
 mapping check pair moves (run lp-5) and empties signoff/pending. It took 2 hours 23 minutes and exited 0.
 
 ::
